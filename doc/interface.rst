@@ -176,7 +176,8 @@ Amplitude frames
 ----------------
 
 ``fec_data[2*i +: 2]`` is the Gray label (as in the table above) of
-amplitude ``16*b + i`` of the frame, for beat ``b`` (0 to 63) and ``i``
+amplitude ``16*b + i`` of the frame, label bit 1 in ``fec_data[2*i]``
+and label bit 2 in ``fec_data[2*i + 1]``, for beat ``b`` (0 to 63) and ``i``
 (0 to 15). A frame is 64 beats, 1,024 amplitudes. ``fec_first`` marks
 beat 0. Gaps between beats are allowed. Block ``k`` (0 to 255) is
 amplitudes ``4k`` to ``4k+3``, and its 8-bit address is their labels
@@ -241,6 +242,9 @@ Each block's address reads the bottom table (256 entries of 32 bits).
    * - 31
      - ``valid``; 0 marks a block the code never sends
 
+A block is invalid if its entry has ``valid`` 0, a ``width`` above 8,
+or a ``rank`` of ``2^width`` or more.
+
 Middle layer
 ~~~~~~~~~~~~
 
@@ -253,7 +257,9 @@ bits), adds ``e.count`` to the rank (modulo 2^32) and moves to ``s(i+1)
 = e.next_state``. Any entry with ``valid`` 0 makes the sequence
 invalid. The rank's width is the ``width`` field of the entry read at
 position 0, and a rank of ``2^width`` or more is invalid. The
-sequence's middle type, its symbol in the top layer, is ``c``.
+sequence's middle type, its symbol in the top layer, is ``c``, or its
+two low bits when the sequence has more than three type-3 blocks. A
+walk goes on to position 15 after an invalid entry.
 
 Top layer
 ~~~~~~~~~
