@@ -105,7 +105,10 @@ Top-level ports
 
 No interface has backpressure. Every data input and output is
 registered at the port. ``TOP_SCAN_PORTS`` is the sum of the chains of
-all five shift groups and is set in ``palatka_pkg``.
+all five shift groups and is set in ``palatka_pkg``. The top's own
+``TOP_CHAINS`` chains take the low bits of ``scan_in`` and ``scan_out``,
+then come ``u_dematch0`` to ``u_dematch3`` with ``DEMATCH_CHAINS`` bits
+each.
 
 Symbol and LLR formats
 ----------------------
@@ -342,8 +345,9 @@ Other bits are 0 in a request and passed on unchanged. A node with
 ``resp`` and ``done``, replaces the data beats with the read data of a
 read, and sets ``err`` if it refused. A node with ``hop`` above 0 and
 ``resp`` 0 passes the packet on with ``hop`` one less. Each partition
-node performs a ``bcast`` write and sets ``resp``, ``done`` and, when it
-refuses, ``err``; the top's node passes it on. A ``bcast`` read is
+node performs a ``bcast`` write, whatever its ``hop`` and ``resp``, and
+sets ``resp``, ``done`` and, when it refuses, ``err``. The top's node
+passes it on unchanged. A ``bcast`` read is
 refused.
 
 A node refuses, with ``err``, an access
@@ -500,7 +504,7 @@ Partition ports
      - the group's shift clock and the test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - ``DEMATCH_SCAN_PORTS``
+     - ``DEMATCH_CHAINS``
      - one bit per chain
    * - ``deal_enable``
      - in

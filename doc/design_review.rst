@@ -1,0 +1,266 @@
+Palatka-PSD design review
+=========================
+
+The plan was reviewed against the requirements before design work
+began, by working concrete cases through it and recomputing its
+budgets. Each finding below gives the failing case, its severity, the
+fix that is now part of the design and the test or run that covers it.
+A serious finding would have broken the function or missed a target,
+and a minor one left a figure or a rule wrong. Testbench runs are named
+by their plusarg, and "not built yet" marks a check that does not
+exist yet.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The word port had no last flag and only the partition knew the
+       payload length. At two lanes the top rank follows a gap of about
+       30 cycles that looks like a frame's end, and with a registered
+       ready a partition sends one or two words after ready drops. Frames
+       then leave out of order or the output stalls.
+     - serious
+     - ``word_last`` and ``out_last``. The packer sends nothing after
+       ``word_last`` until the next rising edge of ``word_ready``, has a
+       two-word skid, and stores one frame plus the next frame's early
+       words.
+     - ``+test=workload`` with ``PAYLOAD_BITS`` at 1,452 (not a multiple
+       of 64), word by word against the model, and the assertion that no
+       partition sends a word outside its grant
+   * - N2
+     - The latency table left out the 7 cycles to the first type and
+       the 32 cycles of the last middle walk, and was optimistic by 15
+       to 20 cycles.
+     - minor
+     - Table derived again, with each middle walk starting once its
+       sequence's types are known. About 190 cycles at two lanes and 318
+       at one, against 400.
+     - ``frame_latency_cycles`` figure of ``+test=workload``, held to 400
+       by signoff's goals check
+   * - N3
+     - The four partition ring nodes were identical. A write to one
+       partition's register was taken by all four, and a read answered
+       with ``u_dematch3``'s value.
+     - minor
+     - Addressing by hop count, decremented by each node, and a
+       broadcast flag for table loads.
+     - ``+test=ring_access``
+   * - N4
+     - A lane moves the partition's cell count by only 1.5 to 2%. One
+       lane leaves no spare cycle in the slot, and three or four lanes
+       add macros beyond the planned 28 SRAMs.
+     - minor
+     - The count at each setting is recorded, and the setting nearest
+       24,000 cells is taken among those that keep the rate. One lane
+       only after a 200-frame sustained run without a lost cycle. SRAM
+       count and floorplan follow the setting.
+     - ``runs/synthesis-lanes.rst``, ``+test=workload``. The 200-frame
+       run at one lane is not built yet.
+   * - E1
+     - With one ``scan_en`` and group edges 1 ns apart, any change of
+       ``scan_en`` lands within 0.5 ns of some group's edge. A capture
+       pulse at the next period start leaves group 4's paths 0.85 ns,
+       not the 5 ns that the capture constraints assume.
+     - serious
+     - ``scan_en`` changes only in a window with no clock pulse, and the
+       capture pulse comes at least one full period after group 4's last
+       shift edge. ``scan_en`` is timed in capture and held at 1 in
+       shift.
+     - Signoff's timing check in capture. Gate-level load, capture and
+       unload with the staggered waveforms, compared with a zero-delay
+       capture (not built yet).
+   * - E2
+     - After a core reset the enables clear but frames keep coming. With
+       frame ``n`` dealt to partition ``n mod 4`` and strict frame order,
+       the merger waits for good for a frame that a disabled partition
+       never sends, and ``amp_buf`` overflows. A misplaced ``fec_first``
+       or a bad frame did the same.
+     - serious
+     - Every dealt frame is recorded in the order queue that the merger
+       follows, and returns exactly the programmed word count, padded and
+       flagged when bad. Frames for a disabled partition are dropped and
+       counted (F2). Enable changes land on frame boundaries.
+     - ``+test=core_reset``, ``+test=errors``, ``+test=one_enabled``,
+       with the assertion that ``amp_buf`` never overflows
+   * - E3
+     - Clearing enable did not free the table port. A table write 40
+       cycles later meets the middle walkers, which read their
+       single-port tables each cycle until the frame ends, so the
+       write is lost or the frame is ranked from a half-written table.
+     - serious
+     - Enable 0 stops dealing at a frame boundary, the partition drains
+       and becomes idle (F3), and table accesses are refused with
+       ``err`` until then.
+     - ``+test=enable_change``, with the assertion that no single-port
+       table sees a ring access and a read in one cycle
+   * - E4
+     - The two ends of the ring node's handshake are reset apart. A short
+       core reset after a write clears the acknowledge, and the request,
+       still high, is performed again after the reset. If the ring side
+       sees the reset, it answers ``err`` for a write that took place.
+     - serious
+     - The core reset state is synchronized into the ring domain, the
+       core side serves nothing after its reset until it has seen the
+       request low, and an access that a core reset overlaps is answered
+       with ``err`` and must be repeated.
+     - ``+test=reset_across_write``, with core resets of several lengths
+       (3, 15 and 100 ns) across a ring write
+   * - E5
+     - ``DELAY`` reset to 0 put read and write on one address in all four
+       register files while symbols kept flowing, and nothing refused a
+       written 0.
+     - serious
+     - ``DELAY`` resets to a legal value, a written 0 is refused with
+       ``err``, and ``llr_valid`` stays low after a reset or a delay
+       change until the longest branch has filled.
+     - ``+test=core_reset`` with the assertion that read and write
+       addresses never meet, ``+test=ring_access`` (write of 0),
+       ``+test=errors`` (delays 1 and 127, change in mid-traffic)
+   * - E6
+     - ASAP7 has no scan flop with a reset. Registers with an
+       asynchronous reset drop out of the chains, and a non-scan counter
+       stays unknown through any load.
+     - minor
+     - Synchronous resets everywhere. Only the reset synchronizers are
+       outside the chains, and shifting flushes them.
+     - Scan shift simulation from an all-unknown start (not built yet)
+   * - B1
+     - With VDD and VSS alternating at 50 um, each rail has one bump per
+       5,000 um2, twice the area of the kit note's 1.3% case, and the die
+       runs near 2 W/mm2. The top's share of 1.8% would read about 3%,
+       and the partition's 0.6% was three times what a block drops.
+     - serious
+     - Split 2.0% top and 0.4% partition (2.4% at measured power, 3% at
+       1.25 times). M8/M9 straps at bump width through every bump, dense
+       M7 over the partitions, deinterleaver register files spread over
+       different bumps.
+     - IR estimate on the top's first floorplan (run record in
+       ``runs/``), then signoff's ir check at each level
+   * - B2
+     - The kit's SRAM views carry 1.345 pJ per clock edge, 2.8 mW per
+       single-port macro and 5.5 mW per register file at 1 GHz, above
+       four of the five specified figures. Macro power only adds to it.
+     - serious
+     - Power and IR runs read run-time copies of the views with the
+       clock-pin energy removed, and add the specified figures as macro
+       power, a tenth in shift.
+     - Signoff's power and ir checks. The power report must show each
+       SRAM at its figure.
+   * - B3
+     - Over a partition the top has only M7, which is vertical. The four
+       word ports (268 wires) would run 110 um along the 10 um
+       horizontal channel and fill it.
+     - serious
+     - Dealer and merger at the channel crossing. Only ``out_*`` runs
+       east, registered again by the east pins. The partitions' scan pins
+       sit at the vertical channel's south mouth.
+     - ``scripts/check_floorplan.py`` (pin sides). Global route of the
+       top with the partition abstracts (not built yet).
+   * - B4
+     - The four register files at the top have about 76 timed inputs
+       each, which need about 50 ps of hold at every corner. That is
+       about 1,500 buffers, 10.5% of the top's cell area with shift hold
+       added, and each partition sits near 7.6%.
+     - serious
+     - SRAM clock pins taken off the macro tree and hung on the register
+       tree after it is built, delay cells allowed for hold, chains
+       ordered by placement, hold-buffer area measured after the first
+       hold repair.
+     - Hold-buffer area check at each level (not built yet)
+   * - B5
+     - As N4. At one lane a bubble at each frame switch overruns the
+       slot, and other settings change the SRAM count.
+     - serious
+     - As N4.
+     - ``scripts/check_floorplan.py`` (macro count per level). The
+       200-frame run at one lane is not built yet.
+   * - B6
+     - Rows in a 10 um channel are under the 14 um that the tap rule
+       needs beside a macro, so about half the top's rows would have no
+       taps.
+     - minor
+     - Taps placed in the channel rows by script.
+     - Signoff's early run on the top's placed layout
+   * - B7
+     - Macro pins are on each macro's short west face and macros are
+       not rotated. Macros along a south edge need access gaps, and the
+       buffer and top table cannot be both on an outer edge and by the
+       amplitude and word pins.
+     - minor
+     - Tables on the outer edges with placement-blocked access gaps, the
+       buffer and top table nearer the crossing corner.
+     - ``scripts/check_floorplan.py`` (macro orientation and pin-face
+       clearance)
+
+Further cases
+-------------
+
+These five cases were found later by reading the plan, and their fixes
+are part of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A ``fec_first`` before beat 63 cut a frame short. Its partition
+       waited for beats that did not come, so the frame did not end and the
+       merger, which follows the order queue, held all later frames.
+     - serious
+     - The dealer raises ``amp_abort``. The partition ends the frame,
+       pads it to its full word count, flags it with ``word_error`` and
+       keeps its place in the order queue. The frame counts in
+       ``frames_aborted``.
+     - ``+test=errors``
+   * - F2
+     - With some partitions disabled, dealing over the enabled ones
+       only gave a single enabled partition a frame every 64 cycles at
+       full rate, four times what it can dematch, and its two-frame
+       buffer overran.
+     - serious
+     - Fixed four-slot rotation. A frame whose slot is disabled or has
+       no free frame store is dropped and counted in
+       ``frames_dropped``.
+     - ``+test=one_enabled``, ``+test=errors``
+   * - F3
+     - The partition could not tell disabled from briefly empty. Between
+       two frames it is empty for about 66 cycles at two lanes, so an
+       idle bit based on emptiness let a table write in just before the
+       next frame arrived.
+     - serious
+     - The dealer drives a ``deal_enable`` input with its effective
+       enable. The partition is idle when ``deal_enable`` is low and it
+       holds no frame.
+     - ``+test=enable_change``, ``+test=ring_access`` (table access
+       refused while not idle)
+   * - F4
+     - Capture relied on the tester aligning five clock pins to within
+       the 10 ps hold uncertainty, because functional paths cross
+       between the top and the partitions in capture.
+     - serious
+     - In capture each group's clock comes from ``scan_clk0`` through
+       clock muxes in the top, switched by ``scan_en`` only while no
+       clock pulses.
+     - Signoff's timing check in capture. Flat timing across the levels
+       and the gate-level capture of E1 (neither built yet).
+   * - F5
+     - The SRAM bypass captured only the write data, so the address and
+       enable logic drove only macro pins and no test observed it.
+     - minor
+     - Address and enable bits XORed into the bypass capture, both ports'
+       for a 1R1W file.
+     - Gate-level load, capture and unload of E1 (not built yet)

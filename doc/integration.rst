@@ -1,0 +1,350 @@
+Palatka-PSD integration notes
+=============================
+
+A Palatka-PSD block serves four of the DSP's 128 symbol lanes, so the
+chip places 32 copies, copy ``n`` taking lanes ``4n`` to ``4n + 3``.
+Each copy is a hard macro with signal pins on all four edges, power
+straps up to M9, a 1.0 GHz core clock, a 100 MHz register ring
+and five shift clocks for test. These notes say what the chip must
+provide and how to bring a copy up. The ports and registers are defined
+in the interface reference (``doc/interface.rst``), and the sizes and
+budgets are derived in the specification.
+
+Placement and power
+-------------------
+
+The first outline is 276 x 184 um. It is derived again at RTL freeze,
+so the chip should take the outline from the hand-off LEF. The edges
+face the block's neighbours in the data flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - neighbour
+     - ports
+   * - west
+     - carrier recovery
+     - ``sym_*``
+   * - north
+     - FEC decoder, both directions
+     - ``llr_*``, ``fec_*``
+   * - east
+     - client framer
+     - ``out_*``
+   * - south
+     - ring controller and tester
+     - ``ring_*``, resets, clocks, scan and test controls
+
+All four edges carry signal pins, so copies do not abut. The pins of an
+edge are grouped in short segments, and the chip's routing must reach
+each segment from outside the block. The LLR pins lie within the west
+35 um of the north edge and ``fec_*`` between 150 and 160 um from the
+west. ``out_*`` is at the middle of the east edge (87 to 97 um from the
+south). On the south edge the ring, the resets, ``scan_clk0`` and the
+top's scan ports lie within the west 35 um, and ``clk``, the other
+scan clocks and the partitions' scan ports between 150 and 160 um. The
+block uses M1 to M7 for signals and M8 and M9 for its power straps over
+its whole area, so no chip wiring may cross it.
+
+The block is fed from a bump array over its whole area at 50 um pitch,
+with VDD and VSS alternating, and its M8/M9 straps run through every
+bump at bump width. The chip's bump array must therefore land on the
+block's straps with the same VDD and VSS phase. We recommend placing
+copies at offsets that are multiples of 100 um in both directions from
+the first. A pitch of 300 x 200 um, for example, leaves channels of
+24 um and 16 um between copies. The block's IR budget (3% at 1.25
+times the workload power) runs from the bump to the cell, and any drop
+ahead of the bumps belongs to the chip.
+
+The plan puts a copy near 2 W/mm2, about 100 mW, or about 3.2 W for 32
+copies. Of this, 70 mW is the SRAMs at full access, a figure taken
+from typical-only SRAM views, so the total is an estimate until the
+sign-off power report replaces it. In shift the SRAMs take a tenth of
+that, but all flops toggle at 200 MHz, so shift power must be
+checked separately against the chip's test supply.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - frequency
+     - source
+     - used in
+     - note
+   * - ``clk``
+     - 1.0 GHz
+     - DSP core clock
+     - func
+     - the constraints' 30 ps setup uncertainty must cover the
+       clock's jitter
+   * - ``ring_clk``
+     - 100 MHz
+     - ring controller
+     - func
+     - asynchronous to ``clk``, may come from any source
+   * - ``scan_clk0`` .. ``scan_clk4``
+     - 200 MHz
+     - tester
+     - shift, capture
+     - hold low in functional use
+
+All data interfaces are synchronous to ``clk`` at the block's pins. The
+block assumes that the chip uses at most the following part of the
+cycle outside it, measured from the clock edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the block
+   * - ``sym_*`` in
+     - 400 ps
+   * - ``fec_*`` in, ``llr_*`` out
+     - 450 ps each way
+   * - ``out_*`` out
+     - 550 ps
+   * - ``ring_*`` in and out (``ring_clk``)
+     - 5 ns
+   * - every port in shift and capture
+     - 2.5 ns
+
+No interface has backpressure. The FEC decoder must take an LLR beat
+in each cycle where ``llr_valid`` is 1, and the framer a word in each
+cycle where ``out_valid`` is 1. At full rate a copy sends 23 words per
+64 cycles, so ``out_*`` is about 36% busy.
+
+Port drivers and loads
+----------------------
+
+.. note::
+
+   Open until the constraints settle. All inputs of the block are
+   driven by ``[driver cell]`` and all outputs drive ``[load]`` fF,
+   because ``[reason]``. A chip-side driver weaker than this, or a
+   load above it, invalidates the port budgets above.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain.
+Both are active low and may be asserted at any time, apart or together
+and in any order. Each level asserts them asynchronously and releases
+them through two-flop synchronizers inside, so the chip needs no
+reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+     - what the chip does afterwards
+   * - ``rst_n`` alone
+     - Clears the datapath and the core-domain registers, so
+       ``ENABLE`` is 0 and frames are dropped. Tables survive.
+     - Reprogram the registers (steps 4 to 6 below), not the tables
+   * - ``ring_rst_n`` alone
+     - Clears the ring nodes and any packet in them. The core domain
+       runs on.
+     - Repeat any access that got no answer
+
+While ``rst_n`` is low, and in the cycle it rises, the block ignores
+``sym_valid`` and ``fec_valid``, drives no valid output, and refuses
+any ring access to the core domain. While ``ring_rst_n`` is low it
+ignores ``ring_in_valid`` and holds ``ring_out_valid`` at 0. In test
+mode the synchronizers pass both resets straight through. The tester
+holds them high during shift and may drive them in capture.
+
+Register ring
+-------------
+
+The ring runs from ``ring_in_*`` through the top's node (hop 0) and the
+partitions ``u_dematch0`` to ``u_dematch3`` (hops 1 to 4) to
+``ring_out_*``. A packet is 7 beats of 16 bits, followed by at least
+one idle cycle. Its first beat carries ``write``, ``bcast`` and a
+``hop`` count, which each node that passes the packet on decrements.
+The node that sees hop 0 performs the access and sets ``resp`` and
+``done``, and ``err`` if it refused. Each node delays each beat by 16
+``ring_clk`` cycles, so a packet leaves ``ring_out_*`` 5 x 16 = 80
+cycles (800 ns) after it entered. A packet that comes back with
+``done`` 0 reached no node that would perform it. The field layout is
+in the interface reference under "Register ring".
+
+As an example, writing 1,452 to ``PAYLOAD_BITS`` of ``u_dematch2``
+(hop 3, address 0x001) is the packet below. The top's node,
+``u_dematch0`` and ``u_dematch1`` each pass it on with the hop one
+less, ``u_dematch2`` performs it, and it comes back with beat 0 at
+0xC000 and beat 6 at 0x0002.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - request
+     - 0x4C00
+     - 0x0001
+     - 0x05AC
+     - 0x0000
+     - 0x0000
+     - 0x0000
+     - 0x0000
+
+The hop field has three bits, so one ring reaches at most eight nodes.
+The rings of several copies therefore cannot be chained and addressed
+by hop, and each copy needs a separate ring from the controller.
+
+A write with ``bcast`` 1 and hop 0 is performed by all four partitions
+and passed on by the top. If any partition refuses it, the packet
+comes back with ``err``. A broadcast read is refused.
+
+A refused access changes nothing and must be repeated. The one
+exception is a write that a core reset overlapped, which may or may
+not have taken place. Writes are idempotent, so repeating is always
+safe. A node refuses an access to a table while its partition is not
+idle, an access while its core domain is in reset, and an access to
+an unmapped address, a write to a read-only register or a write of
+``DELAY`` with a zero field. We send one packet at a time and wait for
+its answer, which also tells us at once whether to repeat it. Loading
+all tables that way takes 640 packets of about 88 ring cycles, about
+0.56 ms.
+
+Bring-up
+~~~~~~~~
+
+After both resets the partitions are idle, because ``ENABLE`` is 0, and
+the tables hold whatever they held before. The order is:
+
+1. Read ``ID`` at hops 0 to 4 (0x5053_4430 at the top, 0x5053_4431 in
+   each partition) to check the ring, and ``LANES`` in one partition.
+2. Load the bottom table (0x100 to 0x1FF), the middle table (0x200 to
+   0x2FF) and the top table (0x300 to 0x37F) by broadcast while the
+   partitions are idle. Repeat any packet answered with ``err``.
+3. If required, read the tables back in each partition through the
+   per-copy windows (0x800 and 0xC00) and at 0x300.
+4. Write ``PAYLOAD_BITS`` in each partition. The reset value, 1,452,
+   suits the shipped code.
+5. Write ``DEMAP_CFG``, ``PRIOR_X``, ``PRIOR_Y`` and ``DELAY`` at hop 0.
+   A ``DELAY`` write restarts the deinterleaver's fill, so it belongs
+   before the symbol stream is used.
+6. Write ``ENABLE`` to 0xF.
+
+To change a partition's tables in service, clear its ``ENABLE`` bit,
+read its ``STATUS`` until ``idle`` is 1, write its tables at its hop,
+and set the bit again. Note that frames keep their fixed slots, so
+while partition ``k`` is disabled every fourth frame is dropped and
+counted in ``frames_dropped``.
+
+Test
+----
+
+Test uses ``test_mode`` = 1 throughout, with ``scan_en`` = 1 in shift
+and 0 in capture. There are five shift groups, each with a clock.
+Group 0 is the top on ``scan_clk0`` and group ``k + 1`` is
+``u_dematch<k>`` on ``scan_clk<k+1>``. The low ``TOP_CHAINS`` bits of
+``scan_in`` and ``scan_out`` are group 0's chains, and each following
+slice of ``DEMATCH_CHAINS`` bits belongs to the next partition. No
+chain crosses a group, and all chains have one length of at most 320
+flops. The chain definitions in the hand-off give each chain's ports,
+length and flop order. ``clk`` and ``ring_clk`` are not used in test
+and should be held low.
+
+The tester keeps two rules. ``scan_en`` changes only while all scan
+clocks are low, and the capture pulse comes at least one full period
+after group 4's last shift edge. In capture the top clocks all groups
+from ``scan_clk0``, so ``scan_clk1`` to ``scan_clk4`` stay low. The
+waveforms below keep both rules with one pause cycle on each side of
+the capture cycle. Times are from the start of each 5 ns tester cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tester cycle
+     - ``scan_en``
+     - ``scan_clk0``
+     - ``scan_clk<g>``, g = 1 to 4
+     - inputs and outputs
+   * - shift (load or unload)
+     - 1
+     - high 0 to 2.5 ns
+     - high ``g`` to ``g`` + 2.5 ns, group 4 until 1.5 ns of the next
+       cycle
+     - group ``g``'s scan inputs change between ``g`` and ``g`` +
+       2.5 ns, its scan outputs are strobed after ``g`` + 2.5 ns and
+       before its next rising edge
+   * - pause
+     - falls at 2.5 ns
+     - low
+     - low once group 4's pulse ends at 1.5 ns
+     - held
+   * - capture
+     - 0
+     - high 0 to 2.5 ns
+     - low
+     - inputs change between 0 and 2.5 ns, outputs strobed between
+       2.5 and 5 ns
+   * - pause
+     - rises at 2.5 ns
+     - low
+     - low
+     - held
+
+In this sequence the capture edge comes 6 ns after group 4's last
+shift edge, and ``scan_en`` changes 2.5 ns ahead of the next clock
+edge, which is the budget that the capture constraints give it. A
+pattern adds two pause cycles to the load, so its cost is small. The
+design is built so that no scan output is unknown after one load, and
+no bit should need masking.
+
+Hand-off views
+--------------
+
+The Makefile builds all views from a clean checkout. Views that rest
+on the SRAMs' typical-only timing views carry a 10% derate on the
+macros and are estimates for the paths through them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - levels
+     - variants
+     - note
+   * - GDS
+     - top with the partitions merged, and the partition
+     -
+     - metal and pins on the kit's layers
+   * - LEF
+     - top, and the partition
+     -
+     - outline, pins, and blockages on the layers it uses
+   * - Liberty
+     - top, and the partition
+     - SS 0.63 V 100 C and FF 0.77 V 0 C
+     - timing model of the routed level
+   * - netlist
+     - top and partition
+     -
+     - scan-inserted, with the partitions as instances at the top
+   * - SPEF
+     - top and partition
+     - maximum RC for SS, minimum RC for FF
+     - from the routed layout
+   * - SDC
+     - top and partition
+     - func, shift, capture
+     - the constraints the block was signed off with
+   * - scan chain definitions
+     - top and partition
+     - one file per level
+     - each chain's group, ``scan_in`` and ``scan_out`` bit, length
+       and flop order
