@@ -1,0 +1,94 @@
+// Convolutional LLR deinterleaver. Branch k writes each valid beat at wp and
+// reads the beat D(k) writes older at wp - D(k), one register file per branch.
+// A beat is released as valid only once every branch has been filled since the
+// last reset or DELAY write.
+module deint (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic         llr_in_valid,
+  input  logic [239:0] llr_in_data,
+  input  logic [3:0][6:0] delay,
+  input  logic         delay_restart,
+  output logic         llr_valid,
+  output logic [239:0] llr_data
+);
+
+  logic [6:0] write_pointer;
+  logic [6:0] beat_count;
+  logic [6:0] beat_index;
+  logic       filled;
+  logic       read_valid;
+  logic [63:0] read_data [4];
+
+  // the beat counter starts again in the first cycle the new DELAY is seen
+  assign beat_index = delay_restart ? 7'd0 : beat_count;
+
+  always_comb begin
+    filled = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      if (beat_index < delay[k]) begin
+        filled = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 7'd0;
+      beat_count <= 7'd0;
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= llr_in_valid && filled;
+      if (llr_in_valid) begin
+        write_pointer <= write_pointer + 7'd1;
+      end
+      if (llr_in_valid && beat_index != 7'd127) begin
+        beat_count <= beat_index + 7'd1;
+      end else begin
+        beat_count <= beat_index;
+      end
+    end
+  end
+
+  // branches
+  for (genvar k = 0; k < 4; k++) begin : g_branch
+    logic [6:0] read_address;
+
+    assign read_address = write_pointer - delay[k];
+
+    llr_rf_128x64 u_rf (
+      .clk       (clk),
+      .test_mode (test_mode),
+      .scan_en   (scan_en),
+      .wen       (llr_in_valid),
+      .waddr     (write_pointer),
+      .wdata     ({4'b0000, llr_in_data[60*k +: 60]}),
+      .ren       (llr_in_valid),
+      .raddr     (read_address),
+      .rdata     (read_data[k])
+    );
+
+`ifndef SYNTHESIS
+    // read and write never share an address in one cycle
+    assert property (@(posedge clk) disable iff (!rst_n) llr_in_valid |-> read_address != write_pointer);
+`endif
+  end
+
+  // port registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      llr_valid <= 1'b0;
+    end else begin
+      llr_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      llr_data[60*k +: 60] <= read_data[k][59:0];
+    end
+  end
+
+endmodule
