@@ -358,8 +358,17 @@ A node refuses, with ``err``, an access
 - to an unmapped address, a write to a read-only register, or a write
   of ``DELAY`` with a field of 0.
 
+- while the node's previous access has not finished its handshake,
+  which cannot happen with packets at least 8 cycles apart and both
+  clocks at their nominal periods.
+
 A refused access changes nothing, except that a write across a core
 reset may have taken place. A refused access must be repeated.
+
+A write of ``DEMAP_CFG``, ``PRIOR_X`` or ``PRIOR_Y`` applies to every
+beat that enters the demapper after the write is performed. A beat
+already inside the demapper may be computed with a mix of old and new
+values.
 
 Core-side access
 ~~~~~~~~~~~~~~~~
@@ -553,11 +562,16 @@ Resets
      - the ring nodes of both levels, with any packet inside them
      - everything in the core domain
 
-While ``rst_n`` is low, and in the cycle it rises, no data input is
-taken: ``sym_valid`` and ``fec_valid`` are ignored and no output is
-valid. A ring access to the core domain meanwhile is refused. While
+Each level synchronizes both resets itself, through two registers, so a
+reset is asserted at once and released at the second rising clock edge
+after its pin rises. While ``rst_n`` is low no data input is taken and
+no output is valid. The first beat taken after a core reset is the one
+sampled at the third rising edge of ``clk`` after ``rst_n`` rises, and
+``sym_valid`` and ``fec_valid`` at the first two edges are ignored. A
+ring access to the core domain meanwhile is refused. While
 ``ring_rst_n`` is low ``ring_in_valid`` is ignored and
-``ring_out_valid`` is 0. Each level synchronizes both resets itself.
+``ring_out_valid`` is 0, and the first ring beat taken is the one at
+the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
 
 Scan
 ----
