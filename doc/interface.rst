@@ -292,7 +292,8 @@ A frame's payload is a bit string: each block's rank in block order,
 ``width`` bits LSB first, then the 16 middle ranks, then the top rank.
 Its length must equal ``PAYLOAD_BITS``. Bit ``n`` goes to bit ``n mod
 64`` of word ``n / 64``, and the unused bits of the last word are 0.
-Every dealt frame returns ``ceil(PAYLOAD_BITS / 64)`` words. A frame is
+Every dealt frame returns ``ceil(PAYLOAD_BITS / 64)`` words, and one
+word when ``PAYLOAD_BITS`` is 0. A frame is
 bad if any block, sequence or rank is invalid, if its length differs
 from ``PAYLOAD_BITS``, or if it was aborted. A bad frame returns the
 same word count with ``out_error`` on its last word, and the contents
@@ -536,7 +537,10 @@ Partition ports
      - 1, 16 each way
      - the ring, through this partition's node
 
-Every data port is registered in the partition. A grant is a rising
+Every data port is registered in the partition. An ``amp_first`` while
+a frame is still open ends that frame as aborted. ``amp_abort`` or a
+beat with no frame open, and a beat that comes with ``amp_abort``, are
+ignored. The dealer never causes these cases. A grant is a rising
 edge of ``word_ready``. The partition then sends one frame's words,
 one per cycle while ``word_ready`` is high and a word is ready, and
 after ``word_last`` sends nothing more until the next rising edge. The
