@@ -1,0 +1,19 @@
+# Layout stages in laypnr, included by the root Makefile.
+#
+# laypnr takes OpenROAD's Tcl, so the scripts in flow/ run unchanged in
+# openroad too. Only the command line and the log reading live here.
+
+LAYPNR ?= laypnr
+
+# run_layout LEVEL SCRIPT LOG [VARIABLES]
+run_layout = $(4) LEVEL=$(1) NUM_THREADS=$(NUM_THREADS) NETLIST=$(NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) \
+    $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) $(2) > $(3) 2>&1 || { tail -20 $(3); false; }
+
+# Messages after which a stage is not to be trusted: a constraint that names
+# nothing or is dropped, and endpoints that no constraint reaches.
+constraint_faults = \[WARNING STA-0(363|364|365|366|367|440|471)\]|unconstrained endpoint
+
+# check_log LOG
+check_log = ! grep -E '$(constraint_faults)' $(1) || { echo "$(1): constraint faults above"; false; }
+
+layout_version = $(shell $(LAYPNR) -version)
