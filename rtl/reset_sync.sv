@@ -17,6 +17,11 @@ module reset_sync (
   end
 
   // the tester drives the reset directly in shift and capture
-  assign rst_n_out = test_mode ? rst_n_in : stage_reg[1];
+  clock_mux u_test_mux (
+    .clk0    (stage_reg[1]),
+    .clk1    (rst_n_in),
+    .select  (test_mode),
+    .clk_out (rst_n_out)
+  );
 
 endmodule
