@@ -32,30 +32,101 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk0", "period_ns": null, "target_ns": 5.0},
-    {"port": "scan_clk1", "period_ns": null, "target_ns": 5.0},
-    {"port": "scan_clk2", "period_ns": null, "target_ns": 5.0},
-    {"port": "scan_clk3", "period_ns": null, "target_ns": 5.0},
-    {"port": "scan_clk4", "period_ns": null, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk0",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk1",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk2",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk3",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk4",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "palatka_tb",
-    "files": ["tb/palatka_tb.sv"],
+    "files": [
+      "tb/palatka_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_access",
+      "+test=ring_access",
+      "+test=errors",
+      "+test=deinterleave",
+      "+test=idle_table",
+      "+test=single_partition",
+      "+test=gaps +seed=1"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/palatka_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_256x32", "fakeram_256x64", "fakeram7_128x64", "dematch"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "dematch"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/palatka/settings.tcl", "sdc": ["constraints/palatka/flow.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/palatka/settings.tcl",
+    "sdc": [
+      "constraints/palatka/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

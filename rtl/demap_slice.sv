@@ -1,25 +1,30 @@
-// One dimension of the demapper. With P = g*|y| and n(a) = c(a) - a*P, u(a) =
-// c(a) + a*P, each label bit's LLR is one difference of these, so we first
-// pick the minima by comparison and only then form the three differences.
-// The sign bit's difference is negated when y < 0.
+// One dimension of the demapper. With P = g*|y|, the near-side metrics n(a) =
+// c(a) - (2a+1)*P and the far-side metrics u(a) = c(a) + (2a+1)*P, every LLR
+// is the difference of two minima, so it takes the form T + m*P with T a
+// shared prior difference and m an even multiple picked by comparisons of P
+// against shared bounds. We compare first, then form the three LLRs with one
+// adder each, and shift and saturate last.
 module demap_slice (
-  input  logic        clk,
-  input  logic [7:0]  sample,
-  input  logic [7:0]  gain,
-  input  logic [63:0] prior,
-  input  logic [3:0]  llr_shift,
-  output logic [14:0] llr
+  input  logic             clk,
+  input  logic [7:0]       sample,
+  input  logic [7:0]       gain,
+  input  logic [5:0][16:0] difference,
+  input  logic [5:0][14:0] bound,
+  input  logic [5:0]       flip,
+  input  logic [3:0]       shift_coarse,
+  input  logic [3:0]       shift_fine,
+  input  logic [14:0]      over_mask,
+  output logic [14:0]      llr
 );
 
-  logic [15:0] cost [4];
+  localparam int P01 = 0;
+  localparam int P02 = 1;
+  localparam int P03 = 2;
+  localparam int P12 = 3;
+  localparam int P13 = 4;
+  localparam int P23 = 5;
 
-  always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      cost[a] = prior[16*a +: 16];
-    end
-  end
-
-  // magnitude
+  // magnitude, 128 only for y = -128
   logic [7:0] magnitude_1;
   logic       negative_1;
 
@@ -28,154 +33,210 @@ module demap_slice (
     negative_1 <= sample[7];
   end
 
-  // product, at most 255 * 128
+  // product P, at most 255 * 128
   logic [14:0] product_2;
   logic        negative_2;
 
   always_ff @(posedge clk) begin
-    product_2 <= 15'(gain * magnitude_1);
+    product_2 <= magnitude_1[7] ? {gain, 7'd0} : 15'(gain * magnitude_1[6:0]);
     negative_2 <= negative_1;
   end
 
-  // pairwise comparisons
-  logic signed [21:0] step [4];
-  logic signed [21:0] cost_delta [4][4];
-  logic               n_first [4][4];
-  logic               u_first [4][4];
-  logic [1:0]         n_min_index;
-  logic [1:0]         u_min_index;
-
-  assign step[1] = 22'(product_2) <<< 1;
-  assign step[2] = 22'(product_2) <<< 2;
-  assign step[3] = (22'(product_2) <<< 1) + (22'(product_2) <<< 2);
-  assign step[0] = 22'sd0;
-
-  // For a < b, n(a) <= n(b) when c(a) - c(b) + (b-a)*P <= 0, and u(a) <= u(b)
-  // when c(a) - c(b) - (b-a)*P <= 0. Each (b-a)*P is 2P, 4P or 6P.
-  always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      for (int b = 0; b < 4; b++) begin
-        cost_delta[a][b] = 22'(cost[a]) - 22'(cost[b]);
-        n_first[a][b] = 1'b0;
-        u_first[a][b] = 1'b0;
-      end
+  // We compare with a plain borrow chain to keep the six comparators small.
+  // They have most of the stage to themselves.
+  function automatic logic not_above(input logic [14:0] value, input logic [14:0] limit);
+    logic borrow;
+    borrow = 1'b0;
+    for (int k = 0; k < 15; k++) begin
+      borrow = (!limit[k] && value[k]) || (!(limit[k] ^ value[k]) && borrow);
     end
-    for (int a = 0; a < 3; a++) begin
-      for (int b = a + 1; b < 4; b++) begin
-        n_first[a][b] = cost_delta[a][b] + step[b-a] <= 22'sd0;
-        u_first[a][b] = cost_delta[a][b] - step[b-a] <= 22'sd0;
-      end
+    return !borrow;
+  endfunction
+
+  // comparisons and minimum indices
+  logic [5:0] below;
+  logic [5:0] near_first;
+  logic [5:0] far_first;
+  logic [1:0] near_index;
+  logic [1:0] far_index;
+
+  always_comb begin
+    for (int pair = 0; pair < 6; pair++) begin
+      below[pair] = not_above(product_2, bound[pair]);
+      near_first[pair] = !flip[pair] && below[pair];
+      far_first[pair] = !(flip[pair] && below[pair]);
     end
   end
 
   // ties go to the lower index, which gives the same minimum
   always_comb begin
-    if (n_first[0][1] && n_first[0][2] && n_first[0][3]) begin
-      n_min_index = 2'd0;
-    end else if (n_first[1][2] && n_first[1][3] && !n_first[0][1]) begin
-      n_min_index = 2'd1;
-    end else if (n_first[2][3] && !n_first[0][2] && !n_first[1][2]) begin
-      n_min_index = 2'd2;
+    if (near_first[P01] && near_first[P02] && near_first[P03]) begin
+      near_index = 2'd0;
+    end else if (!near_first[P01] && near_first[P12] && near_first[P13]) begin
+      near_index = 2'd1;
+    end else if (!near_first[P02] && !near_first[P12] && near_first[P23]) begin
+      near_index = 2'd2;
     end else begin
-      n_min_index = 2'd3;
+      near_index = 2'd3;
     end
-    if (u_first[0][1] && u_first[0][2] && u_first[0][3]) begin
-      u_min_index = 2'd0;
-    end else if (u_first[1][2] && u_first[1][3] && !u_first[0][1]) begin
-      u_min_index = 2'd1;
-    end else if (u_first[2][3] && !u_first[0][2] && !u_first[1][2]) begin
-      u_min_index = 2'd2;
+    if (far_first[P01] && far_first[P02] && far_first[P03]) begin
+      far_index = 2'd0;
+    end else if (!far_first[P01] && far_first[P12] && far_first[P13]) begin
+      far_index = 2'd1;
+    end else if (!far_first[P02] && !far_first[P12] && far_first[P23]) begin
+      far_index = 2'd2;
     end else begin
-      u_min_index = 2'd3;
+      far_index = 2'd3;
     end
+  end
+
+  // one-hot selections
+  logic [3:0] select_1;
+  logic [3:0] select_2;
+  logic [5:0] select_0;
+  logic [2:0] factor_0;
+
+  always_comb begin
+    // bit 1 pairs (i, j) = (2, 0), (2, 1), (3, 0), (3, 1)
+    select_1[0] = near_first[P23] && near_first[P01];
+    select_1[1] = near_first[P23] && !near_first[P01];
+    select_1[2] = !near_first[P23] && near_first[P01];
+    select_1[3] = !near_first[P23] && !near_first[P01];
+    // bit 2 pairs (i, j) = (1, 0), (2, 0), (1, 3), (2, 3)
+    select_2[0] = near_first[P12] && near_first[P03];
+    select_2[1] = !near_first[P12] && near_first[P03];
+    select_2[2] = near_first[P12] && !near_first[P03];
+    select_2[3] = !near_first[P12] && !near_first[P03];
+    // bit 0 pairs (far, near) = 01, 02, 03, 12, 13, 23, none when equal
+    select_0[P01] = far_index == 2'd0 && near_index == 2'd1;
+    select_0[P02] = far_index == 2'd0 && near_index == 2'd2;
+    select_0[P03] = far_index == 2'd0 && near_index == 2'd3;
+    select_0[P12] = far_index == 2'd1 && near_index == 2'd2;
+    select_0[P13] = far_index == 2'd1 && near_index == 2'd3;
+    select_0[P23] = far_index == 2'd2 && near_index == 2'd3;
+    factor_0 = 3'(far_index) + 3'(near_index) + 3'd1;
   end
 
   logic [14:0] product_3;
-  logic [16:0] product_x3_3;
-  logic [17:0] product_x5_3;
-  logic [17:0] product_x7_3;
+  logic [16:0] triple_3;
+  logic [3:0]  select_1_3;
+  logic [3:0]  select_2_3;
+  logic [5:0]  select_0_3;
+  logic [3:1]  low_factor_0_3;
+  logic        high_factor_0_3;
   logic        negative_3;
-  logic [1:0]  n_min_index_3;
-  logic [1:0]  u_min_index_3;
-  logic        bit1_high_index_3;
-  logic        bit1_low_index_3;
-  logic        bit2_high_index_3;
-  logic        bit2_low_index_3;
 
   always_ff @(posedge clk) begin
     product_3 <= product_2;
-    product_x3_3 <= 17'(product_2) + 17'({product_2, 1'b0});
-    product_x5_3 <= 18'(product_2) + 18'({product_2, 2'b00});
-    product_x7_3 <= 18'({product_2, 3'b000}) - 18'(product_2);
+    triple_3 <= 17'(product_2) + 17'({product_2, 1'b0});
+    select_1_3 <= select_1;
+    select_2_3 <= select_2;
+    select_0_3 <= select_0;
+    low_factor_0_3[1] <= factor_0[1:0] == 2'd1;
+    low_factor_0_3[2] <= factor_0[1:0] == 2'd2;
+    low_factor_0_3[3] <= factor_0[1:0] == 2'd3;
+    high_factor_0_3 <= factor_0[2];
     negative_3 <= negative_2;
-    n_min_index_3 <= n_min_index;
-    u_min_index_3 <= u_min_index;
-    // bit 1: min(n5, n7) - min(n1, n3); bit 2: min(n3, n5) - min(n1, n7)
-    bit1_high_index_3 <= !n_first[2][3];
-    bit1_low_index_3 <= !n_first[0][1];
-    bit2_high_index_3 <= !n_first[1][2];
-    bit2_low_index_3 <= !n_first[0][3];
   end
 
-  // differences of the chosen minima
-  logic signed [20:0] multiple [4];
-  logic signed [20:0] cost_wide [4];
-  logic [1:0]         bit1_high;
-  logic [1:0]         bit1_low;
-  logic [1:0]         bit2_high;
-  logic [1:0]         bit2_low;
-  logic [18:0]        llr0_magnitude_4;
-  logic signed [20:0] llr1_4;
-  logic signed [20:0] llr2_4;
-  logic               negative_4;
+  // multiples of P
+  logic [17:0] twice;
+  logic [17:0] four_times;
+  logic [17:0] six_times;
+  logic [17:0] eight_times;
 
-  always_comb begin
-    multiple[0] = 21'(product_3);
-    multiple[1] = 21'(product_x3_3);
-    multiple[2] = 21'(product_x5_3);
-    multiple[3] = 21'(product_x7_3);
-    for (int a = 0; a < 4; a++) begin
-      cost_wide[a] = 21'(cost[a]);
+  assign twice = {2'b00, product_3, 1'b0};
+  assign four_times = {1'b0, product_3, 2'b00};
+  assign six_times = {triple_3, 1'b0};
+  assign eight_times = {product_3, 3'b000};
+
+  function automatic logic [16:0] pick_term(input logic [5:0][16:0] term, input logic [5:0] select);
+    pick_term = '0;
+    for (int pair = 0; pair < 6; pair++) begin
+      pick_term |= term[pair] & {17{select[pair]}};
     end
-  end
+  endfunction
 
-  assign bit1_high = bit1_high_index_3 ? 2'd3 : 2'd2;
-  assign bit1_low = bit1_low_index_3 ? 2'd1 : 2'd0;
-  assign bit2_high = bit2_high_index_3 ? 2'd2 : 2'd1;
-  assign bit2_low = bit2_low_index_3 ? 2'd3 : 2'd0;
-
-  // min(u) - min(n) is never negative and stays below 2^19
-  always_ff @(posedge clk) begin
-    llr0_magnitude_4 <= 19'(cost_wide[u_min_index_3] + multiple[u_min_index_3] - cost_wide[n_min_index_3] + multiple[n_min_index_3]);
-    llr1_4 <= cost_wide[bit1_high] - multiple[bit1_high] - cost_wide[bit1_low] + multiple[bit1_low];
-    llr2_4 <= cost_wide[bit2_high] - multiple[bit2_high] - cost_wide[bit2_low] + multiple[bit2_low];
-    negative_4 <= negative_3;
-  end
-
-  // shift and saturate
-  logic signed [20:0] llr_full [3];
-  logic signed [20:0] llr_shifted [3];
-  logic [4:0]         llr_saturated [3];
-
-  assign llr_full[0] = negative_4 ? -21'(llr0_magnitude_4) : 21'(llr0_magnitude_4);
-  assign llr_full[1] = llr1_4;
-  assign llr_full[2] = llr2_4;
-
-  always_comb begin
+  function automatic logic [17:0] pick_slope(input logic [2:0][17:0] slope, input logic [2:0] select);
+    pick_slope = '0;
     for (int k = 0; k < 3; k++) begin
-      llr_shifted[k] = llr_full[k] >>> llr_shift;
-      if (llr_shifted[k] > 21'sd15) begin
-        llr_saturated[k] = 5'd15;
-      end else if (llr_shifted[k] < -21'sd16) begin
-        llr_saturated[k] = 5'h10;
-      end else begin
-        llr_saturated[k] = llr_shifted[k][4:0];
-      end
+      pick_slope |= slope[k] & {18{select[k]}};
     end
-  end
+  endfunction
+
+  // bit 1: min(n2, n3) - min(n0, n1)
+  logic signed [16:0] term_1;
+  logic [17:0]        slope_1;
+
+  assign term_1 = pick_term({difference[P13], 17'd0, difference[P03], difference[P12], 17'd0, difference[P02]},
+                            {select_1_3[3], 1'b0, select_1_3[2], select_1_3[1], 1'b0, select_1_3[0]});
+  assign slope_1 = pick_slope({six_times, four_times, twice}, {select_1_3[2], select_1_3[0] || select_1_3[3], select_1_3[1]});
+
+  // bit 2: min(n1, n2) - min(n0, n3), negated when n3 is the lower minimum
+  logic signed [16:0] term_2;
+  logic [17:0]        slope_2;
+  logic               invert_2;
+
+  assign term_2 = pick_term({difference[P23], difference[P13], 17'd0, 17'd0, difference[P02], difference[P01]},
+                            {select_2_3[3], select_2_3[2], 2'b00, select_2_3[1], select_2_3[0]});
+  assign slope_2 = pick_slope({six_times, four_times, twice}, {1'b0, select_2_3[1] || select_2_3[2], select_2_3[0] || select_2_3[3]});
+  assign invert_2 = select_2_3[2] || select_2_3[3];
+
+  // Bit 0 is min(u) - min(n) = -(T - 2*(i+j+1)*P) for the far minimum i and
+  // the near minimum j, and i <= j always holds. We form T - 2*(i+j+1)*P,
+  // which is the bit's value for y < 0.
+  logic signed [16:0] term_0;
+  logic [17:0]        slope_0_high;
+  logic [17:0]        slope_0_low;
+  logic               invert_0;
+
+  assign term_0 = pick_term(difference, select_0_3);
+  assign slope_0_high = eight_times & {18{high_factor_0_3}};
+  assign slope_0_low = pick_slope({six_times, four_times, twice}, low_factor_0_3);
+  assign invert_0 = !negative_3;
+
+  // A negated LLR only subtracts one here and inverts its five bits at the
+  // end, because floor(-M / 2^s) = ~floor((M - 1) / 2^s) and sat5 commutes
+  // with ~.
+  logic signed [19:0] value_0_4;
+  logic signed [18:0] value_1_4;
+  logic signed [18:0] value_2_4;
+  logic               invert_0_4;
+  logic               invert_2_4;
 
   always_ff @(posedge clk) begin
-    llr <= {llr_saturated[2], llr_saturated[1], llr_saturated[0]};
+    value_0_4 <= 20'(term_0) - 20'(slope_0_high) - 20'(slope_0_low) - 20'(invert_0);
+    value_1_4 <= 19'(term_1) - 19'(slope_1);
+    value_2_4 <= 19'(term_2) - 19'(slope_2) - 19'(invert_2);
+    invert_0_4 <= invert_0;
+    invert_2_4 <= invert_2;
+  end
+
+  // shift by one-hot groups of four and one, then saturate
+  function automatic logic [4:0] limit(input logic signed [19:0] value, input logic [3:0] coarse, input logic [3:0] fine,
+                                       input logic [14:0] mask);
+    logic [7:0] by_four;
+    logic [4:0] by_one;
+    logic       over;
+    by_four = '0;
+    by_one = '0;
+    for (int step = 0; step < 4; step++) begin
+      by_four |= value[4*step +: 8] & {8{coarse[step]}};
+    end
+    for (int step = 0; step < 4; step++) begin
+      by_one |= by_four[step +: 5] & {5{fine[step]}};
+    end
+    over = |((value[18:4] ^ {15{value[19]}}) & mask);
+    if (over) begin
+      return {value[19], {4{!value[19]}}};
+    end
+    return by_one;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    llr[4:0] <= limit(value_0_4, shift_coarse, shift_fine, over_mask) ^ {5{invert_0_4}};
+    llr[9:5] <= limit(20'(value_1_4), shift_coarse, shift_fine, over_mask);
+    llr[14:10] <= limit(20'(value_2_4), shift_coarse, shift_fine, over_mask) ^ {5{invert_2_4}};
   end
 
 endmodule
