@@ -1,7 +1,7 @@
 # Layout stages in laypnr, included by the root Makefile.
 #
-# laypnr takes OpenROAD's Tcl, so the scripts in flow/ run unchanged in
-# openroad too. Only the command line and the log reading live here.
+# The scripts in flow/ hold OpenROAD commands only. The command line and
+# the reading of the tool's log live here.
 
 LAYPNR ?= laypnr
 
@@ -17,3 +17,6 @@ constraint_faults = \[WARNING STA-0(363|364|365|366|367|440|471)\]|unconstrained
 check_log = ! grep -E '$(constraint_faults)' $(1) || { echo "$(1): constraint faults above"; false; }
 
 layout_version = $(shell $(LAYPNR) -version)
+
+# ir_summary LOG: the solver's figures per net
+ir_summary = grep -E '^(Net|Total power|Worstcase IR drop|Percentage drop) ' $(1)
