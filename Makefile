@@ -1,0 +1,115 @@
+# Palatka-PSD: synthesis, layout through placement, and the layout checks
+
+SHELL := /bin/bash
+NUM_THREADS ?= 8
+LEVELS = dematch palatka
+
+NETLIST_dematch ?= build/dematch/synth/dematch.v
+NETLIST_palatka ?= build/palatka/synth/palatka.v
+FLOW_SDC_dematch ?= constraints/dematch/flow.sdc
+FLOW_SDC_palatka ?= constraints/palatka/flow.sdc
+
+# The top's layout reads the placed partition as a block.
+ABSTRACT = build/dematch/views
+PARTITION_VIEWS = $(foreach view,dematch.lef dematch_ss.lib dematch_tt.lib dematch_ff.lib,$(ABSTRACT)/$(view))
+
+include tools/tools.mk
+include tools/layout.mk
+
+.DEFAULT_GOAL := layout
+
+flow_common = flow/setup.tcl flow/procs.tcl flow/$(1)/settings.tcl $(FLOW_SDC_$(1)) \
+    $(if $(filter palatka,$(1)),$(PARTITION_VIEWS))
+stage_inputs = flow/$(2).tcl $(if $(filter floorplan,$(2)),flow/$(1)/floorplan.tcl $(NETLIST_$(1)))
+
+# Each stage keeps a hash of what it reads (scripts, settings, constraints and
+# the previous database), rewritten only when the content changes, so a stage
+# is redone on content and not on dates.
+stamp = @mkdir -p $(@D); { cat $(filter-out FORCE,$^); echo '$(NUM_THREADS) $(layout_version)'; } \
+    | sha256sum > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define stage_rules
+build/$(1)/$(2).sha256: FORCE $(call flow_common,$(1)) $(call stage_inputs,$(1),$(2)) $(3)
+	$$(stamp)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sha256
+	$$(call run_layout,$(1),flow/$(2).tcl,build/$(1)/$(2).log)
+endef
+
+define level_rules
+$(eval $(call stage_rules,$(1),floorplan,))
+$(eval $(call stage_rules,$(1),scan_swap,build/$(1)/floorplan.odb))
+$(eval $(call stage_rules,$(1),tap,build/$(1)/scan_swap.odb))
+$(eval $(call stage_rules,$(1),pdn,build/$(1)/tap.odb))
+$(eval $(call stage_rules,$(1),place,build/$(1)/pdn.odb))
+$(eval $(call stage_rules,$(1),scan_stitch,build/$(1)/place.odb))
+$(eval $(call stage_rules,$(1),repair,build/$(1)/scan_stitch.odb))
+
+build/$(1)/report.sha256: FORCE $(call flow_common,$(1)) flow/report.tcl build/$(1)/repair.odb
+	$$(stamp)
+
+build/$(1)/reports/summary.txt: build/$(1)/report.sha256
+	$$(call run_layout,$(1),flow/report.tcl,build/$(1)/report.log)
+	$$(call check_log,build/$(1)/report.log)
+	cat $$@
+
+build/$(1)/%.def: build/$(1)/%.odb flow/def.tcl
+	$$(call run_layout,$(1),flow/def.tcl,build/$(1)/$$*.def.log,STAGE=$$*)
+
+build/$(1)/$(1).png: build/$(1)/repair.def flow/picture.tcl
+	LEVEL=$(1) DEF=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $$@.log 2>&1
+
+# The placed design and the flow's settings against the floorplan and scan targets
+check-$(1): build/$(1)/repair.def
+	LEVEL=$(1) DEF=$$< LEGAL=1 openroad -exit -no_splash scripts/check_floorplan.tcl | grep -E '^(ok|FAIL|note|check_floorplan)'; \
+	    test $$$${PIPESTATUS[0]} -eq 0
+
+layout-$(1): build/$(1)/reports/summary.txt build/$(1)/$(1).png check-$(1)
+
+# The DEF for signoff run --early: placed, legal and with the chains
+# stitched (CI, which stops at global placement, gives place.def)
+early-def-$(1): build/$(1)/repair.def
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition views for the top, one corner a session, from the placed partition.
+# The port drivers stay out, or each arc would carry the driving cell's delay.
+$(ABSTRACT)/dematch.lef: build/dematch/repair.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(call run_layout,dematch,flow/abstract.tcl,$(ABSTRACT)/lef.log,VIEW=lef PORT_DRIVERS=0)
+$(ABSTRACT)/dematch_%.lib: build/dematch/repair.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(call run_layout,dematch,flow/abstract.tcl,$(ABSTRACT)/$*.log,VIEW=$* PORT_DRIVERS=0)
+
+abstract: $(PARTITION_VIEWS)
+
+layout: layout-dematch layout-palatka
+
+# CI: the partition through global placement, then its constraints and
+# macros. The grid stage itself fails on an unconnected supply.
+ci-layout: build/dematch/place.odb build/dematch/place.def
+	$(call run_layout,dematch,flow/check_place.tcl,build/dematch/check_place.log)
+	$(call check_log,build/dematch/check_place.log)
+	LEVEL=dematch DEF=build/dematch/place.def openroad -exit -no_splash scripts/check_floorplan.tcl | grep -E '^(ok|FAIL|note|check_floorplan)'; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# The floorplan check must fail on a small bad floorplan, naming each fault
+test-check-floorplan:
+	LEGAL=1 LEVEL=dematch DEF=tests/cases/check_floorplan/bad.def openroad -exit -no_splash scripts/check_floorplan.tcl \
+	    > build/check_floorplan_bad.log 2>&1; test $$? -eq 1
+	while read -r line; do grep -qF "$$line" build/check_floorplan_bad.log || { echo "missing: $$line"; exit 1; }; done \
+	    < tests/cases/check_floorplan/expected.txt
+	grep -c '^FAIL' build/check_floorplan_bad.log
+
+# Power at the typical corner, and the top's static IR drop fed at the bumps
+build/%/reports/power.txt: build/%/repair.odb flow/power.tcl
+	$(call run_layout,$*,flow/power.tcl,build/$*/power.log,CORNERS=tt)
+	cat $@
+
+ir-palatka: build/palatka/repair.odb build/dematch/reports/power.txt flow/ir.tcl
+	$(call run_layout,palatka,flow/ir.tcl,build/palatka/ir.log,CORNERS=tt)
+	$(call ir_summary,build/palatka/ir.log)
+
+.PHONY: layout abstract ci-layout test-check-floorplan ir-palatka \
+    $(foreach level,$(LEVELS),layout-$(level) check-$(level) early-def-$(level))

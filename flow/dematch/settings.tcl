@@ -1,0 +1,76 @@
+# Partition settings, by stage
+
+# netlist
+set macro_cells {fakeregfile_64x64 fakeram7_256x32 fakeram_256x64 fakeram7_128x64}
+
+proc macro_lefs {} {
+  global platform macro_cells
+  lmap cell $macro_cells {string cat $platform/lef/$cell.lef}
+}
+
+# The SRAMs have only a typical view, so both corners read it.
+proc macro_libs {corner} {
+  global lib_dir macro_cells
+  lmap cell $macro_cells {string cat $lib_dir/$cell.lib}
+}
+
+# floorplan
+set target_utilization 0.56
+set utilization_window {0.55 0.64}
+set top_band 35.0
+set top_channel 10.0
+set top_aspect 1.5
+set core_margin 0.54
+set access_gap 6.0
+set macro_halo 1.0
+set port_room 20.0
+
+# pins: edge, span along it in microns, and the ports. Ring and scan pins
+# sit low on the east edge, because the south edge lies on the die edge at
+# the top, where no wire could reach them.
+set pin_layers_ew {M4 M6}
+set pin_layers_ns {M5}
+set pin_spacing_tracks 4
+proc pin_regions {block} {
+  set width [microns [[$block getDieArea] dx]]
+  set height [microns [[$block getDieArea] dy]]
+  list \
+    [list north [expr {0.70 * $width}] $width \
+      {clk ring_clk scan_clk deal_enable amp_valid amp_first amp_abort amp_data*}] \
+    [list east [expr {0.55 * $height}] $height \
+      {word_ready word_valid word_first word_last word_error word_data*}] \
+    [list east 0 [expr {0.45 * $height}] \
+      {rst_n ring_rst_n test_mode scan_en scan_in* scan_out* ring_in_* ring_out_*}]
+}
+
+# macros: count per cell, and the orientations allowed
+proc expected_macros {lanes} {
+  dict create fakeregfile_64x64 1 fakeram7_256x32 $lanes fakeram_256x64 2 fakeram7_128x64 1
+}
+set macro_orientations {* R0}
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+set max_clock_layer M6
+set min_clock_layer M4
+
+# scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set max_chain_length 320
+set non_scan_patterns {*stage_reg*}
+
+# taps and grid
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set grid_pin_layer M6
+set strap_pitch 5.4
+
+# power: SRAM figures at full access, mW
+set sram_power_mw {fakeregfile_64x64 2.5 fakeram7_256x32 2.0 fakeram_256x64 3.0 fakeram7_128x64 2.0}
+
+# placement
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}

@@ -1,0 +1,125 @@
+# Top-level settings, by stage
+
+# netlist
+set macro_cells {fakeregfile_128x64}
+set abstract build/dematch/views
+
+proc macro_lefs {} {
+  global platform abstract
+  list $platform/lef/fakeregfile_128x64.lef $abstract/dematch.lef
+}
+
+# The register files have only a typical view, so every corner reads it.
+proc macro_libs {corner} {
+  global lib_dir abstract
+  list $lib_dir/fakeregfile_128x64.lib $abstract/dematch_$corner.lib
+}
+
+# floorplan: band and channels in whole sites and rows
+set band_width [expr {648 * 0.054}]
+set channel_width [expr {185 * 0.054}]
+set channel_height [expr {37 * 0.27}]
+set access_gap 6.0
+set macro_halo 1.0
+set sram_row_gap 6.0
+set partition_orientations {u_dematch0 R0 u_dematch1 MX u_dematch2 R180 u_dematch3 MY}
+
+# macros: count per cell, and the orientations allowed
+proc expected_macros {lanes} {
+  dict create fakeregfile_128x64 4 dematch 4
+}
+set macro_orientations [concat $partition_orientations {* R0}]
+
+# Partition size and the die from it
+proc partition_size {} {
+  set master [[ord::get_db] findMaster dematch]
+  list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+# pins: edge, span along it in microns, and the ports
+set pin_layers_ew {M4 M6}
+set pin_layers_ns {M5 M7}
+set pin_spacing_tracks 2
+proc pin_regions {block} {
+  global band_width channel_width channel_height
+  lassign [partition_size] width height
+  set die_height [microns [[$block getDieArea] dy]]
+  set channel_west [expr {$band_width + $width}]
+  set channel_east [expr {$channel_west + $channel_width}]
+  set partition_scan {}
+  set own_scan {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[} [$bterm getName]]} {
+      continue
+    }
+    if {[partition_port $bterm]} {
+      lappend partition_scan [$bterm getName]
+    } else {
+      lappend own_scan [$bterm getName]
+    }
+  }
+  list \
+    [list west [expr {0.2 * $die_height}] [expr {0.8 * $die_height}] {sym_*}] \
+    [list north 0 $band_width {llr_*}] \
+    [list north $channel_west $channel_east {fec_*}] \
+    [list east $height [expr {$height + $channel_height}] {out_*}] \
+    [list south $channel_west $channel_east [concat clk $partition_scan]] \
+    [list south 0 $band_width [concat {ring_clk rst_n ring_rst_n scan_clk* test_mode scan_en ring_*} $own_scan]]
+}
+
+# A scan port that only passes through to a partition, also once repair
+# has buffered it
+proc partition_port {bterm} {
+  set inward [expr {[$bterm getIoType] eq "INPUT"}]
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "dematch"} {
+        return 1
+      }
+      if {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal] == $inward} {
+        set next [[$inst findITerm [expr {$inward ? "Y" : "A"}]] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set max_clock_layer M7
+set min_clock_layer M4
+
+# scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set max_chain_length 320
+set non_scan_patterns {*stage_reg*}
+
+# taps and grid: M7 dense over the partitions, a dense M8 mesh, and M9
+# through a 50 um bump array, VDD and VSS by alternate columns. A 16 um bump
+# takes six straps, because M9 is at most 2 um wide.
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set grid_pin_layer M9
+set strap_pitch 5.4
+set m7_pitch 5.4
+set m8_pitch 5.4
+set m8_width 2.0
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_width 16.0
+set bump_straps 6
+set bump_strap_width 1.6
+
+# power: SRAM figures at full access, mW
+set sram_power_mw {fakeregfile_128x64 3.0}
+
+# placement
+set place_density 0.60
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}

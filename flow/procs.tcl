@@ -1,0 +1,123 @@
+# Helpers shared by the stages and the floorplan check
+
+proc microns {dbu_value} {
+  expr {$dbu_value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc master_area {master} {
+  expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+# DFFHQNx2_ASAP7_75t_L becomes SDFHx2_ASAP7_75t_L. Returns "" for a cell
+# with no scan twin or for a flop that must stay out of the chains.
+proc scan_twin {inst} {
+  global non_scan_patterns
+  set master [[$inst getMaster] getName]
+  if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master -> edge drive vt]} {
+    return ""
+  }
+  foreach pattern $non_scan_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return ""
+    }
+  }
+  return [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+}
+
+# Side of a placed macro on which its signal pins lie
+proc pin_face {inst} {
+  set box [$inst getBBox]
+  set sums {west 0 east 0 south 0 north 0}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set distance [dict create \
+      west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+      south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    set nearest [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
+    dict incr sums $nearest
+  }
+  lindex [lsort -stride 2 -index 1 -integer -decreasing $sums] 0
+}
+
+# Removes a net that nothing reads, and the cells that drove only it
+proc remove_dead_drivers {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return
+      }
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_drivers $input
+    }
+  }
+}
+
+# A soft placement blockage in front of each SRAM's pin face
+proc block_access_gaps {width} {
+  set block [ord::get_db_block]
+  set gap [expr {int($width * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match fake* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    switch [pin_face $inst] {
+      west  { set area [list [expr {[$box xMin] - $gap}] [$box yMin] [$box xMin] [$box yMax]] }
+      east  { set area [list [$box xMax] [$box yMin] [expr {[$box xMax] + $gap}] [$box yMax]] }
+      south { set area [list [$box xMin] [expr {[$box yMin] - $gap}] [$box xMax] [$box yMin]] }
+      north { set area [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $gap}]] }
+    }
+    [odb::dbBlockage_create $block {*}$area] setSoft
+  }
+}
+
+# Macros of one cell, in name order
+proc macros_of {cell} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $cell} {
+      lappend found [$inst getName]
+    }
+  }
+  lsort -dictionary $found
+}
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+# Places a macro with its top edge at or under a line. place_macro puts the
+# pins on tracks and may round upwards, past the line.
+proc place_below {name x top} {
+  lassign [macro_size $name] width height
+  set y [expr {$top - $height}]
+  place_macro -macro_name $name -location [list $x $y] -orientation R0
+  set inst [[ord::get_db_block] findInst $name]
+  while {[microns [[$inst getBBox] yMax]] > $top} {
+    set y [expr {$y - 0.048}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x $y] -orientation R0
+  }
+}

@@ -1,0 +1,99 @@
+Layout runs
+===========
+
+Every run below went through placement only (no clock tree, no routing).
+Timing is at placement, with ideal clocks, estimated wires, the flow SDC,
+5% OCV, 10% on the SRAMs and the clock uncertainties. Setup is read at SS
+and hold at FF. The SRAMs and, at the top, the partitions rest on
+typical-only or abstract views, so every figure here is an estimate.
+
+The netlists were synthesized from the RTL of the day with the project's
+synthesis script, outside the repository, because the checked-in netlist
+lagged the package (lanes and chain counts). The package values used are
+given per run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - package
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold at FF (ps)
+     - overflow
+     - area (um2)
+     - record
+   * - 1
+     - dematch
+     - 2 lanes, 12 chains
+     - global placement, scan stitching refused
+     - 
+     - 
+     - 
+     - 0.099
+     - 
+     - `dematch-chains`_
+   * - 2
+     - dematch
+     - 2 lanes, 20 chains
+     - reports
+     - -25.2
+     - -58.5
+     - -8.3
+     - 0.099
+     - 6,209
+     - `dematch-chains`_
+   * - 3
+     - dematch
+     - 4 lanes, 19 chains
+     - reports
+     - +27.5
+     - 0
+     - -8.4
+     - 0.100
+     - 7,150
+     - `dematch-4-lanes`_
+   * - 4
+     - palatka
+     - 2 lanes, 16 top chains
+     - reports, IR
+     - -546.7
+     - 
+     - 
+     - 0.100
+     - 
+     - `palatka-grid`_
+   * - 5
+     - palatka
+     - 4 lanes, 15 top chains
+     - reports, IR
+     - -383.8
+     - 
+     - 
+     - 0.100
+     - 56,762
+     - `palatka-grid`_
+   * - 6
+     - palatka
+     - 4 lanes, 15 top chains
+     - reports, IR
+     - -324.8
+     - 
+     - -8.7
+     - 0.100
+     - 56,762
+     - `palatka-grid`_
+
+WNS and TNS are those of ``core_clk``. The hold column is the worst
+``core_clk`` hold endpoint, a port register with zero input delay and an
+ideal clock. Blank cells were not read for that run. The clock-mux gating checks and the scan-clock
+groups, which are larger still, are discussed in the records. The area
+of the top counts the four partitions as blocks. Every run passed
+``check_floorplan`` at the end, except run 1. The top's report stage
+stops on 70 unconstrained endpoints, described in `palatka-grid`_.
+
+.. _dematch-chains: dematch-chains.rst
+.. _dematch-4-lanes: dematch-4-lanes.rst
+.. _palatka-grid: palatka-grid.rst
