@@ -15,6 +15,7 @@ PARTITION_VIEWS = $(foreach view,dematch.lef dematch_ss.lib dematch_tt.lib demat
 
 include tools/tools.mk
 include tools/layout.mk
+include tests/units.mk
 
 .DEFAULT_GOAL := layout
 
@@ -55,6 +56,9 @@ build/$(1)/reports/summary.txt: build/$(1)/report.sha256
 
 build/$(1)/%.def: build/$(1)/%.odb flow/def.tcl
 	$$(call run_layout,$(1),flow/def.tcl,build/$(1)/$$*.def.log,STAGE=$$*)
+
+build/$(1)/%.v: build/$(1)/%.odb flow/netlist.tcl
+	$$(call run_layout,$(1),flow/netlist.tcl,build/$(1)/$$*.v.log,STAGE=$$*)
 
 build/$(1)/$(1).png: build/$(1)/repair.def flow/picture.tcl
 	LEVEL=$(1) DEF=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $$@.log 2>&1
@@ -111,5 +115,9 @@ ir-palatka: build/palatka/repair.odb build/dematch/reports/power.txt flow/ir.tcl
 	$(call run_layout,palatka,flow/ir.tcl,build/palatka/ir.log,CORNERS=tt)
 	$(call ir_summary,build/palatka/ir.log)
 
-.PHONY: layout abstract ci-layout test-check-floorplan ir-palatka \
+# The project's test command
+ci:
+	bash scripts/ci.sh
+
+.PHONY: ci layout abstract ci-layout test-check-floorplan ir-palatka \
     $(foreach level,$(LEVELS),layout-$(level) check-$(level) early-def-$(level))

@@ -10,7 +10,6 @@ module demap_slice (
   input  logic [7:0]       gain,
   input  logic [5:0][16:0] difference,
   input  logic [5:0][14:0] bound,
-  input  logic [5:0]       flip,
   input  logic [3:0]       shift_coarse,
   input  logic [3:0]       shift_fine,
   input  logic [14:0]      over_mask,
@@ -33,12 +32,21 @@ module demap_slice (
     negative_1 <= sample[7];
   end
 
+  // We register the gain here, next to the multiplier, because the register
+  // block can be the length of the band away. A write then applies one
+  // cycle later.
+  logic [7:0] gain_local;
+
+  always_ff @(posedge clk) begin
+    gain_local <= gain;
+  end
+
   // product P, at most 255 * 128
   logic [14:0] product_2;
   logic        negative_2;
 
   always_ff @(posedge clk) begin
-    product_2 <= magnitude_1[7] ? {gain, 7'd0} : 15'(gain * magnitude_1[6:0]);
+    product_2 <= magnitude_1[7] ? {gain_local, 7'd0} : 15'(gain_local * magnitude_1[6:0]);
     negative_2 <= negative_1;
   end
 
@@ -60,8 +68,12 @@ module demap_slice (
   logic [1:0] near_index;
   logic [1:0] far_index;
 
+  // the bound's side is the sign of the difference
+  logic [5:0] flip;
+
   always_comb begin
     for (int pair = 0; pair < 6; pair++) begin
+      flip[pair] = difference[pair][16];
       below[pair] = not_above(product_2, bound[pair]);
       near_first[pair] = !flip[pair] && below[pair];
       far_first[pair] = !(flip[pair] && below[pair]);

@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# The project's test command (make ci). Each step runs whatever the others
+# did, and the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${NUM_THREADS:-8}
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "== $name"
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAILED in $((SECONDS - start)) s, last lines of $logs/$name.log:"
+        tail -25 "$logs/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+# A sign-off run exits non-zero on FAIL and ERROR, and zero on PARTIAL and
+# OPEN, whose misses are all listed in signoff/pending.
+signoff_step() {
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run "$config" --out "$out" "$@"
+}
+
+# reference model and generated cases
+step model python3 -m pytest -q tests/model
+
+# testbench, coverage and mutants on the RTL
+step signoff-dematch-rtl signoff_step signoff/dematch.toml build/signoff/ci-dematch-rtl \
+    --only lock,design,bench,coverage,mutants
+step signoff-palatka-rtl signoff_step signoff/palatka.toml build/signoff/ci-palatka-rtl \
+    --only lock,design,bench,coverage,mutants
+
+# own unit and four-state checks
+step units make units
+
+# the partition through global placement, its constraints, macros and supplies
+step layout-dematch make NUM_THREADS="$threads" ci-layout
+
+# the floorplan check must fail on its bad input
+step check-floorplan-bad make test-check-floorplan
+
+# the placed partition's netlist against the RTL
+step equivalence-dematch make NUM_THREADS="$threads" eq-dematch EQ_NETLIST_dematch=build/dematch/place.v
+
+# constraints and taps before routing, at every level
+step early-dematch signoff_step signoff/dematch.toml build/signoff/ci-dematch-early --early build/dematch/place.def
+step synth-palatka make NUM_THREADS="$threads" synth-palatka
+step early-palatka signoff_step signoff/palatka.toml build/signoff/ci-palatka-early --early build/palatka/synth/palatka.v
+
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
