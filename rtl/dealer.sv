@@ -192,10 +192,8 @@ module dealer (
   assign order_empty = order_count == 4'd0;
   assign order_head = order_entry[order_read];
 
-`ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) deal |-> order_count != 4'd8);
-  assert property (@(posedge clk) disable iff (!rst_n) order_pop |-> !order_empty);
-`endif
+  queue_full_check : assert property (@(posedge clk) disable iff (!rst_n) deal |-> order_count != 4'd8);
+  queue_empty_check : assert property (@(posedge clk) disable iff (!rst_n) order_pop |-> !order_empty);
 
   // counters
   logic        count_clk;

@@ -22,13 +22,30 @@ module deint (
   logic       read_valid;
   logic [63:0] read_data [4];
 
+  // The register block sits at the far end of the band, so we take DELAY
+  // and its restart into local registers before any logic uses them.
+  logic [3:0][6:0] delay_local;
+  logic            restart_local;
+
+  always_ff @(posedge clk) begin
+    delay_local <= delay;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_local <= 1'b0;
+    end else begin
+      restart_local <= delay_restart;
+    end
+  end
+
   // the beat counter starts again in the first cycle the new DELAY is seen
-  assign beat_index = delay_restart ? 7'd0 : beat_count;
+  assign beat_index = restart_local ? 7'd0 : beat_count;
 
   always_comb begin
     filled = 1'b1;
     for (int k = 0; k < 4; k++) begin
-      if (beat_index < delay[k]) begin
+      if (beat_index < delay_local[k]) begin
         filled = 1'b0;
       end
     end
@@ -56,7 +73,7 @@ module deint (
   for (genvar k = 0; k < 4; k++) begin : g_branch
     logic [6:0] read_address;
 
-    assign read_address = write_pointer - delay[k];
+    assign read_address = write_pointer - delay_local[k];
 
     llr_rf_128x64 u_rf (
       .clk       (clk),
@@ -70,10 +87,8 @@ module deint (
       .rdata     (read_data[k])
     );
 
-`ifndef SYNTHESIS
     // read and write never share an address in one cycle
-    assert property (@(posedge clk) disable iff (!rst_n) llr_in_valid |-> read_address != write_pointer);
-`endif
+    address_check : assert property (@(posedge clk) disable iff (!rst_n) llr_in_valid |-> read_address != write_pointer);
   end
 
   // port registers

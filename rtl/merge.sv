@@ -73,13 +73,11 @@ module merge (
     out_data <= word_data[granted];
   end
 
-`ifndef SYNTHESIS
   // A partition sends only between its grant and its own word_last. It stops
   // by itself after word_last, and ready falls only after that, so the
   // registered ready inside the partition leaves no word outside this window.
   for (genvar k = 0; k < 4; k++) begin : g_grant_check
-    assert property (@(posedge clk) disable iff (!rst_n) word_valid[k] |-> granting && granted == 2'(k));
+    grant_check : assert property (@(posedge clk) disable iff (!rst_n) word_valid[k] |-> granting && granted == 2'(k));
   end
-`endif
 
 endmodule
