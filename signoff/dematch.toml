@@ -34,6 +34,13 @@ name = ["word_valid", "word_first", "word_last", "word_error", "word_data*"]
 modes = ["func"]
 output_ns = [0.0, 0.4]
 
+# Nothing reads scan_out in func, but it is clocked, so it takes the word outputs' budget
+# on core_clk.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]
 modes = ["func"]

@@ -18,6 +18,12 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # and scan_clk, of which test_mode selects one.
 set_clock_groups -logically_exclusive -group {core_clk ring_clk} -group {scan_clk}
 
+# With test_mode free the timer infers a clock gating check at each clock mux select,
+# which reads about -2.4 ns of hold against the falling edge of scan_clk. The select is
+# held by case analysis in every sign-off mode and moves only between modes, with the
+# clocks stopped, so the inferred checks at these two muxes are turned off.
+set_disable_inferred_clock_gating [get_cells {u_core_clock_mux.u_clock_and_or u_ring_clock_mux.u_clock_and_or}]
+
 # drivers and loads
 # PORT_DRIVERS=0 leaves the drivers out, for the block's timing views.
 if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
@@ -52,20 +58,22 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
-# scan and test controls
+# scan, test controls and resets, as in shift.sdc and capture.sdc
 set scan [at_mean_arrival scan_clk]
-set test_inputs [get_ports {scan_in* scan_en test_mode}]
+set test_inputs [get_ports {scan_in* scan_en test_mode rst_n ring_rst_n}]
 set_input_delay {*}$scan -max 2500 $test_inputs
 set_input_delay {*}$scan -min 0 $test_inputs
 set_output_delay {*}$scan -max 2500 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
-# The resets are asynchronous in functional mode and go straight to the registers in
-# test mode. One core period from the pin covers both.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1000
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 1000
-set_false_path -hold -from [get_ports ring_rst_n]
+# scan_out on core_clk, as in func.sdc
+set_output_delay {*}$core -max 400 -add_delay [get_ports scan_out*]
+set_output_delay {*}$core -min 0 -add_delay [get_ports scan_out*]
+
+# In func the resets reach only their synchronizers, within one core period of the pin.
+# The bound counts from the 2.5 ns input delay above, so 3.5 ns leaves that 1 ns.
+set sync_resets [get_pins {u_core_reset_sync.stage_reg*/RESETN u_ring_reset_sync.stage_reg*/RESETN}]
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $sync_resets 3500
 
 # The ring node's handshake and held words, bounded as in func.sdc.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 1000

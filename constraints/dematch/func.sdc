@@ -62,16 +62,22 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # node's four-phase handshake (request, acknowledge and the core reset state, each into a
 # two-flop synchronizer) or to the address, data and answer that it holds stable while
 # the request is up. One core period bounds them, so the held words settle before the
-# synchronized request or acknowledge can be seen on the far side.
+# synchronized request or acknowledge can be seen on the far side. The same bound holds a
+# ring register that ends a scan chain to scan_out, which is timed on core_clk.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 1000
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 1000
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# The scan ports carry nothing in this mode, since scan_en is 0 and no scan flop takes its
-# scan input. They are bounded as asynchronous pins by the 2.5 ns that the tester gets in
+# scan_in carries nothing in this mode, since scan_en is 0 and no scan flop takes its
+# scan input. It is bounded as an asynchronous pin by the 2.5 ns that the tester gets in
 # the test modes, with no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 2500
 set_false_path -hold -from [get_ports scan_in*]
-set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 2500
-set_false_path -hold -to [get_ports scan_out*]
+
+# scan_out follows the last flop of its chain, a core or ring register, or an SRAM bypass
+# register whose clock is off in this mode. Nothing reads it here, but it is a clocked
+# port, so it is timed on core_clk with the word outputs' 400 ps and keeps its hold
+# check. A ring register at the end of a chain falls under the crossing bound above.
+set_output_delay {*}$core -max 400 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -19,6 +19,11 @@ set_case_analysis 1 [get_ports test_mode]
 # clock muxes then pass scan_clk0 alone, and the held clocks carry no edge in this mode.
 set_case_analysis 0 [get_ports {scan_clk1 scan_clk2 scan_clk3 scan_clk4}]
 
+# With test_mode at 1 no register takes clk or ring_clk, here or in a partition, but the
+# partitions' timing views still show those pins as clocks. Both are held low here,
+# which changes no path of the netlist.
+set_case_analysis 0 [get_ports {clk ring_clk}]
+
 # drivers and loads
 # PORT_DRIVERS=0 leaves the drivers out.
 if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
@@ -42,3 +47,10 @@ set_input_delay {*}$group0 -max 2500 $inputs
 set_input_delay {*}$group0 -min 0 $inputs
 set_output_delay {*}$group0 -max 2500 [all_outputs]
 set_output_delay {*}$group0 -min 0 [all_outputs]
+
+# scan_en also selects each partition's clock at the top's scan clock muxes, where the
+# timer infers a gating check against scan_clk0. Setup is kept, so scan_en settles before
+# the capture pulse. The hold check assumes that scan_en may move right after a rising
+# edge while the clock is high, but the tester moves it only while every scan clock is
+# low, so hold is cut at these gates alone.
+set_false_path -hold -from [get_ports scan_en] -through [get_pins u_test_ctrl.u_scan_clock_mux*.u_select_inv/Y]

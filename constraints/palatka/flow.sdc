@@ -5,11 +5,17 @@ source /opt/signoff/sdc.tcl
 # clocks
 create_clock -name core_clk -period 1000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# The scan clocks rise together here, as in capture, and not 1 ns apart as in shift. No
+# chain crosses a group, and every other path between the top and a partition (dealer to
+# amp_*, word_* to the merger, the ring, the resets) is cut by scan_en = 1 in shift and
+# sees one aligned pulse in capture. With the stagger the repair would chase those paths
+# within the 1 ns between two groups' edges, a timing that the design never relies on.
 create_clock -name scan_clk0 -period 5000 -waveform {0 2500} [get_ports scan_clk0]
-create_clock -name scan_clk1 -period 5000 -waveform {1000 3500} [get_ports scan_clk1]
-create_clock -name scan_clk2 -period 5000 -waveform {2000 4500} [get_ports scan_clk2]
-create_clock -name scan_clk3 -period 5000 -waveform {3000 5500} [get_ports scan_clk3]
-create_clock -name scan_clk4 -period 5000 -waveform {4000 6500} [get_ports scan_clk4]
+create_clock -name scan_clk1 -period 5000 -waveform {0 2500} [get_ports scan_clk1]
+create_clock -name scan_clk2 -period 5000 -waveform {0 2500} [get_ports scan_clk2]
+create_clock -name scan_clk3 -period 5000 -waveform {0 2500} [get_ports scan_clk3]
+create_clock -name scan_clk4 -period 5000 -waveform {0 2500} [get_ports scan_clk4]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
@@ -17,10 +23,21 @@ set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 set_clock_uncertainty -setup 150 [get_clocks scan_clk*]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk*]
 
-# test_mode and scan_en are left free here, so the repair sees the shift paths, the
-# stagger between groups and the registers behind clock gates. The clock muxes then pass
-# both the functional clocks and the scan clocks, of which test_mode selects one.
+# test_mode and scan_en are left free here, so the repair sees the shift paths and the
+# registers behind clock gates. The clock muxes then pass both the functional clocks and
+# the scan clocks, of which test_mode selects one.
 set_clock_groups -logically_exclusive -group {core_clk ring_clk} -group {scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4}
+
+# With test_mode free the timer infers a clock gating check at each clock mux select,
+# which reads about -2.4 ns of hold against the falling edge of scan_clk0. test_mode is
+# held by case analysis in every sign-off mode and moves only between modes, with the
+# clocks stopped, so the inferred checks at the core and ring clock muxes are turned off.
+set_disable_inferred_clock_gating [get_cells {u_test_ctrl.u_core_clock_mux.u_clock_and_or u_test_ctrl.u_ring_clock_mux.u_clock_and_or}]
+
+# scan_en selects each partition's scan clock. Its gate with scan_clk<k+1> (pin A2) never
+# sees a pulse on the other input with scan_en free, because shift holds scan_en at 1
+# and capture holds scan_clk1 to scan_clk4 low, so that inferred check is turned off.
+set_disable_inferred_clock_gating [get_pins u_test_ctrl.u_scan_clock_mux*.u_clock_and_or/A2]
 
 # drivers and loads
 # PORT_DRIVERS=0 leaves the drivers out.
@@ -66,14 +83,27 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
-# test controls
+# test controls and resets, as in shift.sdc and capture.sdc
 set group0 [at_mean_arrival scan_clk0]
-set_input_delay {*}$group0 -max 2500 [get_ports {scan_en test_mode}]
-set_input_delay {*}$group0 -min 0 [get_ports {scan_en test_mode}]
+set test_inputs [get_ports {scan_en test_mode rst_n ring_rst_n}]
+set_input_delay {*}$group0 -max 2500 $test_inputs
+set_input_delay {*}$group0 -min 0 $test_inputs
+
+# The gate of scan_clk0 with the inverted scan_en is timed as in capture.sdc, with the
+# same cut for hold.
+set_false_path -hold -from [get_ports scan_en] -through [get_pins u_test_ctrl.u_scan_clock_mux*.u_select_inv/Y]
+
+# In func the resets reach only their synchronizers, within one core period of the pin.
+# The bound counts from the 2.5 ns input delay above, so 3.5 ns leaves that 1 ns.
+set sync_resets [get_pins {u_test_ctrl.u_core_reset_sync.stage_reg*/RESETN u_test_ctrl.u_ring_reset_sync.stage_reg*/RESETN}]
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $sync_resets 3500
 
 # scan ports, each chain on its own group's clock as in shift.sdc
-set top_chains 12
-set dematch_chains 12
+set package_file [open rtl/palatka_pkg.sv]
+set package [read $package_file]
+close $package_file
+regexp {TOP_CHAINS\s*=\s*(\d+)} $package -> top_chains
+regexp {DEMATCH_CHAINS\s*=\s*(\d+)} $package -> dematch_chains
 for {set group 0} {$group < 5} {incr group} {
     if {$group == 0} {
         set first 0
@@ -94,13 +124,6 @@ for {set group 0} {$group < 5} {incr group} {
     set_output_delay {*}$clock -max 2500 [get_ports $scan_outputs]
     set_output_delay {*}$clock -min 0 [get_ports $scan_outputs]
 }
-
-# The resets are asynchronous in functional mode and go straight to the registers in
-# test mode. One core period from the pin covers both.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1000
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 1000
-set_false_path -hold -from [get_ports ring_rst_n]
 
 # The ring node's handshake and held words, bounded as in func.sdc.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 1000

@@ -12,7 +12,9 @@ set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
 # The chip ties the test inputs low outside test, so the clock muxes pass clk and ring_clk,
 # the reset synchronizers are in the path and every scan flop takes its functional input.
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+# The scan clocks are held low too. No register takes them with test_mode at 0, but the
+# partitions' timing views would still show their scan_clk pins as unclocked registers.
+set_case_analysis 0 [get_ports {test_mode scan_en scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4}]
 
 # drivers and loads
 # PORT_DRIVERS=0 leaves the drivers out.

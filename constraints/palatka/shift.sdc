@@ -16,6 +16,11 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk*]
 # register shifts on its group's clock and each partition takes scan_clk<k+1>.
 set_case_analysis 1 [get_ports {test_mode scan_en}]
 
+# With test_mode at 1 no register takes clk or ring_clk, here or in a partition, but the
+# partitions' timing views still show those pins as clocks. Both are held low here,
+# which changes no path of the netlist.
+set_case_analysis 0 [get_ports {clk ring_clk}]
+
 # drivers and loads
 # PORT_DRIVERS=0 leaves the drivers out.
 if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
