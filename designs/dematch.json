@@ -54,6 +54,7 @@
   "bench": {
     "top": "palatka_tb",
     "files": [
+      "rtl/reset_stage.sv",
       "rtl/llr_rf_128x64.sv",
       "rtl/demap_slice.sv",
       "rtl/demap.sv",

@@ -4,6 +4,7 @@
     "rtl/palatka_pkg.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/buffer_rf_64x64.sv",

@@ -568,10 +568,11 @@ Resets
 
 Each level synchronizes both resets itself, through two registers, so a
 reset is asserted at once and released at the second rising clock edge
-after its pin rises. While ``rst_n`` is low no data input is taken and
+after its pin rises. At the top each unit takes the core reset through
+one more register. While ``rst_n`` is low no data input is taken and
 no output is valid. The first beat taken after a core reset is the one
-sampled at the third rising edge of ``clk`` after ``rst_n`` rises, and
-``sym_valid`` and ``fec_valid`` at the first two edges are ignored. A
+sampled at the fourth rising edge of ``clk`` after ``rst_n`` rises, and
+``sym_valid`` and ``fec_valid`` at the first three edges are ignored. A
 ring access to the core domain meanwhile is refused. While
 ``ring_rst_n`` is low ``ring_in_valid`` is ignored and
 ``ring_out_valid`` is 0, and the first ring beat taken is the one at

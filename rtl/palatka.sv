@@ -58,6 +58,23 @@ module palatka
     .ring_rst_n_sync  (ring_reset_n)
   );
 
+  // One net from the synchronizer cannot reach every register of the top in
+  // a cycle, so each unit takes the core reset from a stage of its own. The
+  // stage asserts with the synchronizer and releases one cycle after it.
+  logic ring_node_rst_n;
+  logic regs_rst_n;
+  logic demap_rst_n;
+  logic deint_rst_n;
+  logic dealer_rst_n;
+  logic merge_rst_n;
+
+  reset_stage u_ring_node_reset (.clk (core_clock), .rst_n_in (core_rst_n), .rst_n_out (ring_node_rst_n));
+  reset_stage u_regs_reset (.clk (core_clock), .rst_n_in (core_rst_n), .rst_n_out (regs_rst_n));
+  reset_stage u_demap_reset (.clk (core_clock), .rst_n_in (core_rst_n), .rst_n_out (demap_rst_n));
+  reset_stage u_deint_reset (.clk (core_clock), .rst_n_in (core_rst_n), .rst_n_out (deint_rst_n));
+  reset_stage u_dealer_reset (.clk (core_clock), .rst_n_in (core_rst_n), .rst_n_out (dealer_rst_n));
+  reset_stage u_merge_reset (.clk (core_clock), .rst_n_in (core_rst_n), .rst_n_out (merge_rst_n));
+
   // the top's own chains are stitched after synthesis
   assign scan_out[TOP_CHAINS-1:0] = '0;
 
@@ -78,7 +95,7 @@ module palatka
     .ring_clk       (ring_clock),
     .ring_rst_n     (ring_reset_n),
     .clk            (core_clock),
-    .rst_n          (core_rst_n),
+    .rst_n          (ring_node_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_valid[0]),
@@ -106,7 +123,7 @@ module palatka
 
   top_regs u_top_regs (
     .clk           (core_clock),
-    .rst_n         (core_rst_n),
+    .rst_n         (regs_rst_n),
     .scan_en       (scan_en),
     .cfg_req       (cfg_req),
     .cfg_write     (cfg_write),
@@ -133,7 +150,7 @@ module palatka
 
   demap u_demap (
     .clk       (core_clock),
-    .rst_n     (core_rst_n),
+    .rst_n     (demap_rst_n),
     .sym_valid (sym_valid),
     .sym_data  (sym_data),
     .llr_shift (llr_shift),
@@ -147,7 +164,7 @@ module palatka
 
   deint u_deint (
     .clk           (core_clock),
-    .rst_n         (core_rst_n),
+    .rst_n         (deint_rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .llr_in_valid  (demap_valid),
@@ -176,7 +193,7 @@ module palatka
 
   dealer u_dealer (
     .clk           (core_clock),
-    .rst_n         (core_rst_n),
+    .rst_n         (dealer_rst_n),
     .scan_en       (scan_en),
     .fec_valid     (fec_valid),
     .fec_first     (fec_first),
@@ -196,7 +213,7 @@ module palatka
 
   merge u_merge (
     .clk           (core_clock),
-    .rst_n         (core_rst_n),
+    .rst_n         (merge_rst_n),
     .order_empty   (order_empty),
     .order_head    (order_head),
     .order_pop     (order_pop),
