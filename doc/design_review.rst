@@ -7,8 +7,8 @@ budgets. Each finding below gives the failing case, its severity, the
 fix that is now part of the design and the test or run that covers it.
 A serious finding would have broken the function or missed a target,
 and a minor one left a figure or a rule wrong. Testbench runs are named
-by their plusarg, and "not built yet" marks a check that does not
-exist yet.
+by their plusarg and assertions by their label in the RTL. "Not built
+yet" marks a check that does not exist yet.
 
 Findings
 --------
@@ -34,18 +34,20 @@ Findings
        two-word skid, and stores one frame plus the next frame's early
        words.
      - ``+test=workload`` with ``PAYLOAD_BITS`` at 1,452 (not a multiple
-       of 64), word by word against the model, and the assertion that no
-       partition sends a word outside its grant
+       of 64), word by word against the model, and ``+test=gaps
+       +seed=1``. Assertions ``grant_check`` in the merger and the
+       packer's grant and store checks.
    * - N2
      - The latency table left out the 7 cycles to the first type and
        the 32 cycles of the last middle walk, and was optimistic by 15
        to 20 cycles.
      - minor
      - Table derived again, with each middle walk starting once its
-       sequence's types are known. About 190 cycles at two lanes and 318
-       at one, against 400.
-     - ``frame_latency_cycles`` figure of ``+test=workload``, held to 400
-       by signoff's goals check
+       sequence's types are known. The partition alone measures 164
+       cycles at four lanes, 180 at two and 308 at one, against 400.
+     - ``frame_latency_cycles`` of ``+test=workload`` (167 cycles from
+       ``fec_*`` to ``out_*`` at four lanes), held to 400 by the
+       testbench and by sign-off's goals check
    * - N3
      - The four partition ring nodes were identical. A write to one
        partition's register was taken by all four, and a read answered
@@ -55,16 +57,18 @@ Findings
        broadcast flag for table loads.
      - ``+test=ring_access``
    * - N4
-     - A lane moves the partition's cell count by only 1.5 to 2%. One
-       lane leaves no spare cycle in the slot, and three or four lanes
-       add macros beyond the planned 28 SRAMs.
+     - A lane moves the partition's cell count by only a few percent.
+       One lane leaves no spare cycle in the slot, and three or four
+       lanes add macros beyond the planned 28 SRAMs.
      - minor
      - The count at each setting is recorded, and the setting nearest
        24,000 cells is taken among those that keep the rate. One lane
        only after a 200-frame sustained run without a lost cycle. SRAM
-       count and floorplan follow the setting.
-     - ``runs/synthesis-lanes.rst``, ``+test=workload``. The 200-frame
-       run at one lane is not built yet.
+       count and floorplan follow the setting. Four lanes were taken
+       (18,844 cells, 36 SRAMs).
+     - ``runs/synthesis-lanes.rst``, ``+test=workload`` at four lanes,
+       macro count in ``scripts/check_floorplan.tcl``. The 200-frame run
+       at one lane is not built, and it is not needed at four lanes.
    * - E1
      - With one ``scan_en`` and group edges 1 ns apart, any change of
        ``scan_en`` lands within 0.5 ns of some group's edge. A capture
@@ -75,9 +79,10 @@ Findings
        capture pulse comes at least one full period after group 4's last
        shift edge. ``scan_en`` is timed in capture and held at 1 in
        shift.
-     - Signoff's timing check in capture. Gate-level load, capture and
-       unload with the staggered waveforms, compared with a zero-delay
-       capture (not built yet).
+     - The capture constraints and sign-off's timing in capture (not
+       run on a routed layout yet). Gate-level load, capture and unload
+       with the staggered waveforms, compared with a zero-delay capture
+       (not built yet).
    * - E2
      - After a core reset the enables clear but frames keep coming. With
        frame ``n`` dealt to partition ``n mod 4`` and strict frame order,
@@ -89,8 +94,9 @@ Findings
        follows, and returns exactly the programmed word count, padded and
        flagged when bad. Frames for a disabled partition are dropped and
        counted (F2). Enable changes land on frame boundaries.
-     - ``+test=core_reset``, ``+test=errors``, ``+test=one_enabled``,
-       with the assertion that ``amp_buf`` never overflows
+     - ``+test=core_reset``, ``+test=errors``,
+       ``+test=single_partition``. Assertions ``overflow_check`` in
+       ``amp_buf`` and the dealer's queue checks.
    * - E3
      - Clearing enable did not free the table port. A table write 40
        cycles later meets the middle walkers, which read their
@@ -100,8 +106,9 @@ Findings
      - Enable 0 stops dealing at a frame boundary, the partition drains
        and becomes idle (F3), and table accesses are refused with
        ``err`` until then.
-     - ``+test=enable_change``, with the assertion that no single-port
-       table sees a ring access and a read in one cycle
+     - ``+test=idle_table`` (enable cleared in mid-frame, a table write
+       refused and then accepted). Assertions ``port_check`` in
+       ``bottom_lane``, ``mid_walk`` and ``top_walk``.
    * - E4
      - The two ends of the ring node's handshake are reset apart. A short
        core reset after a write clears the acknowledge, and the request,
@@ -112,8 +119,8 @@ Findings
        core side serves nothing after its reset until it has seen the
        request low, and an access that a core reset overlaps is answered
        with ``err`` and must be repeated.
-     - ``+test=reset_across_write``, with core resets of several lengths
-       (3, 15 and 100 ns) across a ring write
+     - ``+test=reset_access`` (core resets of 3, 15 and 100 ns across
+       ring writes at the top and in a partition)
    * - E5
      - ``DELAY`` reset to 0 put read and write on one address in all four
        register files while symbols kept flowing, and nothing refused a
@@ -122,9 +129,10 @@ Findings
      - ``DELAY`` resets to a legal value, a written 0 is refused with
        ``err``, and ``llr_valid`` stays low after a reset or a delay
        change until the longest branch has filled.
-     - ``+test=core_reset`` with the assertion that read and write
-       addresses never meet, ``+test=ring_access`` (write of 0),
-       ``+test=errors`` (delays 1 and 127, change in mid-traffic)
+     - ``+test=core_reset`` with assertion ``address_check`` in the
+       deinterleaver, ``+test=ring_access`` (fields of 0 refused),
+       ``+test=deinterleave`` (delays 1 and 127, changes in mid-traffic
+       and a refused change)
    * - E6
      - ASAP7 has no scan flop with a reset. Registers with an
        asynchronous reset drop out of the chains, and a non-scan counter
@@ -132,7 +140,9 @@ Findings
      - minor
      - Synchronous resets everywhere. Only the reset synchronizers are
        outside the chains, and shifting flushes them.
-     - Scan shift simulation from an all-unknown start (not built yet)
+     - ``tests/xcheck/`` (four-state reset check of each level). Scan
+       shift simulation through every chain from an all-unknown start
+       (not built yet).
    * - B1
      - With VDD and VSS alternating at 50 um, each rail has one bump per
        5,000 um2, twice the area of the kit note's 1.3% case, and the die
@@ -143,8 +153,10 @@ Findings
        1.25 times). M8/M9 straps at bump width through every bump, dense
        M7 over the partitions, deinterleaver register files spread over
        different bumps.
-     - IR estimate on the top's first floorplan (run record in
-       ``runs/``), then signoff's ir check at each level
+     - IR estimate on the top's first floorplan, 1.02% on VDD and 1.94%
+       on VSS at default activity (run 6, ``runs/palatka-grid.rst``, an
+       estimate). The partition's own drop, the shift-workload IR and
+       sign-off's ir check are not run yet.
    * - B2
      - The kit's SRAM views carry 1.345 pJ per clock edge, 2.8 mW per
        single-port macro and 5.5 mW per register file at 1 GHz, above
@@ -153,8 +165,9 @@ Findings
      - Power and IR runs read run-time copies of the views with the
        clock-pin energy removed, and add the specified figures as macro
        power, a tenth in shift.
-     - Signoff's power and ir checks. The power report must show each
-       SRAM at its figure.
+     - Sign-off's power and ir checks, whose power report must show
+       each SRAM at its figure (not run yet). The IR estimate of run 6
+       already takes the SRAMs at their figures.
    * - B3
      - Over a partition the top has only M7, which is vertical. The four
        word ports (268 wires) would run 110 um along the 10 um
@@ -163,7 +176,7 @@ Findings
      - Dealer and merger at the channel crossing. Only ``out_*`` runs
        east, registered again by the east pins. The partitions' scan pins
        sit at the vertical channel's south mouth.
-     - ``scripts/check_floorplan.py`` (pin sides). Global route of the
+     - ``scripts/check_floorplan.tcl`` (pin sides). Global route of the
        top with the partition abstracts (not built yet).
    * - B4
      - The four register files at the top have about 76 timed inputs
@@ -181,15 +194,17 @@ Findings
        slot, and other settings change the SRAM count.
      - serious
      - As N4.
-     - ``scripts/check_floorplan.py`` (macro count per level). The
-       200-frame run at one lane is not built yet.
+     - ``scripts/check_floorplan.tcl`` (macro count per level, eight
+       SRAMs per partition). The 200-frame run at one lane is not
+       needed at four lanes.
    * - B6
      - Rows in a 10 um channel are under the 14 um that the tap rule
        needs beside a macro, so about half the top's rows would have no
        taps.
      - minor
      - Taps placed in the channel rows by script.
-     - Signoff's early run on the top's placed layout
+     - Sign-off's early run on the top's placed layout (tap rule passed,
+       run 5, ``runs/palatka-grid.rst``)
    * - B7
      - Macro pins are on each macro's short west face and macros are
        not rotated. Macros along a south edge need access gaps, and the
@@ -198,8 +213,9 @@ Findings
      - minor
      - Tables on the outer edges with placement-blocked access gaps, the
        buffer and top table nearer the crossing corner.
-     - ``scripts/check_floorplan.py`` (macro orientation and pin-face
-       clearance)
+     - ``scripts/check_floorplan.tcl`` (macro orientation and count,
+       access gaps), which fails on
+       ``tests/cases/check_floorplan/bad.def``
 
 Further cases
 -------------
@@ -235,18 +251,18 @@ are part of the design.
      - Fixed four-slot rotation. A frame whose slot is disabled or has
        no free frame store is dropped and counted in
        ``frames_dropped``.
-     - ``+test=one_enabled``, ``+test=errors``
+     - ``+test=single_partition`` (one partition enabled at full rate),
+       ``+test=errors``
    * - F3
      - The partition could not tell disabled from briefly empty. Between
-       two frames it is empty for about 66 cycles at two lanes, so an
+       two frames it is empty for about 90 cycles at four lanes, so an
        idle bit based on emptiness let a table write in just before the
        next frame arrived.
      - serious
      - The dealer drives a ``deal_enable`` input with its effective
        enable. The partition is idle when ``deal_enable`` is low and it
        holds no frame.
-     - ``+test=enable_change``, ``+test=ring_access`` (table access
-       refused while not idle)
+     - ``+test=idle_table``
    * - F4
      - Capture relied on the tester aligning five clock pins to within
        the 10 ps hold uncertainty, because functional paths cross
@@ -254,13 +270,16 @@ are part of the design.
      - serious
      - In capture each group's clock comes from ``scan_clk0`` through
        clock muxes in the top, switched by ``scan_en`` only while no
-       clock pulses.
-     - Signoff's timing check in capture. Flat timing across the levels
-       and the gate-level capture of E1 (neither built yet).
+       clock pulses. The capture constraints hold ``scan_clk1`` to
+       ``scan_clk4`` low.
+     - The capture constraints and sign-off's timing in capture (not
+       run on a routed layout yet). Flat timing across the levels and
+       the gate-level capture of E1 (neither built yet).
    * - F5
      - The SRAM bypass captured only the write data, so the address and
        enable logic drove only macro pins and no test observed it.
      - minor
      - Address and enable bits XORed into the bypass capture, both ports'
        for a 1R1W file.
-     - Gate-level load, capture and unload of E1 (not built yet)
+     - ``tests/units/bypass_tb.sv`` (every address, enable and data bit
+       of each SRAM wrapper reaches the test-mode read data)

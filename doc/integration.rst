@@ -13,9 +13,10 @@ budgets are derived in the specification.
 Placement and power
 -------------------
 
-The first outline is 276 x 184 um. It is derived again at RTL freeze,
-so the chip should take the outline from the hand-off LEF. The edges
-face the block's neighbours in the data flow.
+After the first placement at four lanes the outline is 306.88 x
+205.47 um (``runs/palatka-grid.rst``). It is derived again at RTL
+freeze, so the chip should take the outline from the hand-off LEF. The
+edges face the block's neighbours in the data flow.
 
 .. list-table::
    :header-rows: 1
@@ -38,31 +39,47 @@ face the block's neighbours in the data flow.
 
 All four edges carry signal pins, so copies do not abut. The pins of an
 edge are grouped in short segments, and the chip's routing must reach
-each segment from outside the block. The LLR pins lie within the west
-35 um of the north edge and ``fec_*`` between 150 and 160 um from the
-west. ``out_*`` is at the middle of the east edge (87 to 97 um from the
-south). On the south edge the ring, the resets, ``scan_clk0`` and the
-top's scan ports lie within the west 35 um, and ``clk``, the other
-scan clocks and the partitions' scan ports between 150 and 160 um. The
-block uses M1 to M7 for signals and M8 and M9 for its power straps over
-its whole area, so no chip wiring may cross it.
+each segment from outside the block. With the present outline the
+segments are these:
 
-The block is fed from a bump array over its whole area at 50 um pitch,
-with VDD and VSS alternating, and its M8/M9 straps run through every
-bump at bump width. The chip's bump array must therefore land on the
-block's straps with the same VDD and VSS phase. We recommend placing
-copies at offsets that are multiples of 100 um in both directions from
-the first. A pitch of 300 x 200 um, for example, leaves channels of
-24 um and 16 um between copies. The block's IR budget (3% at 1.25
-times the workload power) runs from the bump to the cell, and any drop
-ahead of the bumps belongs to the chip.
+- ``sym_*`` on the middle 60% of the west edge, 41 to 164 um from the
+  south,
+- ``llr_*`` within the west 35 um of the north edge, and ``fec_*``
+  between 165.9 and 175.9 um from the west,
+- ``out_*`` on the east edge, 97.7 to 107.7 um from the south,
+- on the south edge, the ring, the resets, all five scan clocks, the
+  test controls and the top's scan ports within the west 35 um, and
+  ``clk`` with the partitions' scan ports between 165.9 and 175.9 um
+  from the west.
 
-The plan puts a copy near 2 W/mm2, about 100 mW, or about 3.2 W for 32
-copies. Of this, 70 mW is the SRAMs at full access, a figure taken
-from typical-only SRAM views, so the total is an estimate until the
-sign-off power report replaces it. In shift the SRAMs take a tenth of
-that, but all flops toggle at 200 MHz, so shift power must be
-checked separately against the chip's test supply.
+The south edge carries 231 pins, of which 153 sit in the 10 um segment
+and use M5 and M7. The block uses M1 to M7 for signals and M8 and M9
+for its power straps over its whole area, so no chip wiring may cross
+it.
+
+The block is fed from a bump array over its whole area. The bumps are
+16 um wide at 50 um pitch from (25, 25) um, with VDD in the even
+columns and VSS in the odd ones, and the block's M8/M9 straps run
+through every bump at bump width. The chip's bump array must therefore
+land on the block's straps with the same VDD and VSS phase, so copies
+must be placed at offsets that are multiples of 100 um east to west and
+of 50 um north to south. With the present outline a pitch of 400 x
+250 um, for example, leaves channels of 93 um and 45 um between copies.
+A die no wider than 300 um at RTL freeze would allow a 300 um pitch.
+The block's IR budget (3% at 1.25 times the workload power) runs from
+the bump to the cell, and any drop ahead of the bumps belongs to the
+chip.
+
+The first IR estimate draws 2.5 mW of cells and 18.5 mW of SRAMs in
+each partition and 3.0 mW in each deinterleaver file, 96 mW in all,
+plus the top's cells at default activity (``runs/palatka-grid.rst``).
+A copy is therefore over 100 mW, or over 3.2 W for 32 copies.
+The SRAMs take 86 mW of this at full access. These figures rest on
+typical-only SRAM views and default activity, so they are estimates
+until the sign-off power report replaces them. In shift the SRAMs take
+a tenth of their figure, but all flops toggle at 200 MHz, so shift
+power must be checked separately against the chip's test supply. It
+has not been computed yet.
 
 Clocks
 ------
@@ -120,12 +137,12 @@ cycle where ``out_valid`` is 1. At full rate a copy sends 23 words per
 Port drivers and loads
 ----------------------
 
-.. note::
-
-   Open until the constraints settle. All inputs of the block are
-   driven by ``[driver cell]`` and all outputs drive ``[load]`` fF,
-   because ``[reason]``. A chip-side driver weaker than this, or a
-   load above it, invalidates the port budgets above.
+The block is timed with every input driven by a ``BUFx4_ASAP7_75t_R``
+and every output driving 10 fF, in every mode. The load is about 55 um
+of wire at 0.173 fF/um plus one buffer input, so the chip should buffer
+or register each port within about 55 um of its pin. A chip-side driver
+weaker than this, or a load above it, invalidates the port budgets
+above.
 
 Resets
 ------
@@ -133,8 +150,9 @@ Resets
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain.
 Both are active low and may be asserted at any time, apart or together
 and in any order. Each level asserts them asynchronously and releases
-them through two-flop synchronizers inside, so the chip needs no
-reset synchronizer.
+them through two-flop synchronizers inside, and the top's units take
+the core reset through one more stage each, so the chip needs no reset
+synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -151,9 +169,10 @@ reset synchronizer.
        runs on.
      - Repeat any access that got no answer
 
-While ``rst_n`` is low, and in the cycle it rises, the block ignores
-``sym_valid`` and ``fec_valid``, drives no valid output, and refuses
-any ring access to the core domain. While ``ring_rst_n`` is low it
+While ``rst_n`` is low the block ignores ``sym_valid`` and
+``fec_valid``, drives no valid output, and refuses any ring access to
+the core domain. The first beat it takes after a core reset is the one
+sampled at the fourth rising edge of ``clk`` after ``rst_n`` rises. While ``ring_rst_n`` is low it
 ignores ``ring_in_valid`` and holds ``ring_out_valid`` at 0. In test
 mode the synchronizers pass both resets straight through. The tester
 holds them high during shift and may drive them in capture.
@@ -252,10 +271,11 @@ and 0 in capture. There are five shift groups, each with a clock.
 Group 0 is the top on ``scan_clk0`` and group ``k + 1`` is
 ``u_dematch<k>`` on ``scan_clk<k+1>``. The low ``TOP_CHAINS`` bits of
 ``scan_in`` and ``scan_out`` are group 0's chains, and each following
-slice of ``DEMATCH_CHAINS`` bits belongs to the next partition. No
-chain crosses a group, and all chains have one length of at most 320
-flops. The chain definitions in the hand-off give each chain's ports,
-length and flop order. ``clk`` and ``ring_clk`` are not used in test
+slice of ``DEMATCH_CHAINS`` bits belongs to the next partition. With
+17 top chains and 19 per partition, ``scan_in`` and ``scan_out`` are 93
+bits wide. No chain crosses a group, and the chains hold 312 to 319
+flops, so a load takes 319 shift cycles. The chain definitions in the
+hand-off give each chain's ports, length and flop order. ``clk`` and ``ring_clk`` are not used in test
 and should be held low.
 
 The tester keeps two rules. ``scan_en`` changes only while all scan

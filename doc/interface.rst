@@ -367,9 +367,11 @@ A refused access changes nothing, except that a write across a core
 reset may have taken place. A refused access must be repeated.
 
 A write of ``DEMAP_CFG``, ``PRIOR_X`` or ``PRIOR_Y`` applies to every
-beat that enters the demapper after the write is performed. A beat
-already inside the demapper may be computed with a mix of old and new
-values.
+beat that enters the demapper from the fourth ``clk`` cycle after the
+register takes the write. A beat that enters earlier may be computed
+with a mix of old and new values. The write's answer leaves the ring
+node many cycles later, so a beat sent after the answer always gets
+the new values.
 
 Core-side access
 ~~~~~~~~~~~~~~~~

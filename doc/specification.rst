@@ -27,17 +27,29 @@ Demapper
 ~~~~~~~~
 
 The demapper has 16 slices, one per dimension (4 symbols, 2
-polarizations, I and Q). A slice forms ``g * y`` with one 8 x 8
-multiplier, builds the metrics of the eight PAM-8 points from it with
-shifts and adds (the points are 1, 3, 5 and 7 times the product), and
-takes three minimum trees to get the three max-log LLRs. The shaping
-prior enters as the per-amplitude term ``c(|x|)``, so a shaped
-constellation needs no other change. The result is shifted and
-saturated to 5 bits. The bit-exact definition, including the label
-map, the widths and the rounding, is in the interface reference under
-"Symbol and LLR formats". The slices are pipelined for 1 ns at SS with
-a fixed latency, and a configuration write takes effect on the next
-beat.
+polarizations, I and Q). The metric of a PAM-8 point is ``c(|x|) - x * g
+* y``, so with ``P = g * |y|`` every max-log LLR is the difference of two
+minima and takes the form ``T + m * P``, where ``T`` is a difference of
+prior terms and ``m`` a small even multiple. A slice forms ``P`` with one
+8 x 8 multiplier and compares it against six bounds, one per pair of
+amplitudes, to pick ``m``. It then forms each of its three LLRs with one
+adder, and shifts and saturates the result to 5 bits. The bounds and
+the prior differences depend only on the settings, so they are computed
+once per polarization and shared by its eight slices. The shaping prior
+enters only through ``c(|x|)``, so a shaped constellation needs no other
+change. The bit-exact definition, including the label map, the widths
+and the rounding, is in the interface reference under "Symbol and LLR
+formats". The slices are pipelined for 1 ns at SS with a fixed latency.
+
+The register block can be the length of the band away from a slice. In
+the first top placements one register block fed all 16 slices in the
+multiply cycle, and ``core_clk`` read -383.8 ps (run 5) and -324.8 ps
+(run 6), about 430 ps of it wire and slew buffers
+(``runs/palatka-grid.rst``). Each slice now registers its gain next to
+its multiplier, and each half of the slices (symbols 0 and 1, symbols 2
+and 3) keeps its own copy of the prior terms and the bounds. A
+configuration write therefore reaches the slices one cycle later than
+through a direct path, which the interface reference allows.
 
 Deinterleaver
 ~~~~~~~~~~~~~
@@ -50,7 +62,9 @@ on one address in one cycle, where the register file returns the old
 word. A write of 0 is refused and the reset value (``D`` = 1, 33, 65,
 97) is legal, so that case cannot arise (finding E5). ``llr_valid``
 stays low after a reset or a delay change until the longest branch
-has filled, so no output beat mixes old and new data.
+has filled, so no output beat mixes old and new data. The deinterleaver
+takes ``DELAY`` into local registers beside its address counters, for
+the same reason as the demapper's copies.
 
 Dealing
 ~~~~~~~
@@ -112,8 +126,8 @@ sequences form one top sequence. Each layer replaces a group of
 symbols by its type and its rank within the type, and the payload is
 the concatenation of the ranks. The tables hold the code, so the
 hardware serves any code of this shape. The code we ship is defined in
-the section on the shipped code, and the entry formats are in the
-interface reference under "Hierarchical code".
+the shipped-code notes (``doc/shipped_code.rst``), and the entry formats
+are in the interface reference under "Hierarchical code".
 
 The bottom layer is a plain lookup. A block's four 2-bit labels form
 an 8-bit address, and the table returns its type (0 to 3), its rank
@@ -139,8 +153,10 @@ types of its sequence are known. Each walker runs two sequences
 interleaved, so it reads its table each cycle, and sequence ``j``
 goes to walker ``j mod 2``. The class is also the sequence's middle
 type, which the top walk needs. The top walk therefore takes middle
-type ``j`` as soon as sequence ``j``'s types are known and runs
-alongside the middle walks.
+type ``j`` as soon as sequence ``j`` is handed to its walker and runs
+alongside the middle walks. It takes three cycles per position, because
+it holds the next state in a register while it waits for the next type.
+At 48 cycles a frame it has ample room in the slot.
 
 The payload is each block's rank in block order, then the 16 middle
 ranks, then the top rank, each ``width`` bits, LSB first. Its length
@@ -151,77 +167,101 @@ multiple of 64 and so also exercises the padding of the last word.
 Throughput and latency
 ----------------------
 
-The block sustains 4 symbols and 16 amplitudes per cycle. A partition
-receives a frame as 64 beats of four blocks and must accept its next
-frame 256 cycles later. The requirement is that a
-frame's last word leaves the partition within 400 cycles of its first
-amplitude. The table counts cycles from the frame's first amplitude at
-the partition.
+The block sustains 4 symbols and 16 amplitudes per cycle, and
+``+test=workload`` measures exactly that. A partition receives a frame
+as 64 beats of four blocks and must accept its next frame 256 cycles
+later. The requirement is that a frame's last word leaves the partition
+within 400 cycles of its first amplitude. The table counts cycles from
+the frame's first amplitude at the partition. Its steps are estimates
+from the pipeline, and the last two rows are measured.
 
 .. list-table::
    :header-rows: 1
 
    * - step
+     - ``BOTTOM_LANES`` = 4
      - ``BOTTOM_LANES`` = 2
      - ``BOTTOM_LANES`` = 1
    * - frame arrives (64 beats)
      - 0 to 63
      - 0 to 63
+     - 0 to 63
    * - first type out of a lane (port, gather, buffer and table reads)
      - about 7
      - about 7
+     - about 7
    * - bottom lookups, 256 blocks
+     - 7 to about 71, paced by the arrival
      - 7 to 134
      - 7 to 262
-   * - last sequence's 16 types known
+   * - last middle walk starts
+     - about 119
      - about 135
      - about 263
    * - last middle walk (16 positions of 2 cycles) ends
+     - about 151
      - about 167
      - about 295
-   * - top walk, taking each class as it becomes known, ends
+   * - top walk ends
+     - about 122
      - about 140
      - about 270
    * - last middle rank and top rank packed
+     - about 154
      - about 170
      - about 298
    * - last word leaves the partition
+     - about 174
      - about 190
      - about 318
+   * - measured, partition alone
+     - 164
+     - 180
+     - 308
+   * - measured, ``fec_*`` to ``out_*`` (``+test=workload``)
+     - 167
+     -
+     -
    * - required
      - 400
      - 400
+     - 400
    * - frame slot
+     - 256
      - 256
      - 256
 
 At two lanes the lanes deliver two types per cycle, so sequence ``j``'s
 types are known at about cycle 15 + 8j and a sequence starts every 8
 cycles. Two walkers with two sequences each finish a sequence every 32
-/ 4 = 8 cycles, exactly the arrival rate. A third or fourth lane would
-deliver types faster than the walkers can take them, so it buys no
+/ 4 = 8 cycles, exactly the arrival rate. At four lanes the types come
+twice as fast and the walkers set the pace. Sequence ``j = 4k + i``
+starts at about 11 + 4i + 32k, so the last one starts at about 119. The
+sequence store holds the lanes to at most six sequences ahead of the
+walkers. Four lanes therefore buy about 16 cycles of latency and no
 rate. At one lane the bottom layer needs all 256 cycles of the slot,
-and a single lost cycle per frame would overrun it. Both settings meet
-400 cycles, with about 210 and 82 cycles to spare. The top walk is off
-the critical path at both settings, because its rank is packed after
+and a single lost cycle per frame would overrun it. The top walk is off
+the critical path at every setting, because its rank is packed after
 the middle ranks.
 
-The testbench measures the latency from the first beat on ``fec_*`` to
-the last word on ``out_*``, which adds the dealer's and the merger's
-port registers (a few cycles) to this table.
+The partition-alone figures come from a simulation of the partition at
+each setting, and ``+test=workload`` gives the figure for the block at
+four lanes. The testbench counts from the first beat on ``fec_*`` to the
+last word on ``out_*``, which adds the dealer's and the merger's port
+registers (3 cycles) to the partition's 164. Four lanes meet 400 cycles
+with 233 to spare.
 
-At full rate a frame holds its credit until its ``out_last``, about 190
-or 318 cycles. The next frame for the same partition comes at 256, so
-at one lane two credits are in use for about 60 cycles of each slot,
-and two credits per partition suffice at both settings.
+A frame holds its credit until its ``out_last``. At four lanes that is
+about 167 cycles, so at full rate a frame has left before the next one
+for its partition arrives at 256, and one credit is in use. At one lane
+two credits are in use for about 60 cycles of each slot, so two credits
+per partition suffice at every setting.
 
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
 ``BOTTOM_LANES`` in ``palatka_pkg`` sets the lane count, 1 to 4,
-planned 2. A lane adds a few hundred cells, one SP 256x32 and a packer
-input, so it moves the partition's cell count by only 1.5 to 2%. The
-rule is:
+planned 2. The rule is:
 
 1. The first synthesis counts the partition's cells at each of the four
    settings and the counts are kept in the run record of that
@@ -232,9 +272,40 @@ rule is:
 3. Among the eligible settings we take the one whose count is nearest
    24,000 cells.
 
-The SRAM count is 4 + 4 x (4 + ``BOTTOM_LANES``), so 24, 28, 32 or 36,
-and the floorplan and the floorplan check follow the setting. The rest
-of this document assumes two lanes (28 SRAMs).
+The first synthesis gave these counts (``runs/synthesis-lanes.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - cells
+     - SRAMs per partition
+     - SRAMs in the block, 4 + 4 x (4 + ``BOTTOM_LANES``)
+   * - 1
+     - 16,700
+     - 5
+     - 24
+   * - 2
+     - 17,279
+     - 6
+     - 28
+   * - 3
+     - 18,141
+     - 7
+     - 32
+   * - 4
+     - 18,844
+     - 8
+     - 36
+
+A lane adds 580 to 860 cells (3 to 5% of the partition), one SP 256x32
+and a packer input. Two, three and four lanes all keep the rate. One
+lane was not eligible, because its 200-frame sustained run was not
+made, and that run is not needed at four lanes. Four lanes are nearest
+24,000, so ``BOTTOM_LANES`` is 4. A partition then holds eight SRAMs
+(the 64x64 buffer file, four 256x32 lane tables, two 256x64 middle
+tables and the 128x64 top table), and the block 36. The floorplan and
+the floorplan check follow the setting.
 
 SRAM cycle budget
 ~~~~~~~~~~~~~~~~~
@@ -287,7 +358,8 @@ Clocks, modes and resets
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V,
 0 C), in every mode, with 5% on-chip variation on cells and wires and
 10% on the SRAM macros. At most 35% of the cells at each level may be
-SLVT.
+SLVT. Synthesis and placement use no SLVT cells so far, and a check of
+the share is not built yet.
 
 There are three modes, named the same in the constraints, in sign-off
 and here.
@@ -346,6 +418,17 @@ the design are these:
   low. An access is therefore not performed twice, and a write
   answered without ``err`` was performed exactly once (finding E4).
 
+At the top each unit (ring node, register block, demapper,
+deinterleaver, dealer and merger) takes the core reset through one more
+register of its own, which is asserted with the synchronizer and
+released one cycle after it. The top's placed timing showed that one
+reset net from the synchronizer could not reach every register of the
+top in a cycle (-495 ps, an estimate at placement), and a stage per unit
+keeps each net inside its unit. The top therefore takes its first beat
+after a core reset one edge later than a bare two-register synchronizer
+would allow. The exact edge is given in the interface reference under
+"Resets". A partition's units take the synchronized reset directly.
+
 Test
 ----
 
@@ -363,12 +446,35 @@ No chain crosses a shift group. Each group's chains start and end at
 the group's top-level pins, and a partition's chains pass through the top
 as buffered feedthroughs. The stagger therefore does not lie inside a
 chain and no lockup latch is needed. A chain holds at most 320 flops,
-and the chains of all five groups are balanced to one length, because
-the groups shift together and the longest chain sets the test time.
-The first setting is ``TOP_CHAINS`` = ``DEMATCH_CHAINS`` = 12, which
-holds up to 12 x 320 = 3,840 flops per group. After the first
-synthesis each count is re-set to the smallest number that keeps all
-chains at or under 320 flops at a common length.
+and the chains of all five groups are balanced to nearly one length,
+because the groups shift together and the longest chain sets the test
+time. Each count is the smallest that keeps every chain of its level at
+or under 320 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - chains
+     - flops per chain
+     - source
+   * - ``dematch``
+     - 6,048
+     - ``DEMATCH_CHAINS`` = 19
+     - 318 to 319
+     - ``runs/dematch-4-lanes.rst``
+   * - ``palatka``
+     - about 5,300
+     - ``TOP_CHAINS`` = 17
+     - 312 to 313
+     - the top's scan stitching
+
+The top's scan ports are therefore ``TOP_SCAN_PORTS`` = 17 + 4 x 19 = 93
+bits wide, 93 ``scan_in`` and 93 ``scan_out`` pins. A partition chain
+holds at most 319 flops, so a few more registers in the partition would
+need a twentieth chain. The pins at the vertical channel's south mouth
+can take one more chain per partition but not two (see "Pins").
 
 Shift and capture protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,6 +495,16 @@ hold for all groups, and ``scan_en`` is timed in capture. The
 partitions' clock muxes switch with ``scan_en`` and so also switch
 only while their clocks are low. The tester waveforms that satisfy
 both rules are given in the integration notes.
+
+In capture the constraints hold ``scan_clk1`` to ``scan_clk4`` low and
+time every partition from ``scan_clk0`` through the top's clock muxes.
+Timing in capture has not yet been run by sign-off on a routed layout.
+In shift the top's timing still sees paths between groups through
+functional ports at the stagger: ``rst_n`` and ``ring_rst_n`` into the
+partitions, and ``u_dematch3`` to ``ring_out_*``. They read down to
+-2.95 ns on an early placed layout of the top. A port that several
+groups use must be timed against each group's own clock, and this is
+still to be settled in the shift constraints.
 
 SRAM bypass and unknown values
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,7 +538,10 @@ after one load. The synchronizer flops are outside the chains
 but are clocked by the scan clock in test mode, and their inputs come
 from scan flops or from the reset pins, so two shift cycles flush
 them. All other flops are in chains. A scan shift simulation from an
-all-unknown start checks this rule.
+all-unknown start is to check this rule, and it is not built yet. A
+unit testbench (``tests/units/bypass_tb.sv``) checks that every address,
+enable and data bit of each SRAM wrapper reaches the test-mode read
+data.
 
 Floorplan
 ---------
@@ -431,83 +550,94 @@ Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
 The partition is sized for 56% utilization (cells, taps and macros over
-the core). Before synthesis we plan with 0.12 um2 per cell, an average
+the core). Before synthesis we planned with 0.12 um2 per cell, an average
 for ASAP7 logic with about a fifth of flops, and with the macro sizes
-from the kit's abstracts.
+from the kit's abstracts. The table shows the plan at four lanes next to
+the first placement at four lanes (run 3, ``runs/dematch-4-lanes.rst``).
 
-.. list-table:: Partition at two lanes
+.. list-table:: Partition at four lanes
    :header-rows: 1
 
    * - item
      - count
-     - area (um2)
+     - planned (um2)
+     - run 3 (um2)
    * - ``fakeregfile_64x64`` (8.36 x 28.0 um)
      - 1
      - 234
+     - 234
    * - ``fakeram7_256x32`` (8.36 x 42.0 um)
-     - 2
-     - 702
+     - 4
+     - 1,404
+     - 1,404
    * - ``fakeram_256x64`` (16.72 x 42.0 um)
      - 2
+     - 1,404
      - 1,404
    * - ``fakeram7_128x64`` (16.72 x 21.6 um)
      - 1
      - 361
-   * - cells, 24,000 x 0.12 um2
+     - 361
+   * - cells (24,000 x 0.12 um2 planned, 18,844 synthesized and scan-swapped)
      -
      - 2,880
+     - 3,538
+   * - taps and placement buffers (the difference)
+     -
+     -
+     - 208
    * - total
      -
-     - 5,582
-   * - core at 56% (5,582 / 0.56)
+     - 6,283
+     - 7,150
+   * - core
      -
-     - 9,968
+     - 11,220 at 56%
+     - 129.9 x 96.7 = 12,553, so 57.0%
+
+The partition has 21% fewer cells than planned but more cell area,
+because the synthesized cells average 0.163 um2 (3,077.7 um2 for 18,844
+cells, ``runs/synthesis-lanes.rst``) and the scan swap adds to the flops.
+The top was planned at 14,000 cells and is about 25,600 after synthesis,
+almost all of it the demapper (16 slices, about 21,500 cells in a first
+estimate before the per-half configuration copies were added). These are
+measured counts. The planned figures are not relaxed, and no logic is
+added or removed to bring the counts nearer to them.
 
 The die is four partitions in a 2 x 2 cluster with one vertical and one
 horizontal channel of 10 um, plus a 35 um band along the west edge for
-most of the top. For a partition of ``a`` x ``b`` the die is
-(2a + 45) x (2b + 10). A partition of about 10,000 um2 and a die
-aspect of 1.5:1 give ``b`` = 87 um and ``a`` = 115 um, so the die is
-275 x 184 um, which we round to 276 x 184 um (50,784 um2, about
-0.051 mm2, and 1.63 mm2 for 32 copies).
+most of the top. For a partition of ``a`` x ``b`` the die is (2a + 45) x
+(2b + 10). The first outline assumed a partition of about 10,000 um2 and
+a die of 1.5:1, which gave ``a`` = 115 um, ``b`` = 87 um and a die of
+276 x 184 um. The flow now sizes the partition from its netlist and
+builds the top from the placed partition, with the band and the channels
+in whole sites and rows (648 sites, 185 sites and 37 rows, so 34.99,
+9.99 and 9.99 um). Run 3's partition is 130.95 x 97.74 um, so the die is
 
-.. list-table:: First outline
-   :header-rows: 1
+- 34.99 + 2 x 130.95 + 9.99 = 306.88 um wide,
+- 2 x 97.74 + 9.99 = 205.47 um high,
 
-   * - item
-     - size (um)
-     - area (um2)
-   * - partition
-     - 115 x 87
-     - 10,005 (56% is 5,603)
-   * - die
-     - 276 x 184
-     - 50,784
-   * - west band
-     - 35 x 184
-     - 6,440
-   * - channels (10 x 184 vertical, 10 x 230 horizontal)
-     -
-     - 4,140
-   * - top content: 14,000 cells x 0.12 um2 and four ``fakeregfile_128x64`` (8.36 x 33.6 um)
-     -
-     - 1,680 + 1,124 = 2,804
+which is 1.49:1, 63,054 um2 (about 0.063 mm2, and 2.02 mm2 for 32
+copies), as placed in runs 5 and 6 (``runs/palatka-grid.rst``). The
+outline is derived again at RTL freeze from the measured partition at
+56%, and the die follows from the same formula.
 
-The top's content fills 44% of the band, or 27% of the band and the
-channels together, so the top has room for the LLR bus and for hold
-buffers. This outline is a first estimate. At RTL freeze it is derived
-again from the measured cell area of the synthesized partition at 56%,
-and the die follows from the same formula.
+In run 5 the top's own cells, taps and register files took 56,762 - 4 x
+12,799 = 5,566 um2. The band holds 35.0 x 205.5 = 7,190 um2 and the two
+channels another 4,670 um2, so the top fills 77% of the band, or 47% of
+the band and the channels together. That is tighter than the plan's 27%
+and leaves less room for hold buffers, which is one more reason the
+hold-buffer area is measured after the first hold repair.
 
 Placement
 ~~~~~~~~~
 
 The demapper sits in the west band next to the symbol pins. The four
-deinterleaver register files stand at the band's north end under the
-LLR pins, spread so that no single VDD bump feeds all four, and the
-240-bit LLR bus runs north along the band, registered at both ends. The
-ring node and the test control sit at the band's south end by the ring
-pins.
+deinterleaver register files stand in two rows at the band's north end
+under the LLR pins, spread so that no single VDD bump feeds all four,
+and the 240-bit LLR bus runs north along the band, registered at both
+ends. The ring node and the test control sit at the band's south end by
+the ring pins.
 
 ``u_dematch0`` is south-west (R0), ``u_dematch1`` north-west (MX),
 ``u_dematch2`` north-east (R180) and ``u_dematch3`` south-east (MY).
@@ -522,12 +652,13 @@ channel's south mouth and runs up the channel to the crossing and west
 to the band. Channel rows are too short for the kit's tap rule, so taps
 are placed there by script (finding B6).
 
-Inside a partition the lane and middle tables stand along the outer
-edges, and the buffer and the top table nearer the crossing corner. The
-macros' pins are all on their short west face and the macros are not
-rotated, so each macro keeps a placement-blocked access gap in front of
-that face (finding B7). Each middle walker sits between its table and
-the lanes, and the packer sits by the word pins.
+Inside a partition the two middle tables and the four lane tables stand
+on the south edge, and the buffer and the top table hang from the north
+edge near the crossing corner. The macros' pins are all on their short
+west face and the macros are not rotated, so each macro keeps a 6 um
+placement-blocked access gap in front of that face (finding B7). Each
+middle walker sits between its table and the lanes, and the packer sits
+by the word pins.
 
 Pins
 ~~~~
@@ -535,67 +666,70 @@ Pins
 In ASAP7 M4 and M6 are horizontal and M5 and M7 vertical, so pins on
 M4 and M6 lie on east and west edges and pins on M5 and M7 on north and
 south edges. The track pitches are 48 nm on M4 and M5 and 64 nm on M6
-and M7. We plan pins four tracks apart (0.192 um on M4 and M5) and go
-down to two tracks (0.096 um) where an edge segment is short. The
-top's pins cannot spread along a whole edge, because horizontal top
-wiring exists only in the band and the channels, so each group of pins
-must fit the segment where its wires can leave.
+and M7. The partition places its pins four tracks apart (0.192 um on M4
+and M5) and the top two tracks apart (0.096 um). The top's pins cannot
+spread along a whole edge, because horizontal top wiring exists only in
+the band and the channels, so each group of pins must fit the segment
+where its wires can leave.
 
-.. list-table:: Top pins (``TOP_CHAINS`` = ``DEMATCH_CHAINS`` = 12)
+.. list-table:: Top pins (``TOP_CHAINS`` = 17, ``DEMATCH_CHAINS`` = 19)
    :header-rows: 1
 
    * - edge and segment
      - ports
      - pins
-     - width needed
+     - width needed at 2 tracks
      - fits
-   * - west, band (184 um)
+   * - west, middle 60% (123 um)
      - ``sym_*``
      - 128 + 1 = 129
-     - 24.8 um at 4 M4 tracks
+     - 12.4 um on M4
      - yes
    * - north, band (35 um)
      - ``llr_*``
      - 240 + 1 = 241
-     - 46.3 um at 4 tracks, 23.1 um at 2 M5 tracks
-     - at 2 tracks only
+     - 23.1 um on M5
+     - yes
    * - north, vertical channel (10 um)
      - ``fec_*``
      - 34
-     - 6.5 um at 4 M5 tracks
+     - 3.3 um on M5
      - yes
    * - east, horizontal channel (10 um)
      - ``out_*``
      - 68
-     - 13.1 um at 4 tracks, 6.5 um at 2 M4 tracks
-     - at 2 tracks only
+     - 6.5 um on M4
+     - yes
    * - south, band (35 um)
-     - ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``rst_n``,
-       ``test_mode``, ``scan_en``, ``scan_clk0``, top scan ports
-     - 34 + 6 + 24 = 64
-     - 12.3 um at 4 M5 tracks
+     - ``ring_*``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,
+       ``scan_clk0`` .. ``scan_clk4``, ``test_mode``, ``scan_en``, top
+       scan ports
+     - 34 + 10 + 2 x 17 = 78
+     - 7.5 um on M5
      - yes
    * - south, vertical channel (10 um)
-     - ``clk``, ``scan_clk1`` .. ``scan_clk4``, partition scan ports
-     - 1 + 4 + 96 = 101
-     - 9.7 um at 2 M5 tracks, or 51 on M5 and 50 on M7 at 2 tracks
-       (6.4 um)
+     - ``clk``, partition scan ports
+     - 1 + 2 x 76 = 153
+     - 93 on M5 (8.9 um) and 60 on M7 (7.7 um)
      - on M5 and M7
 
-The top has 637 pins. Two segments are tight. The LLR pins need two
-tracks on M5 to stay within the band, because pins that spread over
-``u_dematch1`` could not reach the band. The vertical channel's south
-mouth takes the partitions' scan ports and needs M5 and M7. With about
-9 um usable there, it holds 93 pins on M5 and 70 on M7 at two tracks,
-so up to 19 chains per partition. A larger chain count would move the
-partitions' scan ports into the band.
+The top has 703 pins. Two segments are tight. The LLR pins must stay
+within the band, because pins that spread over ``u_dematch1`` could not
+reach the band. The vertical channel's south mouth takes ``clk`` and the
+partitions' 152 scan pins and needs both M5 and M7. With about 9 um
+usable it holds 93 pins on M5 and 70 on M7, 163 in all, so 19 chains
+per partition leave 10 pins spare. A twentieth chain would still fit
+with 2 to spare, and a larger count would move the partitions' scan
+ports into the band. All five scan clocks now enter in the band, which
+frees the channel for the scan ports.
 
 The partition's pins follow from the orientations. We name its edges
-in its own frame. Its south edge lies on the die edge in all four
-copies, and its west edge does in ``u_dematch2`` and ``u_dematch3``,
-so the top could not reach pins there. All partition pins are
-therefore on its east edge, which faces the vertical channel, and its
-north edge, which faces the horizontal channel.
+in its own frame. The partitions touch the die's north and south edges,
+so the partition's south edge lies on a die edge in all four copies,
+and its west edge lies on the die's east edge in ``u_dematch2`` and
+``u_dematch3``. The top could not reach a pin on either. All partition
+pins are therefore on its east edge, which faces the vertical channel,
+and its north edge, which faces the horizontal channel.
 
 .. list-table:: Partition pins (own frame, as placed for ``u_dematch0``)
    :header-rows: 1
@@ -604,29 +738,27 @@ north edge, which faces the horizontal channel.
      - ports
      - pins
      - width needed at 4 tracks
-   * - east (87 um, M4 and M6), north end
-     - ``word_*``, ``word_ready``, ``clk``, ``rst_n``
-     - 68 + 1 + 2 = 71
-     - 13.6 um
-   * - east, south end
-     - ``scan_in``, ``scan_out``, ``scan_clk``, ``scan_en``,
-       ``test_mode``
-     - 24 + 3 = 27
-     - 5.2 um
-   * - north (115 um, M5), east end
-     - ``amp_*``, ``deal_enable``
-     - 35 + 1 = 36
-     - 6.9 um
-   * - north
-     - ``ring_*``, ``ring_clk``, ``ring_rst_n``
-     - 34 + 2 = 36
-     - 6.9 um
+   * - north (130.95 um, M5), east 30%
+     - ``clk``, ``ring_clk``, ``scan_clk``, ``deal_enable``, ``amp_*``
+     - 3 + 1 + 35 = 39
+     - 7.5 um
+   * - east (97.74 um, M4 and M6), north 45%
+     - ``word_*``, ``word_ready``
+     - 68 + 1 = 69
+     - 13.2 um
+   * - east, south 45%
+     - ``ring_*``, ``rst_n``, ``ring_rst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 34 + 4 + 2 x 19 = 76
+     - 14.6 um
 
-The partition has 170 pins and uses less than a quarter of either
-edge. The scan pins at the south end of the east edge land at the
-vertical channel's south mouth for ``u_dematch0`` and ``u_dematch3``,
-and at the crossing for the two north copies, whose chains run down
-the channel as feedthroughs.
+The partition has 184 pins and each group uses a third of its segment
+at most. The amplitude, word and clock pins sit at the corner that faces
+the channel crossing. The ring and scan pins sit low on the east edge,
+so in the R0 and MY copies (``u_dematch0`` and ``u_dematch3``) they land
+near the vertical channel's south mouth, by the top's pins. In the MX
+and R180 copies the same pins lie near the channel's north mouth, and
+their wires run down the vertical channel as feedthroughs.
 
 Routing layers and grid
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -682,8 +814,14 @@ Both sides keep more than 150 ps. The minimum input delay at the
 partition is 0, which is pessimistic by the partition's insertion
 delay, and costs a few hold buffers on its 37 registered inputs. These
 buffers are counted in the hold-buffer check. The sum over the
-boundary is checked by flat timing of the routed top with the
-partitions' parasitics.
+boundary is to be checked by flat timing of the routed top with the
+partitions' parasitics, which is not built yet.
+
+The partition's ring ports get 5 ns outside, as at the top, and every
+port gets 2.5 ns in shift and capture. At placement, with ideal clocks
+at SS and 5% OCV, the partition meets ``core_clk`` with +76 ps after the
+constraint fixes. This is an estimate, and the top's current figure is
+kept in ``runs/runs.rst``.
 
 The top's ports have the specification's budgets.
 
@@ -708,6 +846,12 @@ The top's ports have the specification's budgets.
    * - every port in shift and capture
      - 2.5 ns
      - south for the scan ports
+
+At both levels every input is driven by a ``BUFx4_ASAP7_75t_R`` and every
+output drives 10 fF, in every mode. The load is about 55 um of wire at
+0.173 fF/um plus one buffer input, which covers a partition port's run
+through the crossing and a top port's run to a neighbour's first
+buffer.
 
 Power and IR drop
 -----------------
@@ -735,15 +879,26 @@ add, so the limit is shared out.
      - 0.4%
 
 An earlier split of 1.8% and 0.6% failed (finding B1). With VDD and VSS
-alternating at 50 um, each rail has one bump per 2 x 50 x 50 =
-5,000 um2, about 10 bumps per rail over the die. That is twice the area
+in alternate columns at 50 um, each rail has one bump per 2 x 50 x 50 =
+5,000 um2, 12 bumps per rail over the present die. That is twice the area
 per bump of the case in the kit's notes that read 1.3%, and the die
 runs near 2 W/mm2, so the top would have read about 3%. The partition's
 0.6% was about three times what a block of its size drops from its
-pins to its cells, so we moved 0.2% to the top. The top's share stays the hard one. We therefore run
-M8/M9 straps at bump width through every bump, make M7 dense over the
-partitions, spread the deinterleaver's register files over different
-bumps, and check IR on the first floorplan.
+pins to its cells, so we moved 0.2% to the top. The top's share stays
+the hard one. We therefore run M8/M9 straps at bump width through every
+bump, make M7 dense over the partitions, spread the deinterleaver's
+register files over different bumps, and check IR on the first
+floorplan.
+
+The first estimate on the top's floorplan reads 1.02% on VDD and 1.94%
+on VSS against the top's 2.0% (run 6, ``runs/palatka-grid.rst``). It
+feeds 16 um bumps at 50 um pitch from (25, 25) um, with VDD in the even
+columns, and takes the top's cells at default activity and the SRAMs at
+their figures below. It rests on typical-only SRAM views and default
+activity, so it is an estimate, and it has not been checked against the
+sustained workload. VSS is the worse rail because the nearest VSS
+column runs 50 to 65 um east of the deinterleaver files. The
+partition's own drop has not been computed yet.
 
 SRAM power
 ~~~~~~~~~~
@@ -780,10 +935,10 @@ is a tenth of these figures.
      - 1.0
    * - SP 256x32 (``fakeram7_256x32``)
      - 2.0
-     - 2
+     - 4
      -
-     - 16.0
-     - 1.6
+     - 32.0
+     - 3.2
    * - SP 128x64 (``fakeram7_128x64``)
      - 2.0
      - 1
@@ -792,10 +947,10 @@ is a tenth of these figures.
      - 0.8
    * - total
      -
-     - 14.5 mW
+     - 18.5 mW
      - 12.0 mW
-     - 70.0
-     - 7.0
+     - 86.0
+     - 8.6
 
 The kit's SRAM timing views carry 1.345 pJ of placeholder energy on
 each clock edge, which at 1 GHz is about 2.8 mW per single-port macro
@@ -825,7 +980,7 @@ included, against the specification's 8% (finding B4). We keep under
   on nearby clock branches and the skew that the shift paths must
   cover stays small.
 - The hold-buffer area is measured at each level after the first hold
-  repair.
+  repair. This check is not built yet.
 
 Risks
 -----
@@ -846,7 +1001,8 @@ Risks
        at both ends, LLR pins at two tracks within the band
    * - Stagger boundary in shift
      - No chain crosses a group, and ``scan_en`` changes only while no
-       clock is high
+       clock is high. Functional ports that several groups use are to be
+       timed against each group's own clock
    * - Capture across five groups
      - One capture clock, ``scan_clk0``, reaches all groups through
        the top's clock muxes
@@ -859,11 +1015,14 @@ Risks
      - Dealer and merger at the channel crossing, only ``out_*`` along a
        channel
    * - Scan pins at the vertical channel's south mouth
-     - Pins on M5 and M7 at two tracks, at most 19 chains per
-       partition
+     - Pins on M5 and M7 at two tracks, scan clocks moved to the band,
+       at most 20 chains per partition
+   * - Top's cells in a 35 um band
+     - Settings copied per half of the demapper, a reset stage per
+       unit, and hold-buffer area measured after the first hold repair
    * - SRAMs as unknown sources in test
      - Test bypass in each SRAM wrapper, with the address and enables
        folded into the captured data
    * - One lane leaves no spare cycle
-     - One lane taken only after a 200-frame sustained run without a
-       lost cycle
+     - Four lanes taken by the lane rule. One lane would need a
+       200-frame sustained run without a lost cycle
