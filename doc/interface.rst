@@ -357,8 +357,7 @@ A node refuses, with ``err``, an access
   starts before the answer leaves,
 - to a table while its partition is not idle,
 - to an unmapped address, a write to a read-only register, or a write
-  of ``DELAY`` with a field of 0.
-
+  of ``DELAY`` with a field of 0,
 - while the node's previous access has not finished its handshake,
   which cannot happen with packets at least 8 cycles apart and both
   clocks at their nominal periods.
