@@ -60,18 +60,18 @@ module demap (
   // straight, and no path that crosses the band does logic on the way.
   logic [5:0][16:0] difference [2][2];
   logic [5:0][14:0] bound [2][2];
-  logic [3:0]       shift_coarse [2];
-  logic [3:0]       shift_fine [2];
-  logic [14:0]      over_mask [2];
+  logic [3:0]       shift_local [2];
+  logic [3:0]       shift_coarse [4];
+  logic [3:0]       shift_fine [4];
+  logic [14:0]      over_mask [4];
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic [63:0] prior_local [2];
-    logic [3:0]  shift_local;
 
     always_ff @(posedge clk) begin
       prior_local[0] <= prior_x;
       prior_local[1] <= prior_y;
-      shift_local <= llr_shift;
+      shift_local[h] <= llr_shift;
     end
 
     for (genvar p = 0; p < 2; p++) begin : g_prior
@@ -120,15 +120,19 @@ module demap (
       end
     end
 
-    // Shift as one-hot groups. Bit t of the mask marks LLR bit t + 4 as
-    // lying above the output field.
+  end
+
+  // Shift as one-hot groups, one decode for every four slices, because each
+  // decoded bit drives every LLR of its slices in the last stage. Bit t of
+  // the mask marks LLR bit t + 4 as lying above the output field.
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
     always_ff @(posedge clk) begin
       for (int step = 0; step < 4; step++) begin
-        shift_coarse[h][step] <= shift_local[3:2] == 2'(step);
-        shift_fine[h][step] <= shift_local[1:0] == 2'(step);
+        shift_coarse[q][step] <= shift_local[q/2][3:2] == 2'(step);
+        shift_fine[q][step] <= shift_local[q/2][1:0] == 2'(step);
       end
       for (int t = 0; t < 15; t++) begin
-        over_mask[h][t] <= 5'(t) >= 5'(shift_local);
+        over_mask[q][t] <= 5'(t) >= 5'(shift_local[q/2]);
       end
     end
   end
@@ -137,6 +141,7 @@ module demap (
   for (genvar d = 0; d < 16; d++) begin : g_slice
     localparam int POLARIZATION = d / 2 % 2;
     localparam int HALF = d / 8;
+    localparam int QUARTER = d / 4;
 
     demap_slice u_slice (
       .clk          (clk),
@@ -144,9 +149,9 @@ module demap (
       .gain         (POLARIZATION == 1 ? gain_y : gain_x),
       .difference   (difference[HALF][POLARIZATION]),
       .bound        (bound[HALF][POLARIZATION]),
-      .shift_coarse (shift_coarse[HALF]),
-      .shift_fine   (shift_fine[HALF]),
-      .over_mask    (over_mask[HALF]),
+      .shift_coarse (shift_coarse[QUARTER]),
+      .shift_fine   (shift_fine[QUARTER]),
+      .over_mask    (over_mask[QUARTER]),
       .llr          (llr_data[15*d +: 15])
     );
   end

@@ -424,11 +424,20 @@ module packer #(
   end
 
   always_ff @(posedge clk) begin
-    if (send) begin
-      word_data <= store[read_slot];
+    if (!rst_n) begin
+      word_first <= 1'b0;
+      word_last <= 1'b0;
+      word_error <= 1'b0;
+    end else if (send) begin
       word_first <= send_first;
       word_last <= send_last;
       word_error <= send_last && error[out_parity];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      word_data <= store[read_slot];
       frame_bad <= error[out_parity];
     end
   end

@@ -76,10 +76,24 @@ module seq_store #(
       .gclk    (slot_clock)
     );
 
+    // Index the part-select by constants only. With a variable index the
+    // elaborated netlist selects from a negative base, which Verilator reads
+    // as base zero. Lanes never share a block, so their types can be ORed.
     always_ff @(posedge slot_clock) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (stage_valid[lane] && (stage_block[lane][6:4] == 3'(slot))) begin
-          bits[2*stage_block[lane][3:0] +: 2] <= stage_type[lane];
+      for (int position = 0; position < 16; position++) begin
+        logic       hit;
+        logic [1:0] value;
+
+        hit = 1'b0;
+        value = 2'b00;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (stage_valid[lane] && (stage_block[lane] == {3'(slot), 4'(position)})) begin
+            hit = 1'b1;
+            value = value | stage_type[lane];
+          end
+        end
+        if (hit) begin
+          bits[2*position +: 2] <= value;
         end
       end
     end
