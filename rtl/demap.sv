@@ -61,9 +61,6 @@ module demap (
   logic [5:0][16:0] difference [2][2];
   logic [5:0][14:0] bound [2][2];
   logic [3:0]       shift_local [2];
-  logic [3:0]       shift_coarse [4];
-  logic [3:0]       shift_fine [4];
-  logic [14:0]      over_mask [4];
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic [63:0] prior_local [2];
@@ -122,26 +119,10 @@ module demap (
 
   end
 
-  // Shift as one-hot groups, one decode for every four slices, because each
-  // decoded bit drives every LLR of its slices in the last stage. Bit t of
-  // the mask marks LLR bit t + 4 as lying above the output field.
-  for (genvar q = 0; q < 4; q++) begin : g_quarter
-    always_ff @(posedge clk) begin
-      for (int step = 0; step < 4; step++) begin
-        shift_coarse[q][step] <= shift_local[q/2][3:2] == 2'(step);
-        shift_fine[q][step] <= shift_local[q/2][1:0] == 2'(step);
-      end
-      for (int t = 0; t < 15; t++) begin
-        over_mask[q][t] <= 5'(t) >= 5'(shift_local[q/2]);
-      end
-    end
-  end
-
   // slices, dimension d = (s*2 + p)*2 + q
   for (genvar d = 0; d < 16; d++) begin : g_slice
     localparam int POLARIZATION = d / 2 % 2;
     localparam int HALF = d / 8;
-    localparam int QUARTER = d / 4;
 
     demap_slice u_slice (
       .clk          (clk),
@@ -149,9 +130,7 @@ module demap (
       .gain         (POLARIZATION == 1 ? gain_y : gain_x),
       .difference   (difference[HALF][POLARIZATION]),
       .bound        (bound[HALF][POLARIZATION]),
-      .shift_coarse (shift_coarse[QUARTER]),
-      .shift_fine   (shift_fine[QUARTER]),
-      .over_mask    (over_mask[QUARTER]),
+      .llr_shift    (shift_local[HALF]),
       .llr          (llr_data[15*d +: 15])
     );
   end

@@ -10,11 +10,26 @@ module demap_slice (
   input  logic [7:0]       gain,
   input  logic [5:0][16:0] difference,
   input  logic [5:0][14:0] bound,
-  input  logic [3:0]       shift_coarse,
-  input  logic [3:0]       shift_fine,
-  input  logic [14:0]      over_mask,
+  input  logic [3:0]       llr_shift,
   output logic [14:0]      llr
 );
+
+  // Shift as one-hot groups, decoded in every slice because each decoded bit
+  // drives all three LLRs of the last stage. Bit t of the mask marks LLR bit
+  // t + 4 as lying above the output field.
+  logic [3:0]  shift_coarse;
+  logic [3:0]  shift_fine;
+  logic [14:0] over_mask;
+
+  always_ff @(posedge clk) begin
+    for (int step = 0; step < 4; step++) begin
+      shift_coarse[step] <= llr_shift[3:2] == 2'(step);
+      shift_fine[step] <= llr_shift[1:0] == 2'(step);
+    end
+    for (int t = 0; t < 15; t++) begin
+      over_mask[t] <= 5'(t) >= 5'(llr_shift);
+    end
+  end
 
   localparam int P01 = 0;
   localparam int P02 = 1;

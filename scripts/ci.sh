@@ -59,6 +59,7 @@ step equivalence-dematch make NUM_THREADS="$threads" eq-dematch EQ_NETLIST_demat
 
 # constraints and taps before routing, at every level
 step early-dematch signoff_step signoff/dematch.toml build/signoff/ci-dematch-early --early build/dematch/place.def
+step views-dematch make NUM_THREADS="$threads" abstract
 step synth-palatka make NUM_THREADS="$threads" synth-palatka
 step early-palatka signoff_step signoff/palatka.toml build/signoff/ci-palatka-early --early build/palatka/synth/palatka.v
 
