@@ -15,6 +15,23 @@ module deint (
   output logic [239:0] llr_data
 );
 
+  // The LLR bus runs from the demapper's slices along the band to the
+  // register files at its north end, so it is registered at both ends.
+  logic         in_valid;
+  logic [239:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= llr_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= llr_in_data;
+  end
+
   logic [6:0] write_pointer;
   logic [6:0] beat_count;
   logic [6:0] beat_index;
@@ -57,11 +74,11 @@ module deint (
       beat_count <= 7'd0;
       read_valid <= 1'b0;
     end else begin
-      read_valid <= llr_in_valid && filled;
-      if (llr_in_valid) begin
+      read_valid <= in_valid && filled;
+      if (in_valid) begin
         write_pointer <= write_pointer + 7'd1;
       end
-      if (llr_in_valid && beat_index != 7'd127) begin
+      if (in_valid && beat_index != 7'd127) begin
         beat_count <= beat_index + 7'd1;
       end else begin
         beat_count <= beat_index;
@@ -79,16 +96,16 @@ module deint (
       .clk       (clk),
       .test_mode (test_mode),
       .scan_en   (scan_en),
-      .wen       (llr_in_valid),
+      .wen       (in_valid),
       .waddr     (write_pointer),
-      .wdata     ({4'b0000, llr_in_data[60*k +: 60]}),
-      .ren       (llr_in_valid),
+      .wdata     ({4'b0000, in_data[60*k +: 60]}),
+      .ren       (in_valid),
       .raddr     (read_address),
       .rdata     (read_data[k])
     );
 
     // read and write never share an address in one cycle
-    address_check : assert property (@(posedge clk) disable iff (!rst_n) llr_in_valid |-> read_address != write_pointer);
+    address_check : assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> read_address != write_pointer);
   end
 
   // port registers

@@ -4,7 +4,7 @@ package palatka_pkg;
   localparam int BOTTOM_LANES = 4;
 
   // scan chains per shift group
-  localparam int TOP_CHAINS = 18;
+  localparam int TOP_CHAINS = 19;
   localparam int DEMATCH_CHAINS = 19;
   localparam int TOP_SCAN_PORTS = TOP_CHAINS + 4 * DEMATCH_CHAINS;
 
