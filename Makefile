@@ -115,9 +115,13 @@ ir-palatka: build/palatka/repair.odb build/dematch/reports/power.txt flow/ir.tcl
 	$(call run_layout,palatka,flow/ir.tcl,build/palatka/ir.log,CORNERS=tt)
 	$(call ir_summary,build/palatka/ir.log)
 
+# Test cases from the reference model
+cases:
+	python3 model/gen_cases.py
+
 # The project's test command
 ci:
 	bash scripts/ci.sh
 
-.PHONY: ci layout abstract ci-layout test-check-floorplan ir-palatka \
+.PHONY: ci cases layout abstract ci-layout test-check-floorplan ir-palatka \
     $(foreach level,$(LEVELS),layout-$(level) check-$(level) early-def-$(level))

@@ -85,6 +85,56 @@ given per run.
      - 0.100
      - 56,762
      - `palatka-grid`_
+   * - 7
+     - palatka
+     - 4 lanes, 17 top chains, per-half configuration copies
+     - reports
+     - -494.7
+     - -64,909
+     - -10.2
+     - 0.099
+     - 
+     - `palatka-timing`_
+   * - 8
+     - palatka
+     - 4 lanes, 17 top chains, reset stages
+     - reports
+     - -114.6
+     - -4,080
+     - -12.2
+     - 0.099
+     - 
+     - `palatka-timing`_
+   * - 9
+     - palatka
+     - 4 lanes, 17 top chains, shift decode per quarter
+     - reports
+     - -201.8
+     - -4,352
+     - -13.3
+     - 0.099
+     - 
+     - `palatka-timing`_
+   * - 10
+     - palatka
+     - 4 lanes, 18 top chains, shift decode per slice
+     - reports
+     - -85.2
+     - -221.5
+     - -13.2
+     - 0.099
+     - 
+     - `palatka-timing`_
+   * - 11
+     - palatka
+     - 4 lanes, 19 top chains, LLR bus registered at both ends
+     - reports
+     - -49.1
+     - -277.8
+     - -12.9
+     - 0.099
+     - 
+     - `palatka-timing`_
 
 WNS and TNS are those of ``core_clk``. The hold column is the worst
 ``core_clk`` hold endpoint, a port register with zero input delay and an
@@ -97,3 +147,4 @@ stops on 70 unconstrained endpoints, described in `palatka-grid`_.
 .. _dematch-chains: dematch-chains.rst
 .. _dematch-4-lanes: dematch-4-lanes.rst
 .. _palatka-grid: palatka-grid.rst
+.. _palatka-timing: palatka-timing.rst
