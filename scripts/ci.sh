@@ -54,11 +54,14 @@ step layout-dematch make NUM_THREADS="$threads" ci-layout
 # the floorplan check must fail on its bad input
 step check-floorplan-bad make test-check-floorplan
 
-# the placed partition's netlist against the RTL
-step equivalence-dematch make NUM_THREADS="$threads" eq-dematch EQ_NETLIST_dematch=build/dematch/place.v
+# scan chains stitched by location after global placement, and repair
+step chains-dematch make NUM_THREADS="$threads" build/dematch/repair.def build/dematch/repair.v
+
+# the placed partition's last netlist against the RTL
+step equivalence-dematch make NUM_THREADS="$threads" eq-dematch EQ_NETLIST_dematch=build/dematch/repair.v
 
 # constraints and taps before routing, at every level
-step early-dematch signoff_step signoff/dematch.toml build/signoff/ci-dematch-early --early build/dematch/place.def
+step early-dematch signoff_step signoff/dematch.toml build/signoff/ci-dematch-early --early build/dematch/repair.def
 step views-dematch make NUM_THREADS="$threads" abstract
 step synth-palatka make NUM_THREADS="$threads" synth-palatka
 step early-palatka signoff_step signoff/palatka.toml build/signoff/ci-palatka-early --early build/palatka/synth/palatka.v
