@@ -48,3 +48,23 @@ xcheck: $(addprefix xcheck-,$(XCHECK_LEVELS))
 units: bypass xcheck
 
 .PHONY: units bypass bypass-verilator bypass-sim xcheck $(addprefix xcheck-,$(XCHECK_LEVELS))
+
+# The top-level testbench in the four-state simulator, every run of designs/palatka.json
+BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("designs/palatka.json"))["bench"]["plusargs"]))')
+BENCH_SOURCES = $(call design_sources,palatka) $(MACRO_MODELS) tb/palatka_tb.sv
+
+bench-sim:
+	@mkdir -p $(UNITS_BUILD)/bench
+	@for run in $(BENCH_RUNS); do \
+	    args="$$(echo $$run | tr ',' ' ') +period_ns=1"; \
+	    log=$(UNITS_BUILD)/bench/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
+	    $(call run_sim_args,palatka_tb,$(BENCH_SOURCES),$(CELL_LIBRARIES),$$args,$$log); \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
+	        echo "$$run passed"; \
+	    else \
+	        tail -5 $$log; echo "$$run FAILED"; exit 1; \
+	    fi; \
+	done
+
+.PHONY: bench-sim
