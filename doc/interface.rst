@@ -356,8 +356,9 @@ A node refuses, with ``err``, an access
 - while its core domain is in reset, or across a core reset that
   starts before the answer leaves,
 - to a table while its partition is not idle,
-- to an unmapped address, a write to a read-only register, or a write
-  of ``DELAY`` with a field of 0,
+- to an unmapped address, a write to a read-only register, a write of
+  ``DELAY`` with a field of 0, or a write of ``PAYLOAD_BITS`` above
+  1,984,
 - while the node's previous access has not finished its handshake,
   which cannot happen with packets at least 8 cycles apart and both
   clocks at their nominal periods.
@@ -454,7 +455,7 @@ Partition registers (hops 1 to 4)
      - ``PAYLOAD_BITS``
      - RW
      - 1452
-     - 11:0
+     - 11:0, at most 1,984 (31 words); a larger value is refused
    * - 0x002
      - ``STATUS``
      - RO

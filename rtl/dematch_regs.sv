@@ -54,6 +54,7 @@ module dematch_regs
   logic             register_hit;
   logic             table_hit;
   logic             read_only;
+  logic             value_refused;
   logic [63:0]      register_value;
   logic [LANES-1:0] bottom_select;
   logic [1:0]       middle_select;
@@ -61,6 +62,10 @@ module dematch_regs
 
   assign target = cfg_addr[11:8];
   assign index = cfg_addr[7:0];
+
+  // The word store holds 32 words, so a frame must leave room for the
+  // next frame's early words; longer payloads are refused.
+  assign value_refused = cfg_write && (cfg_addr == 12'h001) && (cfg_wdata[11:0] > 12'(PAYLOAD_BITS_MAX));
 
   always_comb begin
     register_hit = 1'b0;
@@ -146,7 +151,7 @@ module dematch_regs
       if (cfg_req) begin
         if (register_hit) begin
           cfg_done <= 1'b1;
-          if (cfg_write && !read_only) begin
+          if (cfg_write && !read_only && !value_refused) begin
             payload_bits <= cfg_wdata[11:0];
           end
         end else if (table_hit && idle) begin
@@ -173,7 +178,7 @@ module dematch_regs
       table_we <= cfg_write;
       table_address <= index;
       table_wdata <= cfg_wdata;
-      cfg_err <= !(register_hit && !(cfg_write && read_only)) && !(table_hit && idle);
+      cfg_err <= (!(register_hit && !(cfg_write && read_only)) && !(table_hit && idle)) || value_refused;
       cfg_rdata <= register_value;
       read_source <= (|middle_select) ? 2'd1 : top_select ? 2'd2 : 2'd0;
       read_lane <= target[3] ? target[1:0] : 2'd0;

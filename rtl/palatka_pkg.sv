@@ -12,6 +12,7 @@ package palatka_pkg;
   localparam int FRAME_BEATS = 64;
   localparam int FRAME_BLOCKS = 256;
   localparam int PAYLOAD_BITS_RESET = 1452;
+  localparam int PAYLOAD_BITS_MAX = 1984;
 
   // ring
   localparam int RING_NODE_LATENCY = 16;
