@@ -45,8 +45,9 @@ step signoff-dematch-rtl signoff_step signoff/dematch.toml build/signoff/ci-dema
 step signoff-palatka-rtl signoff_step signoff/palatka.toml build/signoff/ci-palatka-rtl \
     --only lock,design,bench,coverage,mutants
 
-# own unit and four-state checks
+# own unit and four-state checks, and the testbench in the four-state simulator
 step units make units
+step bench-four-state make bench-sim
 
 # the partition through global placement, its constraints, macros and supplies
 step layout-dematch make NUM_THREADS="$threads" ci-layout
