@@ -5,8 +5,13 @@
 
 LAYPNR ?= laypnr
 
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+# The sink slew aim (ps) stays under the 60 ps that a clock pin may see at
+# TT, and the skew bound under the 30 ps allowed at the port registers.
+CLOCK_TREE_OPTIONS ?= -max_skew 25 -max_sink_slew 50
+
 # run_layout LEVEL SCRIPT LOG [VARIABLES]
-run_layout = $(4) LEVEL=$(1) NUM_THREADS=$(NUM_THREADS) NETLIST=$(NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) \
+run_layout = $(4) LEVEL=$(1) CLOCK_TREE_OPTIONS='$(CLOCK_TREE_OPTIONS)' NUM_THREADS=$(NUM_THREADS) NETLIST=$(NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) \
     $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) $(2) > $(3) 2>&1 || { tail -20 $(3); false; }
 
 # Messages after which a stage is not to be trusted: a constraint that names
