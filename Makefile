@@ -1,4 +1,4 @@
-# Palatka-PSD: synthesis, layout through placement, and the layout checks
+# Palatka-PSD: synthesis, layout to GDS, and the layout checks
 
 SHELL := /bin/bash
 NUM_THREADS ?= 8
@@ -45,6 +45,23 @@ $(eval $(call stage_rules,$(1),pdn,build/$(1)/tap.odb))
 $(eval $(call stage_rules,$(1),place,build/$(1)/pdn.odb))
 $(eval $(call stage_rules,$(1),scan_stitch,build/$(1)/place.odb))
 $(eval $(call stage_rules,$(1),repair,build/$(1)/scan_stitch.odb))
+$(eval $(call stage_rules,$(1),cts,build/$(1)/repair.odb tools/layout.mk))
+$(eval $(call stage_rules,$(1),global_route,build/$(1)/cts.odb))
+$(eval $(call stage_rules,$(1),route,build/$(1)/global_route.odb))
+$(eval $(call stage_rules,$(1),fill,build/$(1)/route.odb))
+$(eval $(call stage_rules,$(1),final,build/$(1)/fill.odb))
+
+# The final stage writes its DEF and netlist beside the database.
+build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;
+
+# GDS: the routed DEF with the kit's cell layouts merged in
+build/$(1)/final.gds: build/$(1)/final.def flow/gds.py
+	LEVEL=$(1) DEF=$$< GDS=$$@ klayout -zz -r flow/gds.py > $$@.log 2>&1 || { tail -20 $$@.log; false; }
+
+build/$(1)/$(1)-final.png: build/$(1)/final.def flow/picture.tcl
+	LEVEL=$(1) DEF=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $$@.log 2>&1
+
+final-$(1): build/$(1)/final.gds build/$(1)/final.v build/$(1)/$(1)-final.png
 
 build/$(1)/report.sha256: FORCE $(call flow_common,$(1)) flow/report.tcl build/$(1)/repair.odb
 	$$(stamp)
@@ -124,4 +141,4 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: ci cases layout abstract ci-layout test-check-floorplan ir-palatka \
-    $(foreach level,$(LEVELS),layout-$(level) check-$(level) early-def-$(level))
+    $(foreach level,$(LEVELS),layout-$(level) check-$(level) early-def-$(level) final-$(level))

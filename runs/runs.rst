@@ -1,11 +1,17 @@
 Layout runs
 ===========
 
-Every run below went through placement only (no clock tree, no routing).
-Timing is at placement, with ideal clocks, estimated wires, the flow SDC,
+Runs 1 to 11 went through placement only (no clock tree, no routing).
+Their timing is at placement, with ideal clocks, estimated wires, the flow SDC,
 5% OCV, 10% on the SRAMs and the clock uncertainties. Setup is read at SS
 and hold at FF. The SRAMs and, at the top, the partitions rest on
 typical-only or abstract views, so every figure here is an estimate.
+
+Runs 12 to 14 went on to GDS. The slacks of runs 12 and 13 are those of
+the sign-off command, on extracted wires with propagated clocks, over
+every mode at SS and FF. Run 14 gives the flow's own final timing, with
+the flow SDC. The overflow of these runs is the global router's, and the
+DRC column counts the detailed router's markers.
 
 The netlists were synthesized from the RTL of the day with the project's
 synthesis script, outside the repository, because the checked-in netlist
@@ -23,6 +29,7 @@ given per run.
      - TNS (ps)
      - hold at FF (ps)
      - overflow
+     - DRC
      - area (um2)
      - record
    * - 1
@@ -34,6 +41,7 @@ given per run.
      - 
      - 0.099
      - 
+     - 
      - `dematch-chains`_
    * - 2
      - dematch
@@ -43,6 +51,7 @@ given per run.
      - -58.5
      - -8.3
      - 0.099
+     - 
      - 6,209
      - `dematch-chains`_
    * - 3
@@ -53,6 +62,7 @@ given per run.
      - 0
      - -8.4
      - 0.100
+     - 
      - 7,150
      - `dematch-4-lanes`_
    * - 4
@@ -64,6 +74,7 @@ given per run.
      - 
      - 0.100
      - 
+     - 
      - `palatka-grid`_
    * - 5
      - palatka
@@ -73,6 +84,7 @@ given per run.
      - 
      - 
      - 0.100
+     - 
      - 56,762
      - `palatka-grid`_
    * - 6
@@ -83,6 +95,7 @@ given per run.
      - 
      - -8.7
      - 0.100
+     - 
      - 56,762
      - `palatka-grid`_
    * - 7
@@ -94,6 +107,7 @@ given per run.
      - -10.2
      - 0.099
      - 
+     - 
      - `palatka-timing`_
    * - 8
      - palatka
@@ -103,6 +117,7 @@ given per run.
      - -4,080
      - -12.2
      - 0.099
+     - 
      - 
      - `palatka-timing`_
    * - 9
@@ -114,6 +129,7 @@ given per run.
      - -13.3
      - 0.099
      - 
+     - 
      - `palatka-timing`_
    * - 10
      - palatka
@@ -123,6 +139,7 @@ given per run.
      - -221.5
      - -13.2
      - 0.099
+     - 
      - 
      - `palatka-timing`_
    * - 11
@@ -134,9 +151,43 @@ given per run.
      - -12.9
      - 0.099
      - 
+     - 
      - `palatka-timing`_
+   * - 12
+     - dematch
+     - 4 lanes, 19 chains
+     - GDS, sign-off
+     - +83.9
+     - 0
+     - +9.0
+     - 0 (global route)
+     - 0
+     - 7,460
+     - `dematch-first-signoff`_
+   * - 13
+     - dematch
+     - 4 lanes, 19 chains, SRAM clock buffers beside their leaf
+     - GDS, layout, timing, power and IR checks
+     - +91.4
+     - 0
+     - +8.8
+     - 0 (global route)
+     - 0
+     - 7,490
+     - `dematch-first-signoff`_
+   * - 14
+     - dematch
+     - 4 lanes, 19 chains, new netlist after a lane RTL change
+     - GDS
+     - +53.5
+     - 0
+     - +9.3
+     - 0 (global route)
+     - 0
+     - 7,472
+     - `dematch-first-signoff`_
 
-WNS and TNS are those of ``core_clk``. The hold column is the worst
+For the placed runs, WNS and TNS are those of ``core_clk`` and the hold column is the worst
 ``core_clk`` hold endpoint, a port register with zero input delay and an
 ideal clock. Blank cells were not read for that run. The clock-mux gating checks and the scan-clock
 groups, which are larger still, are discussed in the records. The area
@@ -148,3 +199,4 @@ stops on 70 unconstrained endpoints, described in `palatka-grid`_.
 .. _dematch-4-lanes: dematch-4-lanes.rst
 .. _palatka-grid: palatka-grid.rst
 .. _palatka-timing: palatka-timing.rst
+.. _dematch-first-signoff: dematch-first-signoff.rst

@@ -54,6 +54,13 @@ set min_routing_layer M2
 set max_routing_layer M6
 set max_clock_layer M6
 set min_clock_layer M4
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# fill: plain fillers of each Vt, since the filler must match its
+# neighbours' implant, and no decap, which placed after routing can break
+# spacing to the wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # scan
 set scan_enable_port scan_en
@@ -74,3 +81,9 @@ set sram_power_mw {fakeregfile_64x64 2.5 fakeram7_256x32 2.0 fakeram_256x64 3.0 
 # placement
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+
+# clock tree and repair (ps)
+set clock_estimate_layer M5
+set sram_clock_pins {clk wclk rclk}
+set setup_margin 10
+set hold_margin 10

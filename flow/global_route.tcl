@@ -1,0 +1,39 @@
+# Global route, repair on routed wires, antennas
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage cts
+
+set reports $build/reports
+file mkdir $reports
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_clock_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+check_antennas
+repair_antennas
+check_placement -verbose
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/setup_global_route.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_global_route.rpt
+
+save_stage global_route
