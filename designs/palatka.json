@@ -100,7 +100,8 @@
       "+test=deinterleave",
       "+test=idle_table",
       "+test=single_partition",
-      "+test=gaps +seed=1"
+      "+test=gaps +seed=1",
+      "+test=long_payload"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps"

@@ -202,7 +202,8 @@ A dealt frame is pushed into the order queue at its ``fec_first``.
   early. The dealer raises ``amp_abort`` to its partition, which ends
   the frame, returns its full word count with ``out_error`` on the last
   word, and keeps its place in the order queue. It counts in
-  ``frames_aborted``.
+  ``frames_aborted``. The missing amplitudes of an aborted frame are
+  taken as label 0.
 - A beat with ``fec_valid`` and no frame open (a missing ``fec_first``,
   or beats after beat 63) is dropped and counted in ``beats_dropped``.
 - The effective enable of partition ``k`` follows ``ENABLE[k]`` only

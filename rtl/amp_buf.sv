@@ -3,8 +3,9 @@
 // register file per frame, so the next frame can arrive while this one is
 // read. The read side keeps a two-row window and issues LANES consecutive
 // blocks per cycle to the bottom lanes while issue_allow is high. An
-// aborted frame counts as complete and its missing rows are read as they
-// stand, so every later stage still sees 256 blocks.
+// aborted frame counts as complete and its missing amplitudes read as
+// label 0, so every later stage still sees 256 blocks and never sees
+// stale or unwritten rows.
 module amp_buf #(
   parameter int LANES = palatka_pkg::BOTTOM_LANES
 ) (
@@ -32,6 +33,7 @@ module amp_buf #(
   logic [5:0]       write_beat;
   logic [31:0]      low_beat;
   logic [1:0][5:0]  rows_written;
+  logic [1:0][5:0]  rows_filled;
   logic [1:0]       half_aborted;
   logic [1:0]       half_busy;
   logic [1:0]       half_release;
@@ -40,11 +42,18 @@ module amp_buf #(
   logic close_frame;
   logic take_beat;
   logic row_write;
+  logic half_row;
+  logic buffer_write;
 
   assign start_frame = beat_valid && beat_first;
   assign close_frame = write_open && (beat_abort || start_frame);
   assign take_beat = beat_valid && !beat_first && !beat_abort && write_open;
   assign row_write = take_beat && write_beat[0];
+
+  // An abort after an odd beat writes the held beat with a zero upper half,
+  // and rows_filled marks where the zero rows start.
+  assign half_row = close_frame && write_beat[0];
+  assign buffer_write = row_write || half_row;
 
   // A first beat while a frame is still open ends that frame as if it had
   // been aborted, so the buffer never holds a frame that cannot complete.
@@ -54,6 +63,7 @@ module amp_buf #(
       write_half <= 1'b1;
       write_beat <= '0;
       rows_written <= '0;
+      rows_filled <= '0;
       half_aborted <= '0;
       half_busy <= '0;
     end else begin
@@ -61,6 +71,7 @@ module amp_buf #(
 
       if (close_frame) begin
         rows_written[write_half] <= 6'd32;
+        rows_filled[write_half] <= rows_written[write_half] + 6'(write_beat[0]);
         half_aborted[write_half] <= 1'b1;
         write_open <= 1'b0;
       end
@@ -68,6 +79,7 @@ module amp_buf #(
       if (start_frame) begin
         write_half <= !write_half;
         rows_written[!write_half] <= '0;
+        rows_filled[!write_half] <= 6'd32;
         half_aborted[!write_half] <= 1'b0;
         half_busy[!write_half] <= 1'b1;
         write_open <= 1'b1;
@@ -98,7 +110,9 @@ module amp_buf #(
   logic        fetch;
   logic        fetch_last;
   logic        tail_aborted;
+  logic        read_blank;
   logic [63:0] read_data;
+  logic [63:0] row_data;
 
   assign fetch = half_busy[read_half]
               && (read_row < rows_written[read_half])
@@ -111,9 +125,11 @@ module amp_buf #(
       read_half <= 1'b0;
       read_row <= '0;
       read_pending <= 1'b0;
+      read_blank <= 1'b0;
       tail_aborted <= 1'b0;
     end else begin
       read_pending <= fetch;
+      read_blank <= fetch && (read_row >= rows_filled[read_half]);
       if (fetch_last) begin
         read_row <= '0;
         read_half <= !read_half;
@@ -128,13 +144,16 @@ module amp_buf #(
     .clk       (clk),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .wen       (row_write),
+    .wen       (buffer_write),
     .waddr     ({write_half, write_beat[5:1]}),
-    .wdata     ({beat_data, low_beat}),
+    .wdata     ({half_row ? 32'd0 : beat_data, low_beat}),
     .ren       (fetch),
     .raddr     ({read_half, read_row[4:0]}),
     .rdata     (read_data)
   );
+
+  // missing rows of an aborted frame
+  assign row_data = read_blank ? 64'd0 : read_data;
 
   // window and group issue
   logic [63:0]  window_low;
@@ -183,12 +202,12 @@ module amp_buf #(
 
   always_ff @(posedge clk) begin
     if (read_pending && (held_after_pop == 2'd0)) begin
-      window_low <= read_data;
+      window_low <= row_data;
     end else if (pop) begin
       window_low <= window_high;
     end
     if (read_pending && (held_after_pop != 2'd0)) begin
-      window_high <= read_data;
+      window_high <= row_data;
     end
   end
 

@@ -39,8 +39,9 @@ module bottom_lane (
   );
 
   // entry decode
-  // A width above 8 is outside the code, so the block is flagged and its
-  // width clamped to keep the packer's field sizes.
+  // A width above 8 or a rank that does not fit its width is outside the
+  // code, so the block is flagged, and the width is clamped to keep the
+  // packer's field sizes.
   assign entry_width = table_rdata[11:8];
   assign clamped_width = (entry_width > 4'd8) ? 4'd8 : entry_width;
   assign rank_mask = 8'((9'd1 << clamped_width) - 9'd1);
@@ -57,7 +58,7 @@ module bottom_lane (
 
   always_ff @(posedge clk) begin
     if (read_pending) begin
-      result_ok <= table_rdata[31] && (entry_width <= 4'd8);
+      result_ok <= table_rdata[31] && (entry_width <= 4'd8) && ((table_rdata[7:0] & ~rank_mask) == 8'd0);
       result_type <= table_rdata[13:12];
       result_rank <= table_rdata[7:0] & rank_mask;
       result_width <= clamped_width;

@@ -242,7 +242,10 @@ module packer #(
           end
         endcase
 
-        if (emit[cursor]) begin
+        // Bits past the frame's word count are dropped and only counted in
+        // length. The index stops at the frame's end, so a bad frame of any
+        // length never reaches the next frame's words or skews the credit.
+        if (emit[cursor] && in_range[cursor]) begin
           word_index[cursor] <= word_index[cursor] + 8'd1;
         end
       end
@@ -251,6 +254,10 @@ module packer #(
     no_stall_check : assert property (@(posedge clk) disable iff (!rst_n)
       !(take_bottom[cursor] && stall[cursor]))
       else $error("packer: store full under block ranks");
+
+    busy_check : assert property (@(posedge clk) disable iff (!rst_n)
+      !(group_valid && (group_parity == cursor[0]) && !take_bottom[cursor]))
+      else $error("packer: block ranks for a cursor still busy with its last frame");
   end
 
   always_ff @(posedge clk) begin
