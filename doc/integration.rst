@@ -250,8 +250,8 @@ the tables hold whatever they held before. The order is:
    partitions are idle. Repeat any packet answered with ``err``.
 3. If required, read the tables back in each partition through the
    per-copy windows (0x800 and 0xC00) and at 0x300.
-4. Write ``PAYLOAD_BITS`` in each partition. The reset value, 1,452,
-   suits the shipped code.
+4. Write ``PAYLOAD_BITS`` in each partition, at most 1,984. The reset
+   value, 1,452, suits the shipped code.
 5. Write ``DEMAP_CFG``, ``PRIOR_X``, ``PRIOR_Y`` and ``DELAY`` at hop 0.
    A ``DELAY`` write restarts the deinterleaver's fill, so it belongs
    before the symbol stream is used.

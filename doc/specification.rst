@@ -163,6 +163,12 @@ ranks, then the top rank, each ``width`` bits, LSB first. Its length
 must equal ``PAYLOAD_BITS``. For the shipped code that is
 256 x 4 + 16 x 25 + 28 = 1,452 bits, or 23 words, which is not a
 multiple of 64 and so also exercises the padding of the last word.
+``PAYLOAD_BITS`` is at most 1,984 bits (31 words), because the packer's
+32-word store must hold a frame plus the next frame's early words. The
+``+test=long_payload`` run found the store overflowing with 32-word
+frames, so a larger value is refused. The packer never stores more
+than a frame's word count, whatever the length of a bad frame, and the
+missing amplitudes of an aborted frame are taken as label 0.
 
 Throughput and latency
 ----------------------
