@@ -8,6 +8,10 @@ estimate_parasitics -placement
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 repair_design
+
+# setup at SS, so the placed slack is read after sizing, as the clock tree
+# stage will see it
+repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose
