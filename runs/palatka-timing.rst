@@ -51,6 +51,15 @@ chains of 309 to 310) and from about 25,600 to 26,719 cells after
 synthesis. Hold at FF reads -12.9 ps at the port registers, which have
 zero input delay and an ideal clock, before any hold repair.
 
+A rebuild from a clean clone at six threads (run 15) read -62.6 ps on
+two paths inside one slice (``gain_local`` to ``product_2``, the
+multiply, and ``select_0_3`` to ``value_0_4``), so run 11's -49.1 ps
+rested on placement luck. The repair stage now sizes for setup at SS
+before the detailed placement. From a clean clone at eight threads the
+partition then places at +80.5 ps (run 16) and the top at +56.4 ps
+(run 17), and the top's IR estimate reads 1.11% on VDD and 1.85% on VSS
+at 99.3 mW.
+
 Not checked at this stage: hold repair, the clock tree, routing, the
 shift and capture modes at the top, and the shift-mode paths between
 groups through ports that several groups share.

@@ -186,14 +186,48 @@ given per run.
      - 0
      - 7,472
      - `dematch-first-signoff`_
+   * - 15
+     - palatka
+     - clean clone at 566f74f, 6 threads, placement without setup repair
+     - reports, IR
+     - -62.6
+     - -434.4
+     - -13.0
+     - 0.099
+     - 
+     - 
+     - `palatka-timing`_
+   * - 16
+     - dematch
+     - clean clone at 14f1ec1, 8 threads, setup repair at placement
+     - reports
+     - +80.5
+     - 0
+     - -22.1
+     - 0.099
+     - 
+     - 
+     - `palatka-timing`_
+   * - 17
+     - palatka
+     - clean clone at 14f1ec1, 8 threads, setup repair at placement
+     - reports, IR
+     - +56.4
+     - 0
+     - -13.2
+     - 0.099
+     - 
+     - 
+     - `palatka-timing`_
 
 For the placed runs, WNS and TNS are those of ``core_clk`` and the hold column is the worst
 ``core_clk`` hold endpoint, a port register with zero input delay and an
 ideal clock. Blank cells were not read for that run. The clock-mux gating checks and the scan-clock
 groups, which are larger still, are discussed in the records. The area
 of the top counts the four partitions as blocks. Every run passed
-``check_floorplan`` at the end, except run 1. The top's report stage
-stops on 70 unconstrained endpoints, described in `palatka-grid`_.
+``check_floorplan`` at the end, except run 1. Runs 4 to 6 of the top stopped in the report stage on 70
+unconstrained endpoints, described in `palatka-grid`_; the constraint
+fixes removed them from run 7 on.
 
 .. _dematch-chains: dematch-chains.rst
 .. _dematch-4-lanes: dematch-4-lanes.rst
