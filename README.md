@@ -87,6 +87,8 @@ Verilator and KLayout.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth-dematch`, `make synth-palatka` | synthesis of each level |
 | `make layout-dematch`, `make layout-palatka` | floorplan to placement, reports, picture and floorplan check |
+| `make final-dematch` | the partition's clock tree, routing, fill, final netlist and GDS |
+| `make bench-sim` | every testbench run in the four-state simulator |
 | `make units` | SRAM bypass unit test and four-state reset checks |
 
 `build/` is a link to a folder outside the repository (for example
