@@ -83,11 +83,18 @@ proc net_driver_location {net} {
   return {0 0}
 }
 
-# Each SRAM clock pin gets a buffer of its own beside the leaf buffer
-# nearest to it, driven from the same parent net. A table clock pin loads
+# Each SRAM clock pin gets a small buffer of its own, driven from the
+# parent net of the leaf buffer nearest to it. A table clock pin loads
 # 25 fF, as much as 70 flops, so on a shared leaf it broke the clock slew
-# limit. The buffer stands at the pin. Beside its leaf buffer it made a
-# cluster of strong clock cells with a worse IR drop.
+# limit. Beside its leaf buffer it made a cluster of strong clock cells with
+# a worse IR drop, and a copy of the leaf buffer (BUFx8) at the row end by
+# the macro set the worst drop of both rails. So the buffer now stands a
+# little way into the rows past the macro's halo, and a second buffer of
+# one macro two rows below the first, where the two share no rail.
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set buffer_gap [expr {round(($macro_halo + $sram_clock_buffer_gap) * [$block getDbUnitsPerMicron])}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set first_row_of [dict create]
 set leaves_of [dict create]
 foreach item $sram_clocks {
   set root [lindex $item 1]
@@ -122,7 +129,7 @@ foreach item $sram_clocks {
     }
   }
 
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$added]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$added]
   set net [odb::dbNet_create $block sram_clock_$added]
   $net setSigType CLOCK
   foreach buffer_pin [$buffer getITerms] {
@@ -133,7 +140,19 @@ foreach item $sram_clocks {
     }
   }
   $iterm connect $net
-  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
+  set macro [$iterm getInst]
+  set macro_box [$macro getBBox]
+  if {[dict exists $first_row_of [$macro getName]]} {
+    set y [expr {[dict get $first_row_of [$macro getName]] - 2 * $row_height}]
+  } else {
+    dict set first_row_of [$macro getName] $y
+  }
+  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {$x - [$buffer_master getWidth] - $buffer_gap}]
+  } else {
+    set buffer_x [expr {$x + $buffer_gap}]
+  }
+  $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
   incr added
   puts [format "cts: %s/%s on %s beside %s" [[$iterm getInst] getName] \

@@ -11,7 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.300
+# A level may ask for M5 straps denser than M6, for its short rows between
+# macros.
+if {![info exists m5_strap_pitch]} {
+  set m5_strap_pitch $strap_pitch
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -45,7 +50,11 @@ if {[info exists bump_pitch]} {
 # crosses a narrow macro once or twice, too few for its current, so each
 # SRAM gets its own fine M5 straps up to the M6 grid.
 define_pdn_grid -name srams -macro -cells {fake.*} -halo $macro_halo
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.36 -pitch 0.96 -offset 0.3
+if {![info exists sram_strap_pitch]} {
+  set sram_strap_pitch 0.96
+}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing [expr {$sram_strap_pitch / 2 - 0.12}] \
+  -pitch $sram_strap_pitch -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 

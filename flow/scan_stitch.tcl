@@ -9,6 +9,14 @@ proc port_x {bterm} {
   expr {([$box xMin] + [$box xMax]) / 2}
 }
 
+# ring_clk registers, which must not end a chain: scan_out is timed on
+# core_clk in func, so a ring register there is an unlisted crossing. No
+# chain can start on a synchronizer, whose stages are never scan flops.
+set ring_registers [dict create]
+foreach register [get_cells [all_registers -clock ring_clk]] {
+  dict set ring_registers [[sta::sta_to_db_inst $register] getName] 1
+}
+
 # scan flops
 set flops {}
 foreach inst [$block getInsts] {
@@ -53,6 +61,7 @@ if {$count > $chains * $max_chain_length} {
 set flops [lsort -integer -index 1 $flops]
 set start 0
 set lengths {}
+set moved 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
   set strip [lrange $flops $start [expr {$start + $length - 1}]]
@@ -62,6 +71,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [concat \
     [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
     [lsort -integer -index 2 -decreasing [lrange $strip $half end]]]
+
+  # The core register nearest the end of the order moves to the end.
+  set last [llength $order]
+  while {[incr last -1] >= 0} {
+    if {![dict exists $ring_registers [[lindex $order $last 0] getName]]} {
+      break
+    }
+  }
+  if {$last < 0} {
+    error "scan_stitch: chain $chain holds ring_clk registers only"
+  }
+  if {$last < [llength $order] - 1} {
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    incr moved
+  }
 
   set scan_in [$block findBTerm "$scan_in_port\[[lindex $inputs $chain]\]"]
   set net [$scan_in getNet]
@@ -88,6 +112,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $scan_out connect $net
   remove_dead_drivers $old
 }
-puts "scan_stitch: $chains chains, lengths [lsort -integer -unique $lengths]"
+puts "scan_stitch: $chains chains, lengths [lsort -integer -unique $lengths], $moved ends moved off ring_clk registers"
 
 save_stage scan_stitch

@@ -7,10 +7,10 @@ Their timing is at placement, with ideal clocks, estimated wires, the flow SDC,
 and hold at FF. The SRAMs and, at the top, the partitions rest on
 typical-only or abstract views, so every figure here is an estimate.
 
-Runs 12 to 14 went on to GDS. The slacks of runs 12 and 13 are those of
-the sign-off command, on extracted wires with propagated clocks, over
-every mode at SS and FF. Run 14 gives the flow's own final timing, with
-the flow SDC. The overflow of these runs is the global router's, and the
+Runs 12 to 14, 18 and 19 went on to GDS. The slacks of runs 12, 13 and 19
+are those of the sign-off command, on extracted wires with propagated
+clocks, over every mode at SS and FF. Runs 14 and 18 give the flow's own
+final timing, with the flow SDC. The overflow of these runs is the global router's, and the
 DRC column counts the detailed router's markers.
 
 The netlists were synthesized from the RTL of the day with the project's
@@ -219,6 +219,28 @@ given per run.
      - 
      - 
      - `palatka-timing`_
+   * - 18
+     - dematch
+     - 4 lanes, 19 chains, M5 straps at 2.7 um, BUFx4f SRAM clock buffers at the pin
+     - GDS, IR check
+     - +78.9
+     - 0
+     - +9.4
+     - 
+     - 0
+     - 7,465
+     - `dematch-second-signoff`_
+   * - 19
+     - dematch
+     - 4 lanes, 19 chains, SRAM clock buffers moved into the rows
+     - GDS, sign-off
+     - +93.9
+     - 0
+     - +8.9
+     - 0 (global route)
+     - 0
+     - 7,467
+     - `dematch-second-signoff`_
 
 For the placed runs, WNS and TNS are those of ``core_clk`` and the hold column is the worst
 ``core_clk`` hold endpoint, a port register with zero input delay and an
@@ -234,3 +256,4 @@ fixes removed them from run 7 on.
 .. _palatka-grid: palatka-grid.rst
 .. _palatka-timing: palatka-timing.rst
 .. _dematch-first-signoff: dematch-first-signoff.rst
+.. _dematch-second-signoff: dematch-second-signoff.rst

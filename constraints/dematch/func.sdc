@@ -62,8 +62,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # node's four-phase handshake (request, acknowledge and the core reset state, each into a
 # two-flop synchronizer) or to the address, data and answer that it holds stable while
 # the request is up. One core period bounds them, so the held words settle before the
-# synchronized request or acknowledge can be seen on the far side. The same bound holds a
-# ring register that ends a scan chain to scan_out, which is timed on core_clk.
+# synchronized request or acknowledge can be seen on the far side.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 1000
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 1000
@@ -75,9 +74,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 2500
 set_false_path -hold -from [get_ports scan_in*]
 
-# scan_out follows the last flop of its chain, a core or ring register, or an SRAM bypass
-# register whose clock is off in this mode. Nothing reads it here, but it is a clocked
-# port, so it is timed on core_clk with the word outputs' 400 ps and keeps its hold
-# check. A ring register at the end of a chain falls under the crossing bound above.
+# scan_out follows the last flop of its chain, a core register (the stitch never ends a
+# chain on a ring register) or an SRAM bypass register whose clock is off in this mode.
+# Nothing reads it here, but it is a clocked port, so it is timed on core_clk with the
+# word outputs' 400 ps and keeps its hold check.
 set_output_delay {*}$core -max 400 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -75,6 +75,14 @@ set tap_distance 25.0
 set grid_pin_layer M6
 set strap_pitch 5.4
 
+# Rows between the macros are 4 to 5 um long. With one M5 strap of each net
+# every 5.4 um, a row end by a macro hung up to 4.5 um of rail from its
+# strap, so M5 runs at half the M6 pitch. Over the SRAMs the M5 straps are
+# twice as dense as the grid's default, because the register file's 2.5 mW
+# reached M6 through too few of them.
+set m5_strap_pitch 2.7
+set sram_strap_pitch 0.48
+
 # power: SRAM figures at full access, mW
 set sram_power_mw {fakeregfile_64x64 2.5 fakeram7_256x32 2.0 fakeram_256x64 3.0 fakeram7_128x64 2.0}
 
@@ -85,5 +93,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 # clock tree and repair (ps)
 set clock_estimate_layer M5
 set sram_clock_pins {clk wclk rclk}
+set sram_clock_buffer BUFx4f_ASAP7_75t_R
+set sram_clock_buffer_gap 1.35
 set setup_margin 10
 set hold_margin 10
