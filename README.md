@@ -14,13 +14,13 @@ copies of the block.
 deinterleaver register files, and the four partitions around the channel
 crossing](runs/palatka-place.png)
 
-**Status: not signed off.** Both levels are synthesized, scan-stitched and
-placed at 1.0 GHz. The partition is also routed to GDS, and its first whole
-sign-off run passed 22 checks and missed four, each listed in
-[signoff/pending](signoff/pending). The top is not routed yet. The placed
-figures below come from a rebuild of commit `14f1ec1` from a clean clone
-(runs 16 and 17 in [runs/runs.rst](runs/runs.rst)), the routed ones from
-run 12. Every timing and power
+**Status: the partition `dematch` signs off (SIGNOFF PASS at commit
+`e9ae560`, run 19); the block is not signed off.** Both levels are
+synthesized, scan-stitched and placed at 1.0 GHz, and the partition is
+routed to GDS. The top is not routed yet. The placed figures below come from
+a rebuild of commit `14f1ec1` from a clean clone (runs 16 and 17 in
+[runs/runs.rst](runs/runs.rst)), the partition's routed figures from its
+sign-off run 19 ([runs/dematch-second-signoff.rst](runs/dematch-second-signoff.rst)). Every timing and power
 figure rests on the typical-only SRAM views and, at the top, on the placed
 partition's abstract, so it is an estimate.
 
@@ -28,18 +28,18 @@ partition's abstract, so it is an estimate.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | placed setup WNS `dematch` +80.5 ps, `palatka` +56.4 ps (ideal clocks); routed `dematch` +83.9 ps setup, +9.0 ps hold over every mode and corner | runs 16, 17, 12 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | placed setup WNS `dematch` +80.5 ps, `palatka` +56.4 ps (ideal clocks); routed `dematch` +93.9 ps setup, +8.9 ps hold over every mode and corner | runs 16, 17, 19 |
 | sustained rate | 4 symbols and 16 amplitudes per cycle | 4.0 and 16.0 | `+test=workload` |
 | frame latency | at most 400 cycles | 167 cycles | `+test=workload` |
 | partition utilization | 56% | 57.0% | runs/dematch-4-lanes.rst |
 | channels between partitions | at most 10 um | 10 um | runs/palatka-grid.rst |
 | SLVT share | at most 35% per level | 0% at both levels (no SLVT cell used) | synthesis and placement |
 | static IR, top share | 2.0% at measured power | 1.11% VDD, 1.85% VSS (default activity, first floorplan) | run 17 |
-| static IR, partition share | 0.4% | 0.462% VDD, 0.615% VSS (missed) | run 12, runs/dematch-first-signoff.rst |
-| hold buffers | under 8% of cell area | 5.7% (`dematch`); top not measured yet | run 12 |
+| static IR, partition share | 0.4% | 0.261% on each rail | run 19 |
+| hold buffers | under 8% of cell area | 5.7% (`dematch`, run 12); top not measured yet | run 12 |
 | scan chains | at most 320 flops, balanced | 19 x 319 (`dematch`), 19 x 309 to 310 (`palatka`) | runs/runs.rst |
 | no scan-out unknown after one load | none | not checked yet | |
-| setup and hold in every mode, SS and FF | no negative slack | met at `dematch` (routed); top not routed yet | run 12 |
+| setup and hold in every mode, SS and FF | no negative slack | met at `dematch` (routed, extracted); top not routed yet | run 19 |
 | cell count (estimate) | 24,000 per partition, 14,000 at the top | 18,654 (`dematch`), 26,719 (`palatka`) | runs/synthesis-lanes.rst |
 | bottom lanes | 1 to 4, nearest the cell estimate that keeps the rate | 4 (36 SRAMs in the block) | runs/synthesis-lanes.rst |
 
@@ -56,6 +56,8 @@ Closed:
   mutant bars met (28 of 30 at the top, 27 of 30 at the partition).
 - Constraints for `func`, `shift` and `capture` at both levels
   (`constraints/`), with a reason above every exception.
+- The partition from RTL to GDS, signed off by the sign-off command
+  (SIGNOFF PASS, run 19).
 - Synthesis, scan swap, floorplan, power grid, placement and scan stitching of
   both levels (`flow/`, `Makefile`), the floorplan check
   (`scripts/check_floorplan.tcl`), and equivalence of the synthesized
@@ -63,9 +65,6 @@ Closed:
 
 Open (each miss with its figure in [signoff/pending](signoff/pending)):
 
-- The partition's sign-off misses: IR (0.46% and 0.62% against 0.4%), one
-  scan chain ending on a ring-clock register, gate-level simulation from
-  random starts, and the run record.
 - Clock tree, routing, GDS and sign-off of the top, with the shift-mode
   paths between groups through shared ports.
 - The scan shift simulation, flat timing across the hierarchy, the hold-buffer
