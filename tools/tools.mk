@@ -39,13 +39,13 @@ palatka_MACROS = fakeregfile_128x64
 palatka_BLACKBOXES = $(if $(DEMATCH_LIB),,dematch)
 palatka_CLOCKS = clk ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4
 
-macro_libs = $(foreach cell,$($(1)_MACROS),$(lib_dir)/$(cell).lib) $(if $(filter palatka,$(1)),$(DEMATCH_LIB))
+macro_libs = $(foreach cell,$($(1)_MACROS),$(SRAM_VIEW_DIR)/$(cell).lib) $(if $(filter palatka,$(1)),$(DEMATCH_LIB))
 macro_lefs = $(foreach cell,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(cell).lef) $(if $(filter palatka,$(1)),$(DEMATCH_LEF))
 
 # A stamp holds the hash of everything that synthesis reads, and is rewritten only when that
 # changes, so the netlist is rebuilt on content and not on dates.
 define synth_rules
-build/$(1)/synth/inputs.sha256: FORCE
+build/$(1)/synth/inputs.sha256: FORCE $(filter $(SRAM_VIEW_DIR)/%,$(call macro_libs,$(1)))
 	@mkdir -p $$(@D)
 	@{ cat $(call design_files,$(1)) designs/$(1).json constraints/$(1)/flow.sdc tools/synth.tcl tools/tools.mk $(call macro_libs,$(1)); \
 	   echo '$(SYNTH_VT) $(SYNTH_EFFORT) $(DEMATCH_LIB) $(shell $(GATESYN) --version)'; } | sha256sum > $$@.new
