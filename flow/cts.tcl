@@ -23,7 +23,7 @@ detailed_placement
 # table input.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || ![string match fake* [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -169,7 +169,7 @@ report_clock_skew -digits 1
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -30,6 +30,11 @@ macro_lefs = [path for path in glob.glob(os.path.join(platform, "lef", "fake*.le
               if os.path.basename(path)[:-4] in masters]
 lef_files += sorted(macro_lefs)
 
+# Hardened partitions: their abstract for the DEF, their own GDS for the merge
+partition_gds = {"dematch": "build/dematch/final.gds"}
+partitions = sorted(name for name in partition_gds if name in masters)
+lef_files += [f"build/{name}/views/{name}.lef" for name in partitions]
+
 config = pya.LEFDEFReaderConfiguration()
 config.layer_map = layer_map
 config.read_all_layers = True
@@ -75,6 +80,8 @@ for cell in layout.each_cell():
 
 for path in cell_gds:
     layout.read(path)
+for name in partitions:
+    layout.read(partition_gds[name])
 
 # Drop the library cells that the design never places.
 used = set(top.called_cells()) | {top.cell_index()}
@@ -88,10 +95,12 @@ empty = sorted(cell.name for cell in layout.each_cell()
 if empty:
     print("gds: cells without layout: " + " ".join(empty))
     sys.exit(1)
-missing = sorted(name for name in masters if name not in drawn and not name.startswith("fake"))
+missing = sorted(name for name in masters
+                 if name not in drawn and name not in partitions and not name.startswith("fake"))
 if missing:
     print("gds: masters not in the kit's GDS: " + " ".join(missing))
     sys.exit(1)
 
 layout.write(gds_path)
-print(f"gds: {top_name}, {len(masters)} masters, {len(macro_lefs)} SRAM views, written to {gds_path}")
+print(f"gds: {top_name}, {len(masters)} masters, {len(macro_lefs)} SRAM views, "
+      f"{len(partitions)} partitions, written to {gds_path}")

@@ -20,7 +20,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 

@@ -18,7 +18,7 @@ estimate_parasitics -placement
 set file [open build/dematch/reports/power.txt]
 array set partition [read $file]
 close $file
-set partition_w [expr {($partition(cells_mw) + $partition(srams_mw)) * 1e-3}]
+set partition_w [expr {($partition(design_mw) + $partition(srams_mw)) * 1e-3}]
 foreach name [macros_of dematch] {
   set_pdnsim_inst_power -inst $name -power $partition_w -corner tt
 }

@@ -32,17 +32,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 if {[info exists bump_pitch]} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset 1.0
   add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset 1.0
-  set step [expr {($bump_width - $bump_strap_width) / ($bump_straps - 1)}]
+  set step [expr {($bump_width - 2 * $bump_strap_width) / ($bump_straps - 1)}]
   for {set strap 0} {$strap < $bump_straps} {incr strap} {
     add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -starts_with POWER \
       -spacing [expr {$bump_pitch - $bump_strap_width}] -pitch [expr {2 * $bump_pitch}] \
-      -offset [expr {$bump_offset - $bump_width / 2 + $strap * $step}]
+      -offset [expr {$bump_offset + ($strap - ($bump_straps - 1) / 2.0) * $step}]
   }
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
   add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  define_pdn_grid -name partitions -macro -cells dematch -grid_over_boundary
+  define_pdn_grid -name partitions -macro -cells dematch -halo $macro_halo
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
 }
 

@@ -121,3 +121,13 @@ proc place_below {name x top} {
     place_macro -macro_name $name -location [list $x $y] -orientation R0
   }
 }
+
+# Hold repair may use the kit's delay cells (HB*xp67), which stay banned
+# everywhere else because they are too weak to drive a real load. One delay
+# cell pads as much hold as three or four of the smallest buffers.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}

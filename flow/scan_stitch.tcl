@@ -62,6 +62,7 @@ set flops [lsort -integer -index 1 $flops]
 set start 0
 set lengths {}
 set moved 0
+set definitions {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
   set strip [lrange $flops $start [expr {$start + $length - 1}]]
@@ -111,7 +112,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set old [$scan_out getNet]
   $scan_out connect $net
   remove_dead_drivers $old
+
+  lappend definitions [list [$scan_in getName] [$scan_out getName] \
+    [lmap item $order {[lindex $item 0] getName}]]
 }
+
+# Chain definitions, a hand-off view: one line per chain with its ports and
+# length, then its flops from scan input to scan output. Each flop's SI
+# takes the previous flop's QN, so the data inverts at every flop.
+set file [open $build/chains.txt w]
+puts $file "# level $level, [llength $definitions] chains, SI from the previous QN"
+foreach definition $definitions {
+  lassign $definition scan_in scan_out names
+  puts $file "chain $scan_in $scan_out [llength $names]"
+  foreach name $names {
+    puts $file "  $name"
+  }
+}
+close $file
 puts "scan_stitch: $chains chains, lengths [lsort -integer -unique $lengths], $moved ends moved off ring_clk registers"
 
 save_stage scan_stitch

@@ -59,29 +59,30 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# SRAMs: the kit's views, our behavioural models
+# SRAMs: the kit's views, with the placeholder clock-pin energy taken out of the
+# Liberty copies (make sram-views), and our behavioural models
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+lib = { typical = "build/views/sram/fakeregfile_64x64.lib" }
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+lib = { typical = "build/views/sram/fakeram7_256x32.lib" }
 model = ["rtl/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+lib = { typical = "build/views/sram/fakeram_256x64.lib" }
 model = ["rtl/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+lib = { typical = "build/views/sram/fakeram7_128x64.lib" }
 model = ["rtl/models/fakeram7_128x64.sv"]
 
 # The top's own register files stand in the bench's copy of the top.

@@ -94,9 +94,15 @@ set_input_delay {*}$group0 -min 0 $test_inputs
 set_false_path -hold -from [get_ports scan_en] -through [get_pins u_test_ctrl.u_scan_clock_mux*.u_select_inv/Y]
 
 # In func the resets reach only their synchronizers, within one core period of the pin.
-# The bound counts from the 2.5 ns input delay above, so 3.5 ns leaves that 1 ns.
+# The bound counts from the 2.5 ns input delay above, so 3.5 ns leaves that 1 ns. After
+# the tree that delay starts at the mean register arrival of scan_clk0 (about 0.9 ns at
+# the slow corner), which is added to the bound so that the wire keeps its 1 ns.
+set group0_arrival 0.0
+if {[info commands sta::scenes] ne "" && "ss" in [lmap scene [sta::scenes] {$scene name}]} {
+    set group0_arrival [mean_clock_arrival scan_clk0 ss]
+}
 set sync_resets [get_pins {u_test_ctrl.u_core_reset_sync.stage_reg*/RESETN u_test_ctrl.u_ring_reset_sync.stage_reg*/RESETN}]
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $sync_resets 3500
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $sync_resets [expr {3500 + $group0_arrival}]
 
 # scan ports, each chain on its own group's clock as in shift.sdc
 set package_file [open rtl/palatka_pkg.sv]

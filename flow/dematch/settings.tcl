@@ -8,10 +8,11 @@ proc macro_lefs {} {
   lmap cell $macro_cells {string cat $platform/lef/$cell.lef}
 }
 
-# The SRAMs have only a typical view, so both corners read it.
+# The SRAMs have only a typical view, so both corners read it. The copies
+# in build/views/sram leave out the kit's placeholder clock-pin energy.
 proc macro_libs {corner} {
-  global lib_dir macro_cells
-  lmap cell $macro_cells {string cat $lib_dir/$cell.lib}
+  global macro_cells
+  lmap cell $macro_cells {string cat build/views/sram/$cell.lib}
 }
 
 # floorplan
@@ -27,8 +28,10 @@ set port_room 20.0
 
 # pins: edge, span along it in microns, and the ports. Ring and scan pins
 # sit low on the east edge, because the south edge lies on the die edge at
-# the top, where no wire could reach them.
-set pin_layers_ew {M4 M6}
+# the top, where no wire could reach them. One layer per direction, because
+# the top puts the mirrored copies' pins on its tracks, which it can do for
+# one layer's pitch but not for M4 and M6 together.
+set pin_layers_ew {M4}
 set pin_layers_ns {M5}
 set pin_spacing_tracks 4
 proc pin_regions {block} {

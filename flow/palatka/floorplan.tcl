@@ -15,24 +15,35 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # The copies are mirrored so that the amplitude, word and clock pins of all
-# four face the channel crossing.
+# four face the channel crossing. place_macro moves each copy by up to a track
+# so that its pins lie on the top's tracks. Placed exactly, the copies had
+# their pins between tracks and the router found no access to them, so the
+# channels are set a little under 10 um to leave room for the move.
 set east_x [expr {$band_width + $width + $channel_width}]
 set north_y [expr {$height + $channel_height}]
 set places [dict create \
   u_dematch0 [list $band_width 0] u_dematch1 [list $band_width $north_y] \
   u_dematch2 [list $east_x $north_y] u_dematch3 [list $east_x 0]]
 dict for {name orientation} $partition_orientations {
-  place_macro -macro_name $name -location [dict get $places $name] -orientation $orientation -exact
+  place_macro -macro_name $name -location [dict get $places $name] -orientation $orientation
 }
 
 # Deinterleaver files in two columns and two rows at the band's north end,
 # under the LLR pins. The rows stand by different VDD bumps.
 set files [macros_of fakeregfile_128x64]
 lassign [macro_size [lindex $files 0]] file_width file_height
+# Each file's west edge sits half an M5 pitch past an M5 track, so that no
+# M5 track crosses its pins. With a track over a pin, the router reached the
+# pin by a via whose M4 patch ran into the file's supply bars, 48 nm inside.
+set m5_pitch 0.048
+proc between_tracks {x} {
+  global m5_pitch
+  expr {floor($x / $m5_pitch) * $m5_pitch + $m5_pitch / 2}
+}
 set top $die_height
 foreach {first second} $files {
-  place_below $first $access_gap $top
-  place_below $second [expr {2 * $access_gap + $file_width}] $top
+  place_below $first [between_tracks $access_gap] $top
+  place_below $second [between_tracks [expr {2 * $access_gap + $file_width}]] $top
   set top [expr {$top - $file_height - $sram_row_gap}]
 }
 block_access_gaps $access_gap
@@ -43,5 +54,25 @@ foreach region [pin_regions $block] {
   lassign $region edge from to ports
   set_io_pin_constraint -region [dict get $edge_name $edge]:$from-$to -pin_names $ports
 }
+# No pin at the north and south edges under an M5 strap pair, where the
+# rails' via stacks leave M3 pads at the die edge
+set strap_period [expr {[info exists m5_strap_pitch] ? $m5_strap_pitch : $strap_pitch}]
+set excluded {}
+for {set x 0.0} {$x < $die_width} {set x [expr {$x + $strap_period}]} {
+  set from [expr {max(0.0, $x + 0.2)}]
+  set to [expr {min($die_width, $x + 0.712)}]
+  lappend excluded -exclude top:$from-$to -exclude bottom:$from-$to
+}
 place_pins -hor_layers $pin_layers_ew -ver_layers $pin_layers_ns \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks
+  -min_distance $pin_spacing_tracks -min_distance_in_tracks {*}$excluded
+
+# A soft blockage over the west part of the horizontal channel. Left free, the
+# placer spread the demapper from the band into it, and the channel's 10 um
+# carry only about 375 horizontal tracks to the east, so global routing
+# overflowed at its mouth. The east part by the crossing stays open for the
+# dealer, the merger and the partitions' amplitude pins.
+set dbu [$block getDbUnitsPerMicron]
+set channel_blockage [odb::dbBlockage_create $block \
+  [expr {round($band_width * $dbu)}] [expr {round($height * $dbu)}] \
+  [expr {round(($band_width + 0.6 * $width) * $dbu)}] [expr {round($north_y * $dbu)}]]
+$channel_blockage setSoft

@@ -10,15 +10,17 @@ proc macro_lefs {} {
 }
 
 # The register files have only a typical view, so every corner reads it.
+# The copy in build/views/sram leaves out the kit's placeholder clock-pin
+# energy.
 proc macro_libs {corner} {
-  global lib_dir abstract
-  list $lib_dir/fakeregfile_128x64.lib $abstract/dematch_$corner.lib
+  global abstract
+  list build/views/sram/fakeregfile_128x64.lib $abstract/dematch_$corner.lib
 }
 
 # floorplan: band and channels in whole sites and rows
-set band_width [expr {648 * 0.054}]
-set channel_width [expr {185 * 0.054}]
-set channel_height [expr {37 * 0.27}]
+set band_width [expr {926 * 0.054}]
+set channel_width [expr {183 * 0.054}]
+set channel_height [expr {36 * 0.27}]
 set access_gap 6.0
 set macro_halo 1.0
 set sram_row_gap 6.0
@@ -37,9 +39,13 @@ proc partition_size {} {
 }
 
 # pins: edge, span along it in microns, and the ports
-set pin_layers_ew {M4 M6}
-set pin_layers_ns {M5 M7}
-set pin_spacing_tracks 2
+# Pins on M3 and M4, which carry no supply straps. On M5 to M7 they met the
+# straps' ends at the die edge, and the router left spacing faults there.
+# M3 pins stand on every track, because the vertical channel's south mouth
+# takes 153 of them in under 10 um.
+set pin_layers_ew {M4}
+set pin_layers_ns {M3}
+set pin_spacing_tracks 1
 proc pin_regions {block} {
   global band_width channel_width channel_height
   lassign [partition_size] width height
@@ -68,7 +74,7 @@ proc pin_regions {block} {
 }
 
 # A scan port that only passes through to a partition, also once repair
-# has buffered it
+# has buffered it or padded it for hold
 proc partition_port {bterm} {
   set inward [expr {[$bterm getIoType] eq "INPUT"}]
   set net [$bterm getNet]
@@ -79,7 +85,7 @@ proc partition_port {bterm} {
       if {[[$inst getMaster] getName] eq "dematch"} {
         return 1
       }
-      if {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal] == $inward} {
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal] == $inward} {
         set next [[$inst findITerm [expr {$inward ? "Y" : "A"}]] getNet]
       }
     }
@@ -103,18 +109,19 @@ set non_scan_patterns {*stage_reg*}
 
 # taps and grid: M7 dense over the partitions, a dense M8 mesh, and M9
 # through a 50 um bump array, VDD and VSS by alternate columns. A 16 um bump
-# takes six straps, because M9 is at most 2 um wide.
+# takes three straps centred under it, because M9 is at most 2 um wide. Six
+# straps 2.9 um apart lost every other one to the spacing rule.
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
 set grid_pin_layer M9
 set strap_pitch 5.4
 set m7_pitch 5.4
 set m8_pitch 5.4
-set m8_width 2.0
+set m8_width 1.6
 set bump_pitch 50.0
 set bump_offset 25.0
 set bump_width 16.0
-set bump_straps 6
+set bump_straps 3
 set bump_strap_width 1.6
 
 # power: SRAM figures at full access, mW
@@ -123,3 +130,16 @@ set sram_power_mw {fakeregfile_128x64 3.0}
 # placement
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+
+# clock tree and repair (ps)
+set clock_estimate_layer M5
+set sram_clock_pins {wclk rclk}
+set sram_clock_buffer BUFx4f_ASAP7_75t_R
+set sram_clock_buffer_gap 1.35
+set setup_margin 10
+set hold_margin 10
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# fill, as in the partition
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

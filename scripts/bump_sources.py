@@ -1,0 +1,36 @@
+#!/usr/bin/env python3
+# Feed points for signoff/palatka.toml: the M9 straps under each bump
+import sys
+
+BUMP_PITCH = 50.0
+BUMP_OFFSET = 25.0
+BUMP_WIDTH = 16.0
+STRAPS = 3
+STRAP_WIDTH = 1.6
+DIE = (321.354, 204.12)
+
+step = (BUMP_WIDTH - 2 * STRAP_WIDTH) / (STRAPS - 1)
+along = (-BUMP_WIDTH / 2 + 2.0, 0.0, BUMP_WIDTH / 2 - 2.0)
+sources = {"VDD": [], "VSS": []}
+column = 0
+while BUMP_OFFSET + column * BUMP_PITCH + BUMP_WIDTH / 2 <= DIE[0]:
+    x = BUMP_OFFSET + column * BUMP_PITCH
+    net = "VDD" if column % 2 == 0 else "VSS"
+    row = 0
+    while BUMP_OFFSET + row * BUMP_PITCH + BUMP_WIDTH / 2 <= DIE[1]:
+        y = BUMP_OFFSET + row * BUMP_PITCH
+        for strap in range(STRAPS):
+            strap_x = x + (strap - (STRAPS - 1) / 2) * step
+            for offset in along:
+                sources[net].append(f'["M9", {strap_x:.2f}, {y + offset:.2f}]')
+        row += 1
+    column += 1
+
+if not sources["VDD"] or not sources["VSS"]:
+    sys.exit("bump_sources: no bump fits the die")
+print("[power.sources]")
+for net, points in sources.items():
+    print(f"{net} = [")
+    for start in range(0, len(points), 4):
+        print("    " + ", ".join(points[start:start + 4]) + ",")
+    print("]")
