@@ -6,16 +6,17 @@ source /opt/signoff/sdc.tcl
 create_clock -name core_clk -period 1000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# The scan clocks rise together here, as in capture, and not 1 ns apart as in shift. No
-# chain crosses a group, and every other path between the top and a partition (dealer to
-# amp_*, word_* to the merger, the ring, the resets) is cut by scan_en = 1 in shift and
-# sees one aligned pulse in capture. With the stagger the repair would chase those paths
-# within the 1 ns between two groups' edges, a timing that the design never relies on.
+# The scan clocks are staggered as in shift. The capture pulse reaches every group
+# through scan_clk0 and its clock muxes, which the repair sees too, because scan_en is
+# free. Aligned here, the partitions' shift clocks, with their short trees, met the top's
+# registers, whose tree is balanced to the partitions' latency for capture, about 0.4 ns
+# early: a hold relation that no mode has, padded with some 500 ps of delay cells that
+# then broke setup across the stagger.
 create_clock -name scan_clk0 -period 5000 -waveform {0 2500} [get_ports scan_clk0]
-create_clock -name scan_clk1 -period 5000 -waveform {0 2500} [get_ports scan_clk1]
-create_clock -name scan_clk2 -period 5000 -waveform {0 2500} [get_ports scan_clk2]
-create_clock -name scan_clk3 -period 5000 -waveform {0 2500} [get_ports scan_clk3]
-create_clock -name scan_clk4 -period 5000 -waveform {0 2500} [get_ports scan_clk4]
+create_clock -name scan_clk1 -period 5000 -waveform {1000 3500} [get_ports scan_clk1]
+create_clock -name scan_clk2 -period 5000 -waveform {2000 4500} [get_ports scan_clk2]
+create_clock -name scan_clk3 -period 5000 -waveform {3000 5500} [get_ports scan_clk3]
+create_clock -name scan_clk4 -period 5000 -waveform {4000 6500} [get_ports scan_clk4]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
@@ -93,7 +94,8 @@ set_input_delay {*}$group0 -min 0 $test_inputs
 # same cut for hold.
 set_false_path -hold -from [get_ports scan_en] -through [get_pins u_test_ctrl.u_scan_clock_mux*.u_select_inv/Y]
 
-# In func the resets reach only their synchronizers, within one core period of the pin.
+# In func the resets reach only their synchronizers, here and in the partitions, within
+# one core period of the pin.
 # The bound counts from the 2.5 ns input delay above, so 3.5 ns leaves that 1 ns. After
 # the tree that delay starts at the mean register arrival of scan_clk0 (about 0.9 ns at
 # the slow corner), which is added to the bound so that the wire keeps its 1 ns.
@@ -101,7 +103,8 @@ set group0_arrival 0.0
 if {[info commands sta::scenes] ne "" && "ss" in [lmap scene [sta::scenes] {$scene name}]} {
     set group0_arrival [mean_clock_arrival scan_clk0 ss]
 }
-set sync_resets [get_pins {u_test_ctrl.u_core_reset_sync.stage_reg*/RESETN u_test_ctrl.u_ring_reset_sync.stage_reg*/RESETN}]
+set sync_resets [get_pins {u_test_ctrl.u_core_reset_sync.stage_reg*/RESETN u_test_ctrl.u_ring_reset_sync.stage_reg*/RESETN
+    u_dematch*/rst_n u_dematch*/ring_rst_n}]
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $sync_resets [expr {3500 + $group0_arrival}]
 
 # scan ports, each chain on its own group's clock as in shift.sdc
@@ -130,6 +133,20 @@ for {set group 0} {$group < 5} {incr group} {
     set_output_delay {*}$clock -max 2500 [get_ports $scan_outputs]
     set_output_delay {*}$clock -min 0 [get_ports $scan_outputs]
 }
+
+# In capture every group takes scan_clk0, and the capture constraints time all scan ports,
+# scan_en and both resets on it. In shift the resets are held released, and test_mode and
+# scan_en held at 1. The relations between
+# a partition's own group clock and scan_clk0 through these ports belong to no mode, so
+# they are cut here, where both clocks reach the partitions at once.
+set partition_clocks [get_clocks {scan_clk1 scan_clk2 scan_clk3 scan_clk4}]
+set_input_delay {*}$group0 -max 2500 -add_delay [get_ports scan_in*]
+set_input_delay {*}$group0 -min 0 -add_delay [get_ports scan_in*]
+set_output_delay {*}$group0 -max 2500 -add_delay [get_ports scan_out*]
+set_output_delay {*}$group0 -min 0 -add_delay [get_ports scan_out*]
+set_false_path -from $partition_clocks -through [get_ports {scan_in* scan_out*}] -to [get_clocks scan_clk0]
+set_false_path -from [get_clocks scan_clk0] -through [get_ports {scan_in* scan_out*}] -to $partition_clocks
+set_false_path -from [get_ports {rst_n ring_rst_n scan_en test_mode}] -to $partition_clocks
 
 # The ring node's handshake and held words, bounded as in func.sdc.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 1000

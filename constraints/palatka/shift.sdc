@@ -37,15 +37,27 @@ set sram_cells [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
+# resets
+# The tester holds both resets released for the whole load and unload (shift and
+# capture protocol), so in shift they are constants. Timed as inputs on scan_clk0 they
+# reached the partitions, which shift up to 4 ns later, and read about -3.1 ns. Capture
+# times them, with every group on scan_clk0.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+
 # functional ports
-# In test mode every top register, the ring node's too, is on scan_clk0.
+# In test mode every top register, the ring node's too, is on scan_clk0. The ring leaves
+# the block from u_dematch3, whose registers shift on scan_clk4.
 set group0 [at_mean_arrival scan_clk0]
-set inputs [get_ports {rst_n ring_rst_n sym_valid sym_data* fec_valid fec_first fec_data* ring_in_valid ring_in_data*}]
-set outputs [get_ports {llr_valid llr_data* out_valid out_first out_last out_error out_data* ring_out_valid ring_out_data*}]
+set inputs [get_ports {sym_valid sym_data* fec_valid fec_first fec_data* ring_in_valid ring_in_data*}]
+set outputs [get_ports {llr_valid llr_data* out_valid out_first out_last out_error out_data*}]
 set_input_delay {*}$group0 -max 2500 $inputs
 set_input_delay {*}$group0 -min 0 $inputs
 set_output_delay {*}$group0 -max 2500 $outputs
 set_output_delay {*}$group0 -min 0 $outputs
+set group4 [at_mean_arrival scan_clk4]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$group4 -max 2500 $ring_outputs
+set_output_delay {*}$group4 -min 0 $ring_outputs
 
 # scan ports
 # The top's chains take the low bits and each partition the next DEMATCH_CHAINS, as set in

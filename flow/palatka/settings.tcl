@@ -42,7 +42,8 @@ proc partition_size {} {
 # Pins on M3 and M4, which carry no supply straps. On M5 to M7 they met the
 # straps' ends at the die edge, and the router left spacing faults there.
 # M3 pins stand on every track, because the vertical channel's south mouth
-# takes 153 of them in under 10 um.
+# takes 155 of them in under 10 um. The resets enter there too, by the
+# partitions' reset pins, which they must reach within 1 ns in func.
 set pin_layers_ew {M4}
 set pin_layers_ns {M3}
 set pin_spacing_tracks 1
@@ -69,8 +70,8 @@ proc pin_regions {block} {
     [list north 0 $band_width {llr_*}] \
     [list north $channel_west $channel_east {fec_*}] \
     [list east $height [expr {$height + $channel_height}] {out_*}] \
-    [list south $channel_west $channel_east [concat clk $partition_scan]] \
-    [list south 0 $band_width [concat {ring_clk rst_n ring_rst_n scan_clk* test_mode scan_en ring_*} $own_scan]]
+    [list south $channel_west $channel_east [concat clk rst_n ring_rst_n $partition_scan]] \
+    [list south 0 $band_width [concat {ring_clk scan_clk* test_mode scan_en ring_in_* ring_out_*} $own_scan]]
 }
 
 # A scan port that only passes through to a partition, also once repair
