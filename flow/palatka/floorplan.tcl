@@ -38,12 +38,14 @@ lassign [macro_size [lindex $files 0]] file_width file_height
 set m5_pitch 0.048
 proc between_tracks {x} {
   global m5_pitch
-  expr {floor($x / $m5_pitch) * $m5_pitch + $m5_pitch / 2}
+  expr {ceil(($x - $m5_pitch / 2) / $m5_pitch) * $m5_pitch + $m5_pitch / 2}
 }
+set first_x [between_tracks $access_gap]
+set second_x [between_tracks [expr {$first_x + $file_width + $access_gap}]]
 set top $die_height
 foreach {first second} $files {
-  place_below $first [between_tracks $access_gap] $top
-  place_below $second [between_tracks [expr {2 * $access_gap + $file_width}]] $top
+  place_below $first $first_x $top
+  place_below $second $second_x $top
   set top [expr {$top - $file_height - $sram_row_gap}]
 }
 block_access_gaps $access_gap
