@@ -33,7 +33,9 @@ lef_files += sorted(macro_lefs)
 # Hardened partitions: their abstract for the DEF, their own GDS for the merge
 partition_gds = {"dematch": "build/dematch/final.gds"}
 partitions = sorted(name for name in partition_gds if name in masters)
-lef_files += [f"build/{name}/views/{name}.lef" for name in partitions]
+# LEF paths count from the DEF's folder, so these are made absolute. A
+# partition whose LEF is not found is placed by its origin, not its outline.
+lef_files += [os.path.abspath(f"build/{name}/views/{name}.lef") for name in partitions]
 
 config = pya.LEFDEFReaderConfiguration()
 config.layer_map = layer_map
