@@ -35,10 +35,10 @@ set height [microns [$die dy]]
 set supply 0.7
 foreach {net first volts} [list VDD 0 $supply VSS 1 0.0] {
   set sources [open $reports/bumps_$net.csv w]
-  for {set column $first} {$bump_offset + $column * $bump_pitch < $width} {incr column 2} {
-    for {set row 0} {$bump_offset + $row * $bump_pitch < $height} {incr row} {
+  for {set column $first} {$bump_offset_x + $column * $bump_pitch < $width} {incr column 2} {
+    for {set row 0} {$bump_offset_y + $row * $bump_pitch < $height} {incr row} {
       puts $sources [format "%.3f, %.3f, %.3f, %.3f" \
-        [expr {$bump_offset + $column * $bump_pitch}] [expr {$bump_offset + $row * $bump_pitch}] \
+        [expr {$bump_offset_x + $column * $bump_pitch}] [expr {$bump_offset_y + $row * $bump_pitch}] \
         $bump_width $volts]
     }
   }

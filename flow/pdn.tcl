@@ -36,7 +36,8 @@ if {[info exists bump_pitch]} {
   for {set strap 0} {$strap < $bump_straps} {incr strap} {
     add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -starts_with POWER \
       -spacing [expr {$bump_pitch - $bump_strap_width}] -pitch [expr {2 * $bump_pitch}] \
-      -offset [expr {$bump_offset + ($strap - ($bump_straps - 1) / 2.0) * $step}]
+      -offset [expr {fmod($bump_offset_x + ($strap - ($bump_straps - 1) / 2.0) * $step + 2 * $bump_pitch, \
+        2 * $bump_pitch)}]
   }
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
   add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114

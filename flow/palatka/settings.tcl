@@ -120,7 +120,11 @@ set m7_pitch 5.4
 set m8_pitch 5.4
 set m8_width 1.6
 set bump_pitch 50.0
-set bump_offset 25.0
+# The array sits 2 um east of the die's west edge, so that each rail has a
+# bump column within 50 um of every point of the band. With columns at 25
+# and 75 um the band's VSS was fed from 75 um away and dropped 2.9%.
+set bump_offset_x 2.0
+set bump_offset_y 25.0
 set bump_width 16.0
 set bump_straps 3
 set bump_strap_width 1.6
