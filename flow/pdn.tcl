@@ -33,11 +33,16 @@ if {[info exists bump_pitch]} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset 1.0
   add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset 1.0
   set step [expr {($bump_width - 2 * $bump_strap_width) / ($bump_straps - 1)}]
+  # A strap west of the die edge starts the pattern at its VSS twin instead.
   for {set strap 0} {$strap < $bump_straps} {incr strap} {
-    add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -starts_with POWER \
-      -spacing [expr {$bump_pitch - $bump_strap_width}] -pitch [expr {2 * $bump_pitch}] \
-      -offset [expr {fmod($bump_offset_x + ($strap - ($bump_straps - 1) / 2.0) * $step + 2 * $bump_pitch, \
-        2 * $bump_pitch)}]
+    set offset [expr {$bump_offset_x + ($strap - ($bump_straps - 1) / 2.0) * $step}]
+    set first POWER
+    if {$offset < 0} {
+      set offset [expr {$offset + $bump_pitch}]
+      set first GROUND
+    }
+    add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -starts_with $first \
+      -spacing [expr {$bump_pitch - $bump_strap_width}] -pitch [expr {2 * $bump_pitch}] -offset $offset
   }
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
   add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
