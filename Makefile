@@ -13,13 +13,22 @@ FLOW_SDC_palatka ?= constraints/palatka/flow.sdc
 ABSTRACT = build/dematch/views
 PARTITION_VIEWS = $(foreach view,dematch.lef dematch_ss.lib dematch_tt.lib dematch_ff.lib,$(ABSTRACT)/$(view))
 
+# SRAM views for synthesis, layout and sign-off: copies of the kit's without
+# the placeholder energy on their clock pins. The path is the real one,
+# because the equivalence checker refuses a path through the build link.
+SRAM_CELLS = fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32 fakeram_256x64 fakeram7_128x64
+SRAM_VIEW_DIR := $(shell realpath -m build)/views/sram
+SRAM_VIEWS = $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEW_DIR)/$(cell).lib)
+
 include tools/tools.mk
 include tools/layout.mk
 include tests/units.mk
+include tests/scan.mk
+include tests/checks.mk
 
 .DEFAULT_GOAL := layout
 
-flow_common = flow/setup.tcl flow/procs.tcl flow/$(1)/settings.tcl $(FLOW_SDC_$(1)) \
+flow_common = flow/setup.tcl flow/procs.tcl flow/$(1)/settings.tcl $(FLOW_SDC_$(1)) $(SRAM_VIEWS) \
     $(if $(filter palatka,$(1)),$(PARTITION_VIEWS))
 stage_inputs = flow/$(2).tcl $(if $(filter floorplan,$(2)),flow/$(1)/floorplan.tcl $(NETLIST_$(1)))
 
@@ -52,10 +61,10 @@ $(eval $(call stage_rules,$(1),fill,build/$(1)/route.odb))
 $(eval $(call stage_rules,$(1),final,build/$(1)/fill.odb))
 
 # The final stage writes its DEF and netlist beside the database.
-build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb ;
 
 # GDS: the routed DEF with the kit's cell layouts merged in
-build/$(1)/final.gds: build/$(1)/final.def flow/gds.py
+build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $(if $(filter palatka,$(1)),build/dematch/final.gds $(ABSTRACT)/dematch.lef)
 	LEVEL=$(1) DEF=$$< GDS=$$@ klayout -zz -r flow/gds.py > $$@.log 2>&1 || { tail -20 $$@.log; false; }
 
 build/$(1)/$(1)-final.png: build/$(1)/final.def flow/picture.tcl
@@ -94,16 +103,32 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Partition views for the top, one corner a session, from the placed partition.
-# The port drivers stay out, or each arc would carry the driving cell's delay.
-$(ABSTRACT)/dematch.lef: build/dematch/repair.odb flow/abstract.tcl
+# Partition views for the top, one corner a session, from the routed
+# partition (CI takes them from the placed one, ABSTRACT_STAGE=repair). The
+# port drivers stay out, or each arc would carry the driving cell's delay.
+ABSTRACT_STAGE ?= final
+ABSTRACT_SOURCE = build/dematch/$(ABSTRACT_STAGE).odb $(if $(filter final,$(ABSTRACT_STAGE)),build/dematch/final.spef)
+$(ABSTRACT)/dematch.lef: $(ABSTRACT_SOURCE) flow/abstract.tcl | $(SRAM_VIEWS)
 	@mkdir -p $(@D)
-	$(call run_layout,dematch,flow/abstract.tcl,$(ABSTRACT)/lef.log,VIEW=lef PORT_DRIVERS=0)
-$(ABSTRACT)/dematch_%.lib: build/dematch/repair.odb flow/abstract.tcl
+	$(call run_layout,dematch,flow/abstract.tcl,$(ABSTRACT)/lef.log,VIEW=lef PORT_DRIVERS=0 ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+$(ABSTRACT)/dematch_%.lib: $(ABSTRACT_SOURCE) flow/abstract.tcl | $(SRAM_VIEWS)
 	@mkdir -p $(@D)
-	$(call run_layout,dematch,flow/abstract.tcl,$(ABSTRACT)/$*.log,VIEW=$* PORT_DRIVERS=0)
+	$(call run_layout,dematch,flow/abstract.tcl,$(ABSTRACT)/$*.log,VIEW=$* PORT_DRIVERS=0 ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
 abstract: $(PARTITION_VIEWS)
+
+$(SRAM_VIEW_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/sram_views.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_views.py $< $@
+
+sram-views: $(SRAM_VIEWS)
+
+# The copy must refuse a view whose clock pin carries no energy
+test-sram-views:
+	@mkdir -p build/views
+	python3 scripts/sram_views.py tests/cases/sram_views/clock_without_power.lib build/views/bad.lib \
+	    > build/views/bad.log 2>&1; test $$? -eq 1
+	grep -F 'clock pin clk has no internal power' build/views/bad.log
 
 layout: layout-dematch layout-palatka
 
@@ -132,6 +157,32 @@ ir-palatka: build/palatka/repair.odb build/dematch/reports/power.txt flow/ir.tcl
 	$(call run_layout,palatka,flow/ir.tcl,build/palatka/ir.log,CORNERS=tt)
 	$(call ir_summary,build/palatka/ir.log)
 
+# Static IR in scan shift at each level, one line a rail, failing above the
+# level's limit. The top's partitions draw the partition's measured shift
+# power, so the top runs after it. IR_SHIFT_STAGE_<level>=repair takes the
+# placed database with estimated wires.
+IR_SHIFT_STAGE_dematch ?= final
+IR_SHIFT_STAGE_palatka ?= final
+ir_shift_inputs = build/$(1)/$(IR_SHIFT_STAGE_$(1)).odb $(if $(filter final,$(IR_SHIFT_STAGE_$(1))),build/$(1)/final.spef) \
+    constraints/$(1)/shift.sdc signoff/$(1).toml signoff/$(1).limits.toml flow/ir_shift.tcl $(SRAM_VIEWS)
+
+# ir_shift LEVEL OUT [VARIABLES]
+ir_shift = mkdir -p $(2); \
+    $(call run_layout,$(1),flow/ir_shift.tcl,$(2)/ir_shift.log,CORNERS=tt STAGE=$(IR_SHIFT_STAGE_$(1)) IR_OUT=$(2) $(3)); \
+    status=$$?; grep -E '^ir_shift (pass|FAIL) ' $(2)/ir_shift.log; \
+    test $$status -eq 0 && test $$(grep -cE '^ir_shift pass ' $(2)/ir_shift.log) -eq 2
+
+ir-shift-dematch: $(call ir_shift_inputs,dematch)
+	$(call ir_shift,dematch,build/ir/dematch)
+
+ir-shift-palatka: $(call ir_shift_inputs,palatka) ir-shift-dematch
+	$(call ir_shift,palatka,build/ir/palatka)
+
+# The shift IR check must fail on the partition fed at one point a rail
+test-ir-shift: $(call ir_shift_inputs,dematch)
+	$(call ir_shift,dematch,build/ir/test-dematch,SOURCES=tests/cases/ir_shift/corner_feed.toml); test $$? -ne 0
+	test $$(grep -cE '^ir_shift FAIL V(DD|SS):' build/ir/test-dematch/ir_shift.log) -eq 2
+
 # Test cases from the reference model
 cases:
 	python3 model/gen_cases.py
@@ -140,5 +191,6 @@ cases:
 ci:
 	bash scripts/ci.sh
 
-.PHONY: ci cases layout abstract ci-layout test-check-floorplan ir-palatka \
+.PHONY: ci cases layout abstract sram-views ci-layout test-check-floorplan ir-palatka \
+    ir-shift-dematch ir-shift-palatka test-ir-shift test-sram-views \
     $(foreach level,$(LEVELS),layout-$(level) check-$(level) early-def-$(level) final-$(level))

@@ -7,8 +7,7 @@ budgets. Each finding below gives the failing case, its severity, the
 fix that is now part of the design and the test or run that covers it.
 A serious finding would have broken the function or missed a target,
 and a minor one left a figure or a rule wrong. Testbench runs are named
-by their plusarg and assertions by their label in the RTL. "Not built
-yet" marks a check that does not exist yet.
+by their plusarg and assertions by their label in the RTL.
 
 Findings
 --------
@@ -79,10 +78,12 @@ Findings
        capture pulse comes at least one full period after group 4's last
        shift edge. ``scan_en`` is timed in capture and held at 1 in
        shift.
-     - The capture constraints and sign-off's timing in capture (not
-       run on a routed layout yet). Gate-level load, capture and unload
-       with the staggered waveforms, compared with a zero-delay capture
-       (not built yet).
+     - The capture constraints and sign-off's timing in capture on the
+       routed top. ``make capture-palatka``: gate-level load, capture
+       and unload of the routed top with the staggered waveforms and
+       the protocol, compared with the same run on aligned clocks
+       (zero-delay, 30,118 bits equal); a scan_en change inside a clock
+       pulse fails it (``make test-scan-bad``).
    * - E2
      - After a core reset the enables clear but frames keep coming. With
        frame ``n`` dealt to partition ``n mod 4`` and strict frame order,
@@ -140,9 +141,10 @@ Findings
      - minor
      - Synchronous resets everywhere. Only the reset synchronizers are
        outside the chains, and shifting flushes them.
-     - ``tests/xcheck/`` (four-state reset check of each level). Scan
-       shift simulation through every chain from an all-unknown start
-       (not built yet).
+     - ``tests/xcheck/`` (four-state reset check of each level).
+       ``make xscan-dematch xscan-palatka``: one load from an
+       all-unknown start, a capture and the unload leave no unknown bit
+       on any chain of the routed netlists.
    * - B1
      - With VDD and VSS alternating at 50 um, each rail has one bump per
        5,000 um2, twice the area of the kit note's 1.3% case, and the die
@@ -153,10 +155,9 @@ Findings
        1.25 times). M8/M9 straps at bump width through every bump, dense
        M7 over the partitions, deinterleaver register files spread over
        different bumps.
-     - IR estimate on the top's first floorplan, 1.02% on VDD and 1.94%
-       on VSS at default activity (run 6, ``runs/palatka-grid.rst``, an
-       estimate). The partition's own drop, the shift-workload IR and
-       sign-off's ir check are not run yet.
+     - Sign-off's ir check at each level with the bump footprints as
+       feed points, and the shift-workload IR (``make ir-shift-dematch
+       ir-shift-palatka``). Figures in ``runs/palatka-signoff.rst``.
    * - B2
      - The kit's SRAM views carry 1.345 pJ per clock edge, 2.8 mW per
        single-port macro and 5.5 mW per register file at 1 GHz, above
@@ -165,9 +166,9 @@ Findings
      - Power and IR runs read run-time copies of the views with the
        clock-pin energy removed, and add the specified figures as macro
        power, a tenth in shift.
-     - Sign-off's power and ir checks, whose power report must show
-       each SRAM at its figure (not run yet). The IR estimate of run 6
-       already takes the SRAMs at their figures.
+     - Sign-off's power check on the partition shows each SRAM at its
+       figure plus 0.13 mW of the views' leakage, which the copies keep
+       (``make sram-views``, ``scripts/sram_views.py``).
    * - B3
      - Over a partition the top has only M7, which is vertical. The four
        word ports (268 wires) would run 110 um along the 10 um
@@ -176,8 +177,9 @@ Findings
      - Dealer and merger at the channel crossing. Only ``out_*`` runs
        east, registered again by the east pins. The partitions' scan pins
        sit at the vertical channel's south mouth.
-     - ``scripts/check_floorplan.tcl`` (pin sides). Global route of the
-       top with the partition abstracts (not built yet).
+     - ``scripts/check_floorplan.tcl`` (pin sides). Global and detailed
+       route of the top on the partition views (``runs/palatka-route.rst``):
+       the channels overflowed until the band was widened to 50 um.
    * - B4
      - The four register files at the top have about 76 timed inputs
        each, which need about 50 ps of hold at every corner. That is
@@ -188,7 +190,9 @@ Findings
        tree after it is built, delay cells allowed for hold, chains
        ordered by placement, hold-buffer area measured after the first
        hold repair.
-     - Hold-buffer area check at each level (not built yet)
+     - ``make cells-dematch cells-palatka`` (``scripts/check_cells.tcl``):
+       hold cells 4.8% of cell area in the partition and 4.0% at the
+       top, routed.
    * - B5
      - As N4. At one lane a bubble at each frame switch overruns the
        slot, and other settings change the SRAM count.

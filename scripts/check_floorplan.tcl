@@ -23,7 +23,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach lef [macro_lefs] {
+# MACRO_LEFS replaces the level's macro views, for test cases.
+set views [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : [macro_lefs]}]
+foreach lef $views {
   read_lef $lef
 }
 read_def $def
@@ -94,10 +96,6 @@ foreach cell [lsort -unique [concat [dict keys $expected] [dict keys $counts]]] 
 }
 
 # macros: orientation, legality, keep-outs and the access gap
-proc grown {box margin} {
-  list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
-}
 proc overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -110,6 +108,13 @@ proc inside {a b} {
 }
 proc corners {box} {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Gap between two boxes along x and along y, negative where they overlap
+proc gaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  list [expr {max($bx0 - $ax1, $ax0 - $bx1)}] [expr {max($by0 - $ay1, $ay0 - $by1)}]
 }
 
 set blockages {}
@@ -131,6 +136,7 @@ if {$legal} {
   }
 }
 set before $faults
+set nearest ""
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -157,9 +163,15 @@ foreach inst $macros {
     }
   }
   set intruders 0
+  set outline [corners $box]
   foreach cell $cells {
-    if {[overlap [lindex $cell 1] [grown $box $halo]]} {
+    lassign [gaps [lindex $cell 1] $outline] along_x along_y
+    set clearance [expr {max($along_x, $along_y)}]
+    if {$clearance < $halo} {
       incr intruders
+    }
+    if {$nearest eq "" || $clearance < $nearest} {
+      set nearest $clearance
     }
   }
   if {$intruders > 0} {
@@ -196,7 +208,68 @@ foreach inst $macros {
   }
 }
 if {$faults == $before} {
-  pass "[llength $macros] macros in orientation, apart, with keep-outs and access gaps"
+  set text "[llength $macros] macros in orientation, apart, with keep-outs and access gaps"
+  if {$nearest ne ""} {
+    append text [format ", nearest row or cell %.3f um from a macro" [microns $nearest]]
+  }
+  pass $text
+}
+
+# channels between partitions: the gap between two partitions that face each
+# other with nothing between them
+set channel_limit 10.0
+set partitions {}
+foreach inst $macros {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    lappend partitions $inst
+  }
+}
+set widths {}
+for {set i 0} {$i < [llength $partitions]} {incr i} {
+  set first [lindex $partitions $i]
+  foreach second [lrange $partitions $i+1 end] {
+    set a [corners [$first getBBox]]
+    set b [corners [$second getBBox]]
+    lassign [gaps $a $b] along_x along_y
+    if {$along_x >= 0 && $along_y < 0} {
+      set width $along_x
+      set strip [list [expr {min([lindex $a 2], [lindex $b 2])}] [expr {max([lindex $a 1], [lindex $b 1])}] \
+                   [expr {max([lindex $a 0], [lindex $b 0])}] [expr {min([lindex $a 3], [lindex $b 3])}]]
+    } elseif {$along_y >= 0 && $along_x < 0} {
+      set width $along_y
+      set strip [list [expr {max([lindex $a 0], [lindex $b 0])}] [expr {min([lindex $a 3], [lindex $b 3])}] \
+                   [expr {min([lindex $a 2], [lindex $b 2])}] [expr {max([lindex $a 1], [lindex $b 1])}]]
+    } else {
+      continue
+    }
+    set between 0
+    foreach other $partitions {
+      if {$other ne $first && $other ne $second && [overlap $strip [corners [$other getBBox]]]} {
+        set between 1
+      }
+    }
+    if {$between} {
+      continue
+    }
+    set width [microns $width]
+    lappend widths $width
+    if {$width > $channel_limit} {
+      fault [format "channel between %s and %s is %.3f um, limit %.0f um" \
+        [$first getName] [$second getName] $width $channel_limit]
+    }
+  }
+}
+if {[llength $partitions] < 2} {
+  puts "note [llength $partitions] partitions at this level, no channels between them"
+} elseif {[llength $widths] == 0} {
+  fault "[llength $partitions] partitions and no channel found between them"
+} else {
+  set widths [lsort -real $widths]
+  set text [format "%d channels between partitions, %.3f to %.3f um, limit %.0f um" \
+    [llength $widths] [lindex $widths 0] [lindex $widths end] $channel_limit]
+  if {[lindex $widths end] <= $channel_limit} {
+    pass $text
+  }
 }
 
 # pins: layer by edge, and edge and span by interface

@@ -39,6 +39,10 @@ signoff_step() {
 # reference model and generated cases
 step model python3 -m pytest -q tests/model
 
+# SRAM views without the placeholder clock energy, read by synthesis, the
+# layout and sign-off
+step sram-views make sram-views
+
 # testbench, coverage and mutants on the RTL
 step signoff-dematch-rtl signoff_step signoff/dematch.toml build/signoff/ci-dematch-rtl \
     --only lock,design,bench,coverage,mutants
@@ -58,12 +62,18 @@ step check-floorplan-bad make test-check-floorplan
 # scan chains stitched by location after global placement, and repair
 step chains-dematch make NUM_THREADS="$threads" build/dematch/repair.def build/dematch/repair.v
 
+# own checks on the placed partition: chains flushed in four states, and
+# the layout checks' bad inputs. The shift IR needs the clock tree, so only
+# its bad input runs here.
+step scan-dematch make SCAN_STAGE=repair scan-dematch xscan-dematch
+step checks-bad make test-checks test-sram-views test-ir-shift IR_SHIFT_STAGE_dematch=repair
+
 # the placed partition's last netlist against the RTL
 step equivalence-dematch make NUM_THREADS="$threads" eq-dematch EQ_NETLIST_dematch=build/dematch/repair.v
 
 # constraints and taps before routing, at every level
 step early-dematch signoff_step signoff/dematch.toml build/signoff/ci-dematch-early --early build/dematch/repair.def
-step views-dematch make NUM_THREADS="$threads" abstract
+step views-dematch make NUM_THREADS="$threads" ABSTRACT_STAGE=repair abstract
 step synth-palatka make NUM_THREADS="$threads" synth-palatka
 step early-palatka signoff_step signoff/palatka.toml build/signoff/ci-palatka-early --early build/palatka/synth/palatka.v
 
