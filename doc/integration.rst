@@ -13,9 +13,9 @@ budgets are derived in the specification.
 Placement and power
 -------------------
 
-After the first placement at four lanes the outline is 306.88 x
-205.47 um (``runs/palatka-grid.rst``). It is derived again at RTL
-freeze, so the chip should take the outline from the hand-off LEF. The
+The outline at RTL freeze is 321.354 x 204.120 um, derived in the
+specification (section "Outline at RTL freeze"). The chip should take it
+from the hand-off LEF. The
 edges face the block's neighbours in the data flow.
 
 .. list-table::
@@ -52,20 +52,21 @@ segments are these:
   ``clk`` with the partitions' scan ports between 165.9 and 175.9 um
   from the west.
 
-The south edge carries 231 pins, of which 153 sit in the 10 um segment
-and use M5 and M7. The block uses M1 to M7 for signals and M8 and M9
+The south edge carries 235 pins on M3, of which 155 sit in the 10 um
+segment of the vertical channel. The block uses M1 to M7 for signals and M8 and M9
 for its power straps over its whole area, so no chip wiring may cross
 it.
 
 The block is fed from a bump array over its whole area. The bumps are
-16 um wide at 50 um pitch from (25, 25) um, with VDD in the even
-columns and VSS in the odd ones, and the block's M8/M9 straps run
-through every bump at bump width. The chip's bump array must therefore
+16 um wide at 50 um pitch from (2, 25) um, with VDD in the even columns
+(x = 2, 102, 202, 302 um) and VSS in the odd ones (x = 52, 152, 252 um),
+and three M9 straps run under every bump. The array sits 2 um from the
+west edge so that each rail has a column within 52 um of every point of
+the west band, the block's densest part (``runs/palatka-signoff.rst``). The chip's bump array must therefore
 land on the block's straps with the same VDD and VSS phase, so copies
 must be placed at offsets that are multiples of 100 um east to west and
 of 50 um north to south. With the present outline a pitch of 400 x
-250 um, for example, leaves channels of 93 um and 45 um between copies.
-A die no wider than 300 um at RTL freeze would allow a 300 um pitch.
+250 um, for example, leaves channels of 79 um and 46 um between copies.
 The block's IR budget (3% at 1.25 times the workload power) runs from
 the bump to the cell, and any drop ahead of the bumps belongs to the
 chip.
@@ -272,15 +273,16 @@ Group 0 is the top on ``scan_clk0`` and group ``k + 1`` is
 ``u_dematch<k>`` on ``scan_clk<k+1>``. The low ``TOP_CHAINS`` bits of
 ``scan_in`` and ``scan_out`` are group 0's chains, and each following
 slice of ``DEMATCH_CHAINS`` bits belongs to the next partition. With
-17 top chains and 19 per partition, ``scan_in`` and ``scan_out`` are 93
-bits wide. No chain crosses a group, and the chains hold 312 to 319
+19 top chains and 19 per partition, ``scan_in`` and ``scan_out`` are 95
+bits wide. No chain crosses a group, and the chains hold 309 to 319
 flops, so a load takes 319 shift cycles. The chain definitions in the
 hand-off give each chain's ports, length and flop order. ``clk`` and ``ring_clk`` are not used in test
 and should be held low.
 
-The tester keeps two rules. ``scan_en`` changes only while all scan
-clocks are low, and the capture pulse comes at least one full period
-after group 4's last shift edge. In capture the top clocks all groups
+The tester keeps three rules. ``scan_en`` changes only while all scan
+clocks are low, the capture pulse comes at least one full period after
+group 4's last shift edge, and ``rst_n`` and ``ring_rst_n`` stay high for
+the whole load and unload. In capture the top clocks all groups
 from ``scan_clk0``, so ``scan_clk1`` to ``scan_clk4`` stay low. The
 waveforms below keep both rules with one pause cycle on each side of
 the capture cycle. Times are from the start of each 5 ns tester cycle.

@@ -495,6 +495,9 @@ keeps two rules:
 1. ``scan_en`` changes only in a window where no scan clock is high.
 2. The capture pulse comes at least one full period after group 4's
    last shift edge.
+3. ``rst_n`` and ``ring_rst_n`` are held high (released) for the whole
+   load and unload. They may move only around the capture pulse, where
+   the capture constraints time them on ``scan_clk0``.
 
 With these rules the capture constraints (all clocks aligned, 5 ns)
 hold for all groups, and ``scan_en`` is timed in capture. The
@@ -504,13 +507,13 @@ both rules are given in the integration notes.
 
 In capture the constraints hold ``scan_clk1`` to ``scan_clk4`` low and
 time every partition from ``scan_clk0`` through the top's clock muxes.
-Timing in capture has not yet been run by sign-off on a routed layout.
-In shift the top's timing still sees paths between groups through
-functional ports at the stagger: ``rst_n`` and ``ring_rst_n`` into the
-partitions, and ``u_dematch3`` to ``ring_out_*``. They read down to
--2.95 ns on an early placed layout of the top. A port that several
-groups use must be timed against each group's own clock, and this is
-still to be settled in the shift constraints.
+In shift the resets are constants (rule 3), and ``ring_out_*``, which
+leave the block from ``u_dematch3``, are timed on ``scan_clk4``. The
+other functional ports are timed on ``scan_clk0``. The paths between a
+partition and the top's registers through functional pins (the dealer's
+amplitudes, the words, the ring) are timed across the stagger as well,
+because the kit's scan flop has no setup check that depends on ``SE``,
+although in shift ``scan_en`` = 1 keeps every flop on its scan input.
 
 SRAM bypass and unknown values
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -611,29 +614,48 @@ measured counts. The planned figures are not relaxed, and no logic is
 added or removed to bring the counts nearer to them.
 
 The die is four partitions in a 2 x 2 cluster with one vertical and one
-horizontal channel of 10 um, plus a 35 um band along the west edge for
-most of the top. For a partition of ``a`` x ``b`` the die is (2a + 45) x
-(2b + 10). The first outline assumed a partition of about 10,000 um2 and
-a die of 1.5:1, which gave ``a`` = 115 um, ``b`` = 87 um and a die of
-276 x 184 um. The flow now sizes the partition from its netlist and
-builds the top from the placed partition, with the band and the channels
-in whole sites and rows (648 sites, 185 sites and 37 rows, so 34.99,
-9.99 and 9.99 um). Run 3's partition is 130.95 x 97.74 um, so the die is
+horizontal channel of at most 10 um, plus a band along the west edge for
+most of the top. The first outline assumed a partition of about 10,000
+um2, a 35 um band and a die of 1.5:1, which gave a partition of 115 x 87
+um and a die of 276 x 184 um.
 
-- 34.99 + 2 x 130.95 + 9.99 = 306.88 um wide,
-- 2 x 97.74 + 9.99 = 205.47 um high,
+Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^
 
-which is 1.49:1, 63,054 um2 (about 0.063 mm2, and 2.02 mm2 for 32
-copies), as placed in runs 5 and 6 (``runs/palatka-grid.rst``). The
-outline is derived again at RTL freeze from the measured partition at
-56%, and the die follows from the same formula.
+RTL freeze is at commit ``566f74f``. The partition's floorplan stage
+measures its netlist after the scan swap and sizes the core for 56%
+utilization, counting a tap cell (0.054 x 0.27 um) every 12.5 um of row.
+At freeze it measures
 
-In run 5 the top's own cells, taps and register files took 56,762 - 4 x
-12,799 = 5,566 um2. The band holds 35.0 x 205.5 = 7,190 um2 and the two
-channels another 4,670 um2, so the top fills 77% of the band, or 47% of
-the band and the channels together. That is tighter than the plan's 27%
-and leaves less room for hold buffers, which is one more reason the
-hold-buffer area is measured after the first hold repair.
+- standard cells 3,512.4 um2 (18,662 instances with the scan flops),
+- macros 3,404.2 um2 (the eight SRAMs),
+- taps about 54 um2 on the core,
+
+so the core needs (3,512.4 + 3,404.2 + 54) / 0.56 = 12,450 um2. With a
+0.54 um margin, whole rows (an even count) and whole sites, and the width
+taken from a top of 1.5:1 around a 35 um band, this gives a core of
+129.654 x 96.12 um and a partition outline of **130.734 x 97.200 um**
+(12,707 um2, 55.9% at the floorplan and 59.7% once routed, with the clock
+tree and the hold cells).
+
+The top's band was then widened to 50 um (926 sites), because at 35 um
+the demapper spilled into the horizontal channel and global routing
+overflowed there (``runs/palatka-route.rst``). The channels are 183 sites
+and 36 rows, and placing each copy with its pins on the top's tracks
+moves it by up to one pitch, so the die is
+
+- 50.004 + 2 x 130.734 + 9.882 = **321.354 um** wide (vertical channel
+  9.852 um once the copies are on tracks),
+- 2 x 97.200 + 9.720 = **204.120 um** high (horizontal channel 9.720 um),
+
+which is 1.57:1 and 65,595 um2 (0.066 mm2, and 2.10 mm2 for 32 copies).
+With the partition derived again for a 50 um band the die would come
+back to 1.5:1. That needs a new partition layout and sign-off, and has
+not been done, so the outline above is the one built and signed.
+
+The top's own cells took 5,763 um2 once routed (41,914 instances), in
+9,100 um2 of band rows and 4,600 um2 of channel rows, so the rows are 42%
+full.
 
 Placement
 ~~~~~~~~~
@@ -669,65 +691,54 @@ by the word pins.
 Pins
 ~~~~
 
-In ASAP7 M4 and M6 are horizontal and M5 and M7 vertical, so pins on
-M4 and M6 lie on east and west edges and pins on M5 and M7 on north and
-south edges. The track pitches are 48 nm on M4 and M5 and 64 nm on M6
-and M7. The partition places its pins four tracks apart (0.192 um on M4
-and M5) and the top two tracks apart (0.096 um). The top's pins cannot
-spread along a whole edge, because horizontal top wiring exists only in
-the band and the channels, so each group of pins must fit the segment
-where its wires can leave.
+In ASAP7 M2, M4 and M6 are horizontal and M3, M5 and M7 vertical. The
+top's pins are on M4 on the east and west edges and on M3 on the north
+and south edges, one track apart (48 nm on M4, 36 nm on M3). M3 and M4
+carry no supply straps at the top. Pins on M5 to M7 met the straps' ends
+at the die edge and left spacing faults that the router could not clear,
+and on the north and south edges the pins also keep clear of the M5 strap
+pairs, where the rails' via stacks leave M3 pads at the edge. The top's
+pins cannot spread along a whole edge, because horizontal top wiring
+exists only in the band and the channels, so each group of pins must fit
+the segment where its wires can leave.
 
-.. list-table:: Top pins (``TOP_CHAINS`` = 17, ``DEMATCH_CHAINS`` = 19)
+.. list-table:: Top pins (``TOP_CHAINS`` = 19, ``DEMATCH_CHAINS`` = 19)
    :header-rows: 1
 
    * - edge and segment
      - ports
      - pins
-     - width needed at 2 tracks
-     - fits
-   * - west, middle 60% (123 um)
+     - width needed at one track
+   * - west, middle 60% (122 um)
      - ``sym_*``
      - 128 + 1 = 129
-     - 12.4 um on M4
-     - yes
-   * - north, band (35 um)
+     - 6.2 um on M4
+   * - north, band (50 um)
      - ``llr_*``
      - 240 + 1 = 241
-     - 23.1 um on M5
-     - yes
+     - 8.7 um on M3
    * - north, vertical channel (10 um)
      - ``fec_*``
      - 34
-     - 3.3 um on M5
-     - yes
+     - 1.2 um on M3
    * - east, horizontal channel (10 um)
      - ``out_*``
      - 68
-     - 6.5 um on M4
-     - yes
-   * - south, band (35 um)
-     - ``ring_*``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,
-       ``scan_clk0`` .. ``scan_clk4``, ``test_mode``, ``scan_en``, top
-       scan ports
-     - 34 + 10 + 2 x 17 = 78
-     - 7.5 um on M5
-     - yes
+     - 3.3 um on M4
+   * - south, band (50 um)
+     - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``scan_clk0`` ..
+       ``scan_clk4``, ``test_mode``, ``scan_en``, top scan ports
+     - 34 + 8 + 2 x 19 = 80
+     - 2.9 um on M3
    * - south, vertical channel (10 um)
-     - ``clk``, partition scan ports
-     - 1 + 2 x 76 = 153
-     - 93 on M5 (8.9 um) and 60 on M7 (7.7 um)
-     - on M5 and M7
+     - ``clk``, ``rst_n``, ``ring_rst_n``, partition scan ports
+     - 3 + 2 x 76 = 155
+     - 5.6 um on M3
 
-The top has 703 pins. Two segments are tight. The LLR pins must stay
-within the band, because pins that spread over ``u_dematch1`` could not
-reach the band. The vertical channel's south mouth takes ``clk`` and the
-partitions' 152 scan pins and needs both M5 and M7. With about 9 um
-usable it holds 93 pins on M5 and 70 on M7, 163 in all, so 19 chains
-per partition leave 10 pins spare. A twentieth chain would still fit
-with 2 to spare, and a larger count would move the partitions' scan
-ports into the band. All five scan clocks now enter in the band, which
-frees the channel for the scan ports.
+The top has 709 pins. The vertical channel's south mouth is the tight
+segment: with the strap pairs kept clear it has about 8.9 um, 247 tracks,
+for 155 pins. The resets enter there, by the partitions' reset pins,
+because in func each must reach every partition within 1 ns of its pin.
 
 The partition's pins follow from the orientations. We name its edges
 in its own frame. The partitions touch the die's north and south edges,
