@@ -25,6 +25,7 @@ include tools/layout.mk
 include tests/units.mk
 include tests/scan.mk
 include tests/checks.mk
+include tests/flat.mk
 
 .DEFAULT_GOAL := layout
 
@@ -183,6 +184,16 @@ test-ir-shift: $(call ir_shift_inputs,dematch)
 	$(call ir_shift,dematch,build/ir/test-dematch,SOURCES=tests/cases/ir_shift/corner_feed.toml); test $$? -ne 0
 	test $$(grep -cE '^ir_shift FAIL V(DD|SS):' build/ir/test-dematch/ir_shift.log) -eq 2
 
+# Sign-off of every level from the committed files: both levels to GDS, the
+# sign-off command on the partition and then on the top, whose levels check
+# reads the partition's run, and then the project's own checks. One whole
+# sign-off runs at a time.
+signoff: final-dematch final-palatka
+	signoff run signoff/dematch.toml --record --out build/signoff/dematch
+	signoff run signoff/palatka.toml -j 4 --record --out build/signoff/palatka
+	$(MAKE) units checks-dematch checks-palatka scan ir-shift-palatka flat-timing \
+	    test-checks test-scan-bad test-ir-shift test-flat-timing
+
 # Test cases from the reference model
 cases:
 	python3 model/gen_cases.py
@@ -191,6 +202,6 @@ cases:
 ci:
 	bash scripts/ci.sh
 
-.PHONY: ci cases layout abstract sram-views ci-layout test-check-floorplan ir-palatka \
+.PHONY: ci cases signoff layout abstract sram-views ci-layout test-check-floorplan ir-palatka \
     ir-shift-dematch ir-shift-palatka test-ir-shift test-sram-views \
     $(foreach level,$(LEVELS),layout-$(level) check-$(level) early-def-$(level) final-$(level))
