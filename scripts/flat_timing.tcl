@@ -242,6 +242,9 @@ foreach line [split $text \n] {
 if {$section ne "part"} {
   fault "annotation report incomplete"
 }
+if {$top_spef ne "" && $partial > 0} {
+  fault "$partial drivers with loads outside their parasitics"
+}
 note "drivers without parasitics: [llength $bare], partly annotated: $partial"
 
 # untimed endpoints
