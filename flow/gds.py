@@ -103,6 +103,10 @@ if missing:
     print("gds: masters not in the kit's GDS: " + " ".join(missing))
     sys.exit(1)
 
-layout.write(gds_path)
+# No timestamps, so that a rebuild from the same layout gives the same file,
+# which the top's sign-off compares with the partition's own run.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_path, save_options)
 print(f"gds: {top_name}, {len(masters)} masters, {len(macro_lefs)} SRAM views, "
       f"{len(partitions)} partitions, written to {gds_path}")
