@@ -7,8 +7,8 @@ Their timing is at placement, with ideal clocks, estimated wires, the flow SDC,
 and hold at FF. The SRAMs and, at the top, the partitions rest on
 typical-only or abstract views, so every figure here is an estimate.
 
-Runs 12 to 14, 18 and 19 went on to GDS. The slacks of runs 12, 13 and 19
-are those of the sign-off command, on extracted wires with propagated
+Runs 12 to 14, 18, 19 and 24 to 26 went on to GDS. The slacks of runs 12,
+13, 19, 25 and 26 are those of the sign-off command, on extracted wires with propagated
 clocks, over every mode at SS and FF. Runs 14 and 18 give the flow's own
 final timing, with the flow SDC. The overflow of these runs is the global router's, and the
 DRC column counts the detailed router's markers.
@@ -242,6 +242,84 @@ given per run.
      - 7,467
      - `dematch-second-signoff`_
 
+   * - 20
+     - palatka
+     - 19 chains, 35 um band, buffers for hold
+     - global route, overflow
+     - +33.2 (tree)
+     - 
+     - +2.7 (tree)
+     - 52,798
+     - 
+     - 
+     - `palatka-route`_
+   * - 21
+     - palatka
+     - delay cells for hold
+     - global route, overflow
+     - +19.5 (tree)
+     - 
+     - +9.8 (tree)
+     - 49,114
+     - 
+     - 
+     - `palatka-route`_
+   * - 22
+     - palatka
+     - 50 um band
+     - global route, overflow
+     - +45.3 (tree)
+     - 
+     - +9.2 (tree)
+     - 10,639
+     - 
+     - 
+     - `palatka-route`_
+   * - 23
+     - palatka
+     - soft blockage in the horizontal channel
+     - detailed route, no pin access
+     - +4.0
+     - 0
+     - +10.3
+     - 96
+     - 
+     - 
+     - `palatka-route`_
+   * - 24
+     - palatka
+     - partition pins on tracks, edge-detail LEF
+     - GDS
+     - +49.4
+     - 0
+     - +7.4
+     - 74
+     - 3,378 to 4
+     - 
+     - `palatka-route`_
+   * - 25
+     - dematch
+     - delay cells for hold, one pin layer per direction, SRAM views without clock energy
+     - GDS, sign-off
+     - +80.8
+     - 0
+     - +6.9
+     - 0 (global route)
+     - 0
+     - 3,937
+     - `palatka-signoff`_
+   * - 26
+     - palatka
+     - shift protocol in the SDCs, resets by the partitions, bump array at 2 um
+     - GDS, sign-off
+     - +55.5
+     - 0
+     - +9.4
+     - 
+     - 0 to 1
+     - 5,722
+     - `palatka-signoff`_
+
 For the placed runs, WNS and TNS are those of ``core_clk`` and the hold column is the worst
 ``core_clk`` hold endpoint, a port register with zero input delay and an
 ideal clock. Blank cells were not read for that run. The clock-mux gating checks and the scan-clock
@@ -257,3 +335,5 @@ fixes removed them from run 7 on.
 .. _palatka-timing: palatka-timing.rst
 .. _dematch-first-signoff: dematch-first-signoff.rst
 .. _dematch-second-signoff: dematch-second-signoff.rst
+.. _palatka-route: palatka-route.rst
+.. _palatka-signoff: palatka-signoff.rst
