@@ -364,8 +364,8 @@ Clocks, modes and resets
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V,
 0 C), in every mode, with 5% on-chip variation on cells and wires and
 10% on the SRAM macros. At most 35% of the cells at each level may be
-SLVT. Synthesis and placement use no SLVT cells so far, and a check of
-the share is not built yet.
+SLVT. The flow uses no SLVT cells, and ``scripts/check_cells.tcl``
+measures the share on each routed level (0% at both).
 
 There are three modes, named the same in the constraints, in sign-off
 and here.
@@ -471,13 +471,13 @@ or under 320 flops.
      - 318 to 319
      - ``runs/dematch-4-lanes.rst``
    * - ``palatka``
-     - about 5,300
-     - ``TOP_CHAINS`` = 17
-     - 312 to 313
+     - 5,874
+     - ``TOP_CHAINS`` = 19
+     - 309 to 310
      - the top's scan stitching
 
-The top's scan ports are therefore ``TOP_SCAN_PORTS`` = 17 + 4 x 19 = 93
-bits wide, 93 ``scan_in`` and 93 ``scan_out`` pins. A partition chain
+The top's scan ports are therefore ``TOP_SCAN_PORTS`` = 19 + 4 x 19 = 95
+bits wide, 95 ``scan_in`` and 95 ``scan_out`` pins. A partition chain
 holds at most 319 flops, so a few more registers in the partition would
 need a twentieth chain. The pins at the vertical channel's south mouth
 can take one more chain per partition but not two (see "Pins").
@@ -547,7 +547,8 @@ after one load. The synchronizer flops are outside the chains
 but are clocked by the scan clock in test mode, and their inputs come
 from scan flops or from the reset pins, so two shift cycles flush
 them. All other flops are in chains. A scan shift simulation from an
-all-unknown start is to check this rule, and it is not built yet. A
+all-unknown start checks this rule on each level's routed netlist
+(``make xscan-dematch xscan-palatka``). A
 unit testbench (``tests/units/bypass_tb.sv``) checks that every address,
 enable and data bit of each SRAM wrapper reaches the test-mode read
 data.
@@ -831,8 +832,8 @@ Both sides keep more than 150 ps. The minimum input delay at the
 partition is 0, which is pessimistic by the partition's insertion
 delay, and costs a few hold buffers on its 37 registered inputs. These
 buffers are counted in the hold-buffer check. The sum over the
-boundary is to be checked by flat timing of the routed top with the
-partitions' parasitics, which is not built yet.
+boundary is checked by flat timing of the routed top with the
+partitions' netlists and parasitics (``make flat-timing``).
 
 The partition's ring ports get 5 ns outside, as at the top, and every
 port gets 2.5 ns in shift and capture. At placement, with ideal clocks
@@ -996,8 +997,9 @@ included, against the specification's 8% (finding B4). We keep under
 - Chains are ordered by placement, so consecutive flops of a chain sit
   on nearby clock branches and the skew that the shift paths must
   cover stays small.
-- The hold-buffer area is measured at each level after the first hold
-  repair. This check is not built yet.
+- The hold-cell area is measured on each routed level
+  (``scripts/check_cells.tcl``): 4.8% in the partition and 3.6% at the
+  top.
 
 Risks
 -----
