@@ -96,9 +96,13 @@ that GDS, and the top's levels check run alone against it:
     PASS  levels       1 of 1 items passed, 14 s
 
 With levels passing, every check of the top passes but ``exceptions``,
-which is open on the command's own row. A whole run of the top on the
-new GDS was not made, so the top's last whole verdict stays the FAIL
-above.
+which is open on the command's own row. A second whole run of the top on
+the new GDS (``--out build/signoff/palatka-final``) was stopped during
+DRC, on window 33 of 139, to land this work. By then 24 checks had
+passed (lock to gatesim, with lvs, routing, slack, clocks and ir among
+them) and ``exceptions`` was open; drc, mutants and levels had not
+finished. It is not a verdict, so the top's last whole verdict stays the
+FAIL above.
 
 
 The first whole run of the top (on commit ``801b850``'s layout, stopped

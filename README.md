@@ -78,8 +78,9 @@ Open (each sign-off miss with its figure in [signoff/pending](signoff/pending)):
   mux selects to match no path, which `report_checks` shows to be live.
 - After the GDS change the partition passed again (SIGNOFF PASS) and the
   top's levels check, run alone, passed against it
-  ([runs/palatka-signoff.rst](runs/palatka-signoff.rst)). The top's whole
-  run was not repeated, so its last whole verdict is still FAIL.
+  ([runs/palatka-signoff.rst](runs/palatka-signoff.rst)). A second whole
+  run of the top was stopped in DRC, with the 24 checks before it passing,
+  so the top's last whole verdict is still FAIL.
 - The locked limits plan twice the specification's cell estimate at each
   level (`planned_size`); the top is over its estimate by the demapper.
 - The partition outline was derived for a 35 um band; with the 50 um band
