@@ -58,7 +58,8 @@ $(eval $(call stage_rules,$(1),repair,build/$(1)/scan_stitch.odb))
 $(eval $(call stage_rules,$(1),cts,build/$(1)/repair.odb tools/layout.mk))
 $(eval $(call stage_rules,$(1),global_route,build/$(1)/cts.odb))
 $(eval $(call stage_rules,$(1),route,build/$(1)/global_route.odb))
-$(eval $(call stage_rules,$(1),fill,build/$(1)/route.odb))
+$(eval $(call stage_rules,$(1),eco,build/$(1)/route.odb))
+$(eval $(call stage_rules,$(1),fill,build/$(1)/eco.odb))
 $(eval $(call stage_rules,$(1),final,build/$(1)/fill.odb))
 
 # The final stage writes its DEF and netlist beside the database.

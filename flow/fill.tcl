@@ -1,7 +1,7 @@
 # Filler cells in every free site
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 
 filler_placement $fill_cells
 global_connect

@@ -18,7 +18,7 @@ proc macro_libs {corner} {
 # floorplan
 set target_utilization 0.56
 set utilization_window {0.55 0.64}
-set top_band 35.0
+set top_band 50.0
 set top_channel 10.0
 set top_aspect 1.5
 set core_margin 0.54
