@@ -68,3 +68,37 @@ bench-sim:
 	done
 
 .PHONY: bench-sim
+
+# The top-level testbench in Verilator from random starts, as sign-off's
+# gate-level runs begin. Each start must pass. With +plain_power_on the
+# derived resets keep their random value up to the first clock edge, and
+# some starts must then fail.
+RANDOM_START_SEEDS ?= $(shell seq 1 16)
+RANDOM_START_BUILD = $(UNITS_BUILD)/random_start
+
+$(RANDOM_START_BUILD)/bench: $(BENCH_SOURCES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -j $(UNITS_THREADS) --top-module palatka_tb --timescale 1ns/1ps \
+	    -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	    --Mdir $(@D)/obj -o ../bench $(addprefix -v ,$(CELL_LIBRARIES)) $(BENCH_SOURCES) \
+	    > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; false; }
+
+# random_start EXTRA: one log a seed, and the count of seeds that pass
+random_start = for seed in $(RANDOM_START_SEEDS); do \
+	    timeout 300 $(RANDOM_START_BUILD)/bench +test=workload +period_ns=1 $(1) \
+	        +verilator+seed+$$seed +verilator+rand+reset+2 > $(RANDOM_START_BUILD)/seed$$seed$(2).log 2>&1; \
+	    if grep -qx 'BENCH PASS' $(RANDOM_START_BUILD)/seed$$seed$(2).log; then echo "seed $$seed pass"; \
+	    else echo "seed $$seed FAIL: $$(grep -m1 -E 'Error|FAIL' $(RANDOM_START_BUILD)/seed$$seed$(2).log)"; fi; \
+	done
+
+bench-random-start: $(RANDOM_START_BUILD)/bench
+	@$(call random_start,,) | tee $(RANDOM_START_BUILD)/summary.txt
+	@! grep -q FAIL $(RANDOM_START_BUILD)/summary.txt
+
+test-bench-random-start: $(RANDOM_START_BUILD)/bench
+	@$(call random_start,+plain_power_on,-plain) | tee $(RANDOM_START_BUILD)/summary-plain.txt
+	@grep -q 'FAIL.*grant_check' $(RANDOM_START_BUILD)/summary-plain.txt \
+	    || { echo "test-bench-random-start: no start failed without the power-on sequence"; false; }
+
+.PHONY: bench-random-start test-bench-random-start
+
