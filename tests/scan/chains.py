@@ -62,6 +62,20 @@ def read_instances(path):
     return instances
 
 
+def input_ports(path, module):
+    """Input port names of one module of a netlist."""
+    with open(path) as stream:
+        text = stream.read()
+    match = re.search(rf"^\s*module\s+{module}\s*\((.*?)^\s*endmodule", text, re.MULTILINE | re.DOTALL)
+    if not match:
+        raise Failure(f"{path}: no module {module}")
+    ports = set()
+    for direction, names in DIRECTION.findall(match.group(1)):
+        if direction == "input":
+            ports.update(name.strip() for name in names.split(","))
+    return ports
+
+
 def package_value(path, name):
     with open(path) as stream:
         match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", stream.read())
@@ -97,8 +111,8 @@ def sv_list(values):
     return "'{" + ", ".join(str(value) for value in values) + "}"
 
 
-def write_table(path, source, rows, scan_ports, groups):
-    """rows: (scan_in bit, scan_out bit, group, [(instance path parts, name)])"""
+def write_table(path, source, rows, scan_ports, groups, clock_pins):
+    """rows: (scan_in bit, scan_out bit, group, [(instance path parts, name)]), clock_pins: [(path parts, name)]"""
     flops = [flop for row in rows for flop in row[3]]
     first = []
     count = 0
@@ -125,10 +139,20 @@ def write_table(path, source, rows, scan_ports, groups):
             out.write(f"    {index}: return \"{name}\";\n")
         out.write("    default: return \"?\";\n  endcase\nendfunction\n")
 
+        out.write(f"\nlocalparam int CLOCK_PINS = {len(clock_pins)};\n")
+        out.write("wire [CLOCK_PINS-1:0] clock_pin;\n")
+        for index, (parts, name) in enumerate(clock_pins):
+            out.write(f"assign clock_pin[{index}] = harness.dut.{escaped(parts)};\n")
+        out.write("\nfunction automatic string clock_pin_name(input int index);\n  case (index)\n")
+        for index, (parts, name) in enumerate(clock_pins):
+            out.write(f"    {index}: return \"{name}\";\n")
+        out.write("    default: return \"?\";\n  endcase\nendfunction\n")
+
 
 def kit_modules(kit):
-    """Port order and directions of the kit's RVT cells, from its model files."""
+    """Port order, directions and text of the kit's RVT cells, from its model files."""
     modules = {}
+    texts = {}
     for entry in sorted(os.listdir(kit)):
         if not re.match(r"asap7sc7p5t_\w+_RVT_\w+\.v$", entry):
             continue
@@ -141,21 +165,27 @@ def kit_modules(kit):
                     directions[port.strip()] = direction
             order = [port.strip() for port in ports.split(",") if port.strip()]
             modules[name] = [(port, directions.get(port)) for port in order]
+            texts[name] = (ports, body)
     if not modules:
         raise Failure(f"{kit}: no cell models")
-    return modules
+    return modules, texts
 
 
 def write_aliases(path, netlists, kit):
-    """Other threshold flavours of a cell behave as its RVT model, and fill cells are empty."""
+    """Other threshold flavours of a cell are copies of its RVT model, and fill cells are empty.
+
+    A copy keeps the model's specify block, so an SDF file annotates it like the RVT cell.
+    A wrapper around the RVT cell would take only one delay a pin pair, and its timing
+    checks would not make the flop unknown.
+    """
     cells = set()
     for instances in netlists:
         cells.update(instances.values())
-    modules = kit_modules(kit)
+    modules, texts = kit_modules(kit)
     empty = {"TAPCELL_ASAP7_75t_R", "FILLER_ASAP7_75t_R", "FILLERxp5_ASAP7_75t_R"}
     written = 0
     with open(path, "w") as out:
-        out.write("// Generated cell aliases for zero-delay simulation\n")
+        out.write("// Generated cell aliases\n")
         for cell in sorted(cells):
             match = CELL.match(cell)
             if not match or cell in modules or cell in empty:
@@ -170,12 +200,8 @@ def write_aliases(path, netlists, kit):
             ports = modules[base]
             if any(direction is None for port, direction in ports):
                 raise Failure(f"{base}: port directions not read")
-            names = ", ".join(port for port, direction in ports)
-            out.write(f"\nmodule {cell} ({names});\n")
-            for port, direction in ports:
-                out.write(f"  {direction} {port};\n")
-            connections = ", ".join(f".{port}({port})" for port, direction in ports)
-            out.write(f"  {base} u_cell ({connections});\nendmodule\n")
+            header, body = texts[base]
+            out.write(f"\nmodule {cell} ({header});{body}endmodule\n")
             written += 1
     return written
 
@@ -188,6 +214,7 @@ def main():
     parser.add_argument("--partition-netlist", help="the partition's netlist, for the top")
     parser.add_argument("--partitions", type=int, default=0, help="partition instances at the top")
     parser.add_argument("--package", help="package with TOP_CHAINS and DEMATCH_CHAINS")
+    parser.add_argument("--clock-port", required=True, help="the partition's scan clock port")
     parser.add_argument("--kit", required=True, help="folder of the kit's cell models")
     parser.add_argument("--out", required=True, help="output folder")
     args = parser.parse_args()
@@ -206,6 +233,8 @@ def main():
         netlists = [instances]
         groups = 1
         scan_ports = len(chains)
+        clock_pins = [([args.clock_port], args.clock_port)]
+        partition_netlist = args.netlist
 
         if args.partitions:
             top_chains = package_value(args.package, "TOP_CHAINS")
@@ -228,6 +257,12 @@ def main():
                                  [([instance, name], f"{instance}/{name}") for name in flops]))
             groups = 1 + args.partitions
             scan_ports = top_chains + args.partitions * partition_chains
+            clock_pins = [([f"u_dematch{index}", args.clock_port], f"u_dematch{index}/{args.clock_port}")
+                          for index in range(args.partitions)]
+            partition_netlist = args.partition_netlist
+
+        if args.clock_port not in input_ports(partition_netlist, "dematch"):
+            raise Failure(f"{partition_netlist}: dematch has no input {args.clock_port}")
 
         for position, column in ((0, "scan_in"), (1, "scan_out")):
             bits = sorted(row[position] for row in rows)
@@ -236,7 +271,7 @@ def main():
 
         os.makedirs(args.out, exist_ok=True)
         sources = args.chains + (f" and {args.partition_chains}" if args.partitions else "")
-        write_table(os.path.join(args.out, "chains.svh"), sources, rows, scan_ports, groups)
+        write_table(os.path.join(args.out, "chains.svh"), sources, rows, scan_ports, groups, clock_pins)
         aliases = write_aliases(os.path.join(args.out, "cell_aliases.v"), netlists, args.kit)
     except (Failure, OSError) as error:
         print(f"chains.py: {error}", file=sys.stderr)
@@ -244,7 +279,7 @@ def main():
 
     lengths = sorted({len(row[3]) for row in rows})
     print(f"chains.py: {len(rows)} chains in {groups} groups, {sum(len(row[3]) for row in rows)} flops, "
-          f"lengths {lengths[0]} to {lengths[-1]}, {aliases} cell aliases")
+          f"lengths {lengths[0]} to {lengths[-1]}, {len(clock_pins)} partition clock pins, {aliases} cell aliases")
     return 0
 
 

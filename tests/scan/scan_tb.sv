@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Gate-level scan tests of one level's layout netlist, zero-delay
+// Gate-level scan tests of one level's layout netlist
 module scan_tb;
 
   `include "chains.svh"
@@ -31,15 +31,19 @@ module scan_tb;
   // settings
   string   test = "shift";
   int      seed = 1;
+  int      loads = 1;
   realtime scan_en_lead = 2.5ns;
   realtime scan_en_lag = 7.5ns;
+  realtime pulse_allowance = 0.0ns;
   bit      aligned = 1'b0;
 
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("loads=%d", loads));
     void'($value$plusargs("scan_en_lead_ns=%f", scan_en_lead));
     void'($value$plusargs("scan_en_lag_ns=%f", scan_en_lag));
+    void'($value$plusargs("pulse_allowance_ns=%f", pulse_allowance));
   end
 
   // pattern
@@ -50,8 +54,8 @@ module scan_tb;
   int   failed = 0;
   int   reports = 0;
 
-  function automatic void make_stimulus();
-    bit [31:0] state = 32'h9e37_79b9 ^ 32'(seed);
+  function automatic void make_stimulus(input int pattern_seed);
+    bit [31:0] state = 32'h9e37_79b9 ^ 32'(pattern_seed);
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int index = 0; index < STREAM; index++) begin
         state ^= state << 13;
@@ -74,16 +78,96 @@ module scan_tb;
   endfunction
 
   // protocol monitor
+  bit      watching = 1'b0;
   bit      monitoring = 1'b0;
   int      protocol_errors = 0;
   realtime last_edge [5];
 
+  // scan_en window
+  // The constraints cut hold from scan_en through the top's scan clock mux
+  // selects. That cut holds only while scan_en moves with every scan clock low.
+  int scan_en_changes = 0;
+  int scan_en_errors = 0;
+
   always @(scan_en) begin
-    if (monitoring && scan_clk != '0) begin
-      protocol_errors++;
-      report($sformatf("scan_en changed to %b at %0t with scan clocks %b high", scan_en, $realtime, scan_clk));
+    if (watching) begin
+      scan_en_changes++;
+      assert (scan_clk === '0)
+      else begin
+        scan_en_errors++;
+        if (scan_en_errors <= REPORT_LIMIT) begin
+          $display("FAIL scan_en window: scan_en changed to %b at %0t with scan clocks %b high", scan_en,
+                   $realtime, scan_clk);
+        end
+      end
     end
   end
+
+  // partition scan clock pins
+  // A mux that switches during a pulse cuts it short, so every high and low
+  // pulse at a partition's clock pin must last half a shift period or more.
+  // The allowance is for the clock trees' rise and fall delays in SDF runs.
+  localparam realtime SHORTEST_PULSE = PERIOD / 2;
+  int      pin_pulses [CLOCK_PINS];
+  int      pin_errors = 0;
+  realtime shortest [2] = '{PERIOD, PERIOD};
+
+  function automatic void pin_report(input string text);
+    pin_errors++;
+    if (pin_errors <= REPORT_LIMIT) begin
+      $display("FAIL clock pin %s", text);
+    end
+  endfunction
+
+  for (genvar pin = 0; pin < CLOCK_PINS; pin++) begin : g_pin
+    realtime changed = -1.0ns;
+    realtime width;
+    bit      high;
+
+    always @(clock_pin[pin]) begin
+      if ($isunknown(clock_pin[pin])) begin
+        if (watching) begin
+          pin_report($sformatf("%s unknown at %0t", clock_pin_name(pin), $realtime));
+        end
+        changed = -1.0ns;
+      end else begin
+        if (changed >= 0.0ns) begin
+          width = $realtime - changed;
+          high = !clock_pin[pin];
+          pin_pulses[pin]++;
+          if (width < shortest[high]) begin
+            shortest[high] = width;
+          end
+          assert (width >= SHORTEST_PULSE - pulse_allowance)
+          else begin
+            pin_report($sformatf("%s %s pulse of %0t ending at %0t", clock_pin_name(pin), high ? "high" : "low",
+                                 width, $realtime));
+          end
+        end
+        changed = $realtime;
+      end
+    end
+  end
+
+  function automatic void clock_checks();
+    int pulses = 0;
+    for (int pin = 0; pin < CLOCK_PINS; pin++) begin
+      pulses += pin_pulses[pin];
+      if (pin_pulses[pin] == 0) begin
+        failed++;
+        $display("FAIL clock pin %s: no pulse seen", clock_pin_name(pin));
+      end
+    end
+    $display("scan clock pins: %0d pins, %0d pulses, shortest high %0t, shortest low %0t, %0d faults",
+             CLOCK_PINS, pulses, shortest[1], shortest[0], pin_errors);
+    $display("scan_en: %0d changes, %0d with a scan clock high", scan_en_changes, scan_en_errors);
+    if (pin_errors != 0) begin
+      failed++;
+    end
+    if (scan_en_errors != 0) begin
+      failed++;
+    end
+  endfunction
 
   always @(posedge scan_clk[0]) begin
     if (monitoring && scan_en === 1'b0) begin
@@ -171,15 +255,22 @@ module scan_tb;
   endtask
 
   task automatic shift_cycles(input int count);
-    for (int group = 0; group < GROUPS; group++) begin
-      drive(group, 0);
-    end
     for (int shift = 0; shift < count; shift++) begin
       shift_cycle(shift);
     end
   endtask
 
+  // The first bit of a load goes in a cycle ahead of the first edge. Driven
+  // with the edge, it raced the clock, and in the aligned run with routed
+  // delays the partitions' chains took the old bit.
+  function automatic void drive_first();
+    for (int group = 0; group < GROUPS; group++) begin
+      drive(group, 0);
+    end
+  endfunction
+
   logic [FLOPS-1:0] loaded;
+  logic [FLOPS-1:0] states [2][2];
 
   // Load, pause, capture on scan_clk0 alone, pause, unload. scan_en falls
   // scan_en_lead before the capture edge and rises scan_en_lag after it.
@@ -187,6 +278,8 @@ module scan_tb;
     aligned = align;
     scan_en = 1'b1;
     monitoring = 1'b1;
+    drive_first();
+    #(PERIOD);
     shift_cycles(MAX_LENGTH - 1);
     fork
       #(2 * PERIOD - scan_en_lead) scan_en = 1'b0;
@@ -195,6 +288,7 @@ module scan_tb;
     #(PERIOD);
 
     loaded = flop_qn;
+    states[align][0] = loaded;
     fork
       #(scan_en_lag) scan_en = 1'b1;
     join_none
@@ -203,11 +297,13 @@ module scan_tb;
     $display("scan capture, %s: %0d of %0d flops unknown after the load, %0d after the capture, %0d changed",
              aligned ? "aligned" : "staggered", $countbits(loaded, 'x, 'z), FLOPS, $countbits(flop_qn, 'x, 'z),
              $countbits(loaded ^ flop_qn, '1));
+    states[align][1] = flop_qn;
     scan_clk[0] = 1'b0;
     #(STROBE - PULSE);
     for (int chain = 0; chain < CHAINS; chain++) begin
       captured[chain] = scan_out[CHAIN_OUT[chain]];
     end
+    drive_first();
     #(PERIOD - STROBE);
     #(PERIOD);
 
@@ -227,6 +323,8 @@ module scan_tb;
   // length is odd, and on the peeked shifts every flop must hold its bit.
   task automatic shift_test();
     int cycles = STREAM;
+    drive_first();
+    #(PERIOD);
     shift_cycles(cycles);
     #(PERIOD);
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -293,43 +391,75 @@ module scan_tb;
     $display("scan unknowns: %0d chains, %0d flops, %0d unknown bits after one load", CHAINS, FLOPS, total);
   endtask
 
-  // The same pattern with the staggered shift clocks and with every group on
-  // one clock. Both runs are zero-delay, so this shows the protocol and the
-  // clock muxes, not the timing of either.
+  // flops that differ between the two runs, by name
+  function automatic void compare_states(input string when, input logic [FLOPS-1:0] staggered,
+                                         input logic [FLOPS-1:0] together);
+    int count = 0;
+    for (int index = 0; index < FLOPS; index++) begin
+      if (staggered[index] !== together[index]) begin
+        count++;
+        if (count <= REPORT_LIMIT) begin
+          $display("scan capture: %s %s is %b staggered and %b aligned", when, flop_name(index), staggered[index],
+                   together[index]);
+        end
+      end
+    end
+    if (count != 0) begin
+      $display("scan capture: %0d flops differ %s", count, when);
+    end
+  endfunction
+
+  // The same patterns with the staggered shift clocks and with every group
+  // on one clock. Each load has its own seed. Without SDF both runs are
+  // zero-delay, so they show the protocol and the clock muxes, and with SDF
+  // they also take the routed delays of one corner.
   task automatic capture_test();
     logic staggered [CHAINS][MAX_LENGTH];
     logic together [CHAINS][MAX_LENGTH];
-    int differing = 0;
-    int unknown = 0;
-    load_capture_unload(1'b0, staggered);
-    load_capture_unload(1'b1, together);
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      int chain_differing = 0;
-      int chain_unknown = 0;
-      for (int bit_index = 0; bit_index < CHAIN_LENGTH[chain]; bit_index++) begin
-        chain_differing += staggered[chain][bit_index] !== together[chain][bit_index];
-        chain_unknown += $isunknown(staggered[chain][bit_index]) || $isunknown(together[chain][bit_index]);
+    int total_differing = 0;
+    int total_unknown = 0;
+    for (int load = 0; load < loads; load++) begin
+      int differing = 0;
+      int unknown = 0;
+      make_stimulus(seed + load);
+      load_capture_unload(1'b0, staggered);
+      load_capture_unload(1'b1, together);
+      compare_states("after the load", states[0][0], states[1][0]);
+      compare_states("after the capture", states[0][1], states[1][1]);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        int chain_differing = 0;
+        int chain_unknown = 0;
+        for (int bit_index = 0; bit_index < CHAIN_LENGTH[chain]; bit_index++) begin
+          chain_differing += staggered[chain][bit_index] !== together[chain][bit_index];
+          chain_unknown += $isunknown(staggered[chain][bit_index]) || $isunknown(together[chain][bit_index]);
+        end
+        differing += chain_differing;
+        unknown += chain_unknown;
+        if (chain_differing == 0 && chain_unknown == 0) begin
+          passed++;
+          continue;
+        end
+        failed++;
+        $display("FAIL load %0d %s: %0d captured bits differ, %0d unknown", load, chain_name(chain), chain_differing,
+                 chain_unknown);
       end
-      differing += chain_differing;
-      unknown += chain_unknown;
-      if (chain_differing == 0 && chain_unknown == 0) begin
-        passed++;
-        continue;
-      end
-      failed++;
-      $display("FAIL %s: %0d captured bits differ, %0d unknown", chain_name(chain), chain_differing, chain_unknown);
+      $display("scan capture load %0d, seed %0d: %0d bits, %0d differ, %0d unknown", load, seed + load, FLOPS,
+               differing, unknown);
+      total_differing += differing;
+      total_unknown += unknown;
     end
-    $display("scan capture: %0d chains, %0d bits staggered against aligned, %0d differ, %0d unknown",
-             CHAINS, FLOPS, differing, unknown);
+    $display("scan capture: %0d chains, %0d loads, %0d bits staggered against aligned, %0d differ, %0d unknown",
+             CHAINS, loads, loads * FLOPS, total_differing, total_unknown);
   endtask
 
   initial begin
-    $timeformat(-9, 1, " ns", 0);
+    $timeformat(-9, 3, " ns", 0);
     if ($bits(scan_out) != $bits(harness.scan_out)) begin
       $fatal(1, "chain table has %0d scan ports, the netlist %0d", $bits(scan_out), $bits(harness.scan_out));
     end
-    make_stimulus();
+    make_stimulus(seed);
     #(PERIOD);
+    watching = 1'b1;
     $display("scan start: %0d of %0d scan outputs and %0d of %0d flops unknown", $countbits(scan_out, 'x, 'z),
              SCAN_PORTS, $countbits(flop_qn, 'x, 'z), FLOPS);
     case (test)
@@ -339,6 +469,7 @@ module scan_tb;
       default: $fatal(1, "unknown test %s", test);
     endcase
 
+    clock_checks();
     if (protocol_errors != 0) begin
       failed++;
       $display("FAIL %0d protocol errors", protocol_errors);
