@@ -23,9 +23,12 @@ SRAM_VIEWS = $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEW_DIR)/$(cell).lib)
 include tools/tools.mk
 include tools/layout.mk
 include tests/units.mk
+include tests/reset.mk
 include tests/scan.mk
 include tests/checks.mk
 include tests/flat.mk
+include tests/fault.mk
+include tests/handoff.mk
 
 .DEFAULT_GOAL := layout
 
