@@ -1,0 +1,2 @@
+MACRO extra
+END extra

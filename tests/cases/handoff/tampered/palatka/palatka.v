@@ -1,0 +1,3 @@
+module palatka (clk, rst_n);
+  input clk, rst_n;
+endmodule
