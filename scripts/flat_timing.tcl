@@ -62,6 +62,30 @@ if {$faults} {
   verdict
 }
 
+# Clock gates opened by a constant
+# OpenSTA drops the gate's unconditional CLK to GCLK arc while its fall arc for
+# ENA or SE at 1 is active, so an open gate passes falling edges only. The
+# session reads copies of the sequential libraries without that condition, and
+# a gate closed by ENA and SE at 0 still passes no edge.
+set gate_arc {(timing_type : combinational_fall;\s*\n\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+set liberty_copies $reports/$mode-$corner-liberty
+file mkdir $liberty_copies
+proc gate_library {name} {
+  global lib_dir liberty_copies gate_arc
+  set file [open $lib_dir/$name]
+  set text [read $file]
+  close $file
+  set gates [regexp -all {clock_gating_integrated_cell\s*:} $text]
+  set changed [regsub -all $gate_arc $text {\1} text]
+  if {$changed != $gates} {
+    fault "$name: $changed gate arcs changed for $gates clock gates"
+  }
+  set file [open $liberty_copies/$name w]
+  puts -nonewline $file $text
+  close $file
+  return $liberty_copies/$name
+}
+
 # libraries, one corner
 set tag [string toupper $corner]
 foreach vt {R L SL} {
@@ -69,7 +93,10 @@ foreach vt {R L SL} {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  read_liberty [gate_library asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib]
+}
+if {$faults} {
+  verdict
 }
 
 # The SRAMs have a typical view only, which every corner reads.
@@ -182,25 +209,23 @@ set sram_cells [get_lib_cells -quiet [lmap sram $srams {string cat */ $sram}]]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Clock gates held open
-# The timer passes only the falling clock edge through an ASAP7 clock gate
-# whose enable or test enable is held at 1 by case analysis, so the registers
-# behind it launch nothing and their paths go untimed. A don't-care value on
-# those two pins brings the rising edge back. Gates that a constant closes are
-# left alone, and the pins set here are no endpoints of the check below.
-set opened {}
+# Every gate that a constant opens must pass a rising clock edge.
+sta::worst_slack_cmd max
+set open_gates 0
 foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
-  set pins [get_pins -of_objects $gate -filter "name == ENA || name == SE"]
-  if {1 in [lmap pin $pins {sta::pin_sim_logic_value $pin}]} {
-    foreach pin $pins {
-      dict set opened [get_full_name $pin] $pin
-    }
+  set enables [get_pins -of_objects $gate -filter "name == ENA || name == SE"]
+  if {1 ni [lmap pin $enables {sta::pin_sim_logic_value $pin}]} {
+    continue
   }
+  incr open_gates
+  set output [get_pins -of_objects $gate -filter "name == GCLK"]
+  set paths [[lindex [$output vertices] 0] path_iterator rise max]
+  if {![$paths has_next]} {
+    fault "clock gate [get_full_name $gate] is open by a constant but passes no rising edge"
+  }
+  $paths finish
 }
-if {[dict size $opened]} {
-  set_logic_dc [dict values $opened]
-}
-note "clock gates held open: [expr {[dict size $opened] / 2}]"
+note "clock gates open by a constant: $open_gates"
 
 # parasitics in place
 # A driver with no load has no net in the SPEF, so only loaded ones count.
@@ -260,9 +285,7 @@ foreach line [split $text \n] {
     continue
   }
   if {[regexp {^\s+(\S+)$} $line -> pin]} {
-    if {![dict exists $opened $pin]} {
-      lappend untimed $pin
-    }
+    lappend untimed $pin
     incr listed
     continue
   }

@@ -48,9 +48,8 @@ set_input_delay {*}$group0 -min 0 $inputs
 set_output_delay {*}$group0 -max 2500 [all_outputs]
 set_output_delay {*}$group0 -min 0 [all_outputs]
 
-# scan_en also selects each partition's clock at the top's scan clock muxes, where the
-# timer infers a gating check against scan_clk0. Setup is kept, so scan_en settles before
-# the capture pulse. The hold check assumes that scan_en may move right after a rising
-# edge while the clock is high, but the tester moves it only while every scan clock is
-# low, so hold is cut at these gates alone.
-set_false_path -hold -from [get_ports scan_en] -through [get_pins u_test_ctrl.u_scan_clock_mux*.u_select_inv/Y]
+# scan_en also selects each partition's clock at the top's scan clock muxes.
+# The muxes are AO22 cells, on which OpenSTA infers no clock gating
+# check, so no constraint is needed here. The flow SDC cuts the gating hold
+# that the router's timer does infer there; the scan testbench asserts that
+# scan_en moves only while every scan clock is low.

@@ -90,8 +90,9 @@ set test_inputs [get_ports {scan_en test_mode rst_n ring_rst_n}]
 set_input_delay {*}$group0 -max 2500 $test_inputs
 set_input_delay {*}$group0 -min 0 $test_inputs
 
-# The gate of scan_clk0 with the inverted scan_en is timed as in capture.sdc, with the
-# same cut for hold.
+# The router's timer infers a gating check where scan_clk0 meets the inverted scan_en
+# at each scan clock mux. Its setup stays. Hold is cut, because the tester moves
+# scan_en only while every scan clock is low (asserted in tests/scan/scan_tb.sv).
 set_false_path -hold -from [get_ports scan_en] -through [get_pins u_test_ctrl.u_scan_clock_mux*.u_select_inv/Y]
 
 # In func the resets reach only their synchronizers, here and in the partitions, within
