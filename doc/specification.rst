@@ -614,6 +614,23 @@ estimate before the per-half configuration copies were added). These are
 measured counts. The planned figures are not relaxed, and no logic is
 added or removed to bring the counts nearer to them.
 
+Corrected to the measured design, the planned sizes are about 18,700
+cells for the partition at four bottom lanes and about 26,700 for the
+top with its demapper (the sign-off size check, after synthesis). The
+sign-off limits set the cell count as a ceiling at twice each level's
+first estimate (48,000 and 28,000), because synthesis settings alone
+move the count by about half, so the measured counts lie within them.
+
+Once routed, the block holds 134,798 logic cells: 23,405 in each
+partition and 41,178 at the top, where the clock tree, repair and hold
+buffers add about 14,500 to the synthesized count. Taps (3,409 in each
+partition and 4,520 at the top, 18,156 in all) and fill are counted
+apart. This is above the "about 110,000" of the requirements, for the
+same reasons as above: four bottom lanes in place of two, and the
+demapper at the top. The block holds 36 SRAMs against the 28 planned at
+two lanes, since each lane adds a 256x32 lane table to every partition
+(4 + 4 x (4 + 4) = 36).
+
 The die is four partitions in a 2 x 2 cluster with one vertical and one
 horizontal channel of at most 10 um, plus a band along the west edge for
 most of the top. The first outline assumed a partition of about 10,000
@@ -632,27 +649,30 @@ At freeze it measures
 - macros 3,404.2 um2 (the eight SRAMs),
 - taps about 54 um2 on the core,
 
-so the core needs (3,512.4 + 3,404.2 + 54) / 0.56 = 12,450 um2. With a
-0.54 um margin, whole rows (an even count) and whole sites, and the width
-taken from a top of 1.5:1 around a 35 um band, this gives a core of
-129.654 x 96.12 um and a partition outline of **130.734 x 97.200 um**
-(12,707 um2, 55.9% at the floorplan and 59.7% once routed, with the clock
-tree and the hold cells).
+so the core needs (3,512.4 + 3,404.2 + 54) / 0.56 = 12,450 um2. The
+top is a rectangle of 1.5:1 around a west band of 50 um and two channels
+of 10 um, so the partition's width follows from its height h:
 
-The top's band was then widened to 50 um (926 sites), because at 35 um
-the demapper spilled into the horizontal channel and global routing
-overflowed there (``runs/palatka-route.rst``). The channels are 183 sites
-and 36 rows, and placing each copy with its pins on the top's tracks
-moves it by up to one pitch, so the die is
+    50 + 2 w + 10 = 1.5 x (2 h + 10)
 
-- 50.004 + 2 x 130.734 + 9.882 = **321.354 um** wide (vertical channel
-  9.852 um once the copies are on tracks),
-- 2 x 97.200 + 9.720 = **204.120 um** high (horizontal channel 9.720 um),
+With a 0.54 um margin, whole rows (an even count) and whole sites, this
+gives a core of 126.144 x 98.820 um and a partition outline of
+**127.224 x 99.900 um** (12,710 um2 against the goal of 12,750 um2,
+55.9% at the floorplan and 60% once routed, with the clock tree and the
+hold cells).
 
-which is 1.57:1 and 65,595 um2 (0.066 mm2, and 2.10 mm2 for 32 copies).
-With the partition derived again for a 50 um band the die would come
-back to 1.5:1. That needs a new partition layout and sign-off, and has
-not been done, so the outline above is the one built and signed.
+The band is 926 sites (50.004 um) wide. It was first planned at 35 um,
+but the demapper then spilled into the horizontal channel and global
+routing overflowed there (``runs/palatka-route.rst``), so the partition
+was derived again for the wider band. The channels are 183 sites and 36
+rows, and placing each copy with its pins on the top's tracks moves it
+by up to one pitch, so the die is
+
+- 50.004 + 2 x 127.224 + 9.882 = **314.334 um** wide,
+- 2 x 99.900 + 9.720 = **209.520 um** high,
+
+which is 1.50:1 and 65,859 um2 against the goal of 66,000 um2
+(0.066 mm2, and 2.11 mm2 for 32 copies).
 
 The top's own cells took 5,763 um2 once routed (41,914 instances), in
 9,100 um2 of band rows and 4,600 um2 of channel rows, so the rows are 42%

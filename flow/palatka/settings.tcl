@@ -116,6 +116,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
 set grid_pin_layer M9
 set strap_pitch 5.4
+# M5 at half the M6 pitch, as in the partition. At 5.4 um a cell at the
+# west edge of the band hung up to 5 um of M1 and M2 rail from its strap,
+# which added 5 mV of VSS drop there.
+set m5_strap_pitch 2.7
 set m7_pitch 5.4
 set m8_pitch 5.4
 set m8_width 1.6
@@ -123,8 +127,10 @@ set bump_pitch 50.0
 # The array sits 2 um east of the die's west edge, so that each rail has a
 # bump column within 50 um of every point of the band. With columns at 25
 # and 75 um the band's VSS was fed from 75 um away and dropped 2.9%.
+# The rows are centred on the die, 29.76 um from its north and south edges.
+# From 25 um the band's north-west corner lay 35 um beyond the last row.
 set bump_offset_x 2.0
-set bump_offset_y 25.0
+set bump_offset_y 29.76
 set bump_width 16.0
 set bump_straps 3
 set bump_strap_width 1.6
