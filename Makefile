@@ -190,13 +190,16 @@ test-ir-shift: $(call ir_shift_inputs,dematch)
 
 # Sign-off of every level from the committed files: both levels to GDS, the
 # sign-off command on the partition and then on the top, whose levels check
-# reads the partition's run, and then the project's own checks. One whole
-# sign-off runs at a time.
+# and power read the partition's run, then the project's own checks, each
+# with its bad input, and the hand-off. One whole sign-off runs at a time.
+SIGNOFF_JOBS ?= 8
 signoff: final-dematch final-palatka
-	signoff run signoff/dematch.toml --record --out build/signoff/dematch
-	signoff run signoff/palatka.toml -j 4 --record --out build/signoff/palatka
-	$(MAKE) units checks-dematch checks-palatka scan ir-shift-palatka flat-timing \
-	    test-checks test-scan-bad test-ir-shift test-flat-timing
+	signoff run signoff/dematch.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/dematch
+	signoff run signoff/palatka.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/palatka
+	$(MAKE) units bench-random-start checks-dematch checks-palatka scan scan-sdf ir-shift-palatka \
+	    flat-timing clocked-registers fault-dematch fault-palatka reset-release \
+	    test-checks test-scan-bad test-ir-shift test-flat-timing test-clocked-registers test-fault \
+	    test-bench-random-start test-reset-bad handoff test-handoff-check
 
 # Test cases from the reference model
 cases:

@@ -276,9 +276,11 @@ are part of the design.
        clock muxes in the top, switched by ``scan_en`` only while no
        clock pulses. The capture constraints hold ``scan_clk1`` to
        ``scan_clk4`` low.
-     - The capture constraints and sign-off's timing in capture (not
-       run on a routed layout yet). Flat timing across the levels and
-       the gate-level capture of E1 (neither built yet).
+     - Sign-off's timing in capture at both levels (runs 28 and 29),
+       flat timing across the levels (``make flat-timing``), and the
+       gate-level capture of E1, zero-delay over eight loads and with
+       the routed delays at SS and FF (``make capture-palatka-loads``,
+       ``capture-palatka-sdf-ss``, ``capture-palatka-sdf-ff``).
    * - F5
      - The SRAM bypass captured only the write data, so the address and
        enable logic drove only macro pins and no test observed it.
@@ -287,3 +289,98 @@ are part of the design.
        for a 1R1W file.
      - ``tests/units/bypass_tb.sv`` (every address, enable and data bit
        of each SRAM wrapper reaches the test-mode read data)
+
+Closure review
+--------------
+
+The routed design and its checks were reviewed again once both levels
+had been signed off once. These findings came out of that review and of
+the runs that followed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A gate-level Verilator run with the kit's cell models released
+       the partition's reset one edge early, so its words came a cycle
+       early, while the project's simulator matched the RTL. Synthesis
+       warns of a race in ``rtl/reset_sync.sv``.
+     - minor
+     - None in the design. Verilator turns the kit's ``DFFASRHQN`` table
+       into blocking writes, so a synchronizer's second stage takes the
+       first stage's new value on the same edge. Netlist runs in
+       Verilator read an own model of that flop first.
+     - ``make reset-race`` (the smallest case in both simulators),
+       ``reset-release-*`` and ``test-reset-bad``
+   * - C2
+     - From a random start the top's reset stages, which are cleared by
+       a synchronizer's output, could see no falling edge and keep a
+       random value up to the first clock edge. The merger's grant check
+       then fired at that edge (the partition's gate-level run from seed
+       1, run 27, and 4 of 16 RTL starts).
+     - minor
+     - The testbench holds ``test_mode`` high over the resets' fall, so
+       the reset muxes pass the port's edge to every derived clear. In
+       silicon these clears are levels.
+     - ``make bench-random-start`` and ``test-bench-random-start``;
+       sign-off ``gatesim`` (run 28)
+   * - C3
+     - The flat check held open the clock gates whose ``ENA`` or ``SE``
+       is tied to 1, because OpenSTA passes no rising edge through them,
+       so it could not show that their registers are timed.
+     - minor
+     - ``make clocked-registers`` compares the registers clocked in each
+       sign-off timing session with the netlist, per mode. The flat
+       check reads library copies without the gate's fall-arc condition.
+     - ``make test-clocked-registers``; ``make test-flat-timing``
+       (``stopped_gate``)
+   * - C4
+     - A pending row said that the locked cell count misstated the
+       requirements. It is a ceiling at twice each level's estimate, on
+       purpose, and the size check passes.
+     - minor
+     - The row is dropped. The specification gives the planned sizes
+       corrected to the measured design and the placed counts.
+     - sign-off ``size`` (runs 28 and 29)
+   * - C5
+     - The flow SDC, which sets every mode at once, differs from the
+       sign-off SDCs, and nothing said why no mode loses a check by it.
+     - minor
+     - ``doc/constraints.rst`` lists each relation that it cuts or adds,
+       and the mode that times it.
+     - sign-off ``slack``, ``constrained`` and ``exceptions`` at both
+       levels (runs 28 and 29)
+   * - C6
+     - The capture SDC's hold cut at the scan clock muxes matched no
+       path in sign-off, because OpenSTA infers no gating check on their
+       ``AO22`` cells, and a pending row blamed the sign-off command.
+     - minor
+     - The cut is gone from ``capture.sdc``. The flow SDC keeps it for
+       the router's timer, with the ``scan_en`` window assertion of the
+       scan testbench as its proof.
+     - sign-off ``exceptions`` (run 29);
+       ``make scan-bad-palatka-scan_en_in_pulse``
+   * - C7
+     - The top's sign-off IR had given the partitions no power, because
+       it takes a block's power from the block's own run on the same
+       GDS and none had judged that GDS. With their power counted, VSS
+       read 2.31% against the top's 2.0% on the new outline.
+     - serious
+     - The top's run follows the partition's run on the same GDS
+       (``make signoff``). Bump rows centred on the die and M5 at 2.7 um
+       at the top bring VSS to about 1.6%.
+     - sign-off ``ir`` and ``levels`` (run 29)
+   * - C8
+     - The scan testbench drove the first bit of each load at the same
+       instant as the first shift edge, which the zero-delay runs could
+       not show. With the routed delays, 29 captured bits differed.
+     - minor
+     - The first bit leads the first shift edge by a cycle.
+     - ``make capture-palatka-sdf-ss`` and ``capture-palatka-sdf-ff``
+

@@ -14,9 +14,9 @@ ring and the resets are described in the integration notes
 (``doc/integration.rst``).
 
 Every figure on this page is in the table under "Figures", with the run it
-comes from. They are those of the layouts of runs 25 and 26, from before
-the partition was derived again for the 50 um band, and they are
-refreshed in that table alone when the layout changes.
+comes from. They are those of the layouts signed off in runs 28 and 29 at
+commit ``9ac787c``, and they are refreshed in that table alone when the
+layout changes.
 
 Building the hand-off
 ---------------------
@@ -287,12 +287,9 @@ functional workload is the testbench's sustained full-rate run
 access. The shift workload has every flop toggling at half the 200 MHz
 shift rate with all clock gates open, and the SRAMs at a tenth of their
 figures. In shift the top's partitions draw the partition's measured
-shift power. The sign-off run of the top, however, gives the partitions
-no power, because their timing view carries none and its configuration
-names none for them. Its functional IR therefore covers the top's own
-cells and register files only. ``make ir-palatka`` loads the partitions
-with their measured power, but only on the placed database, and its
-figure has not been recorded for a routed layout.
+shift power. In the functional workload the top's sign-off run counts
+each partition with the power of the partition's own sign-off run on the
+same GDS (24.42 mW in run 28), so the top's IR covers the whole block.
 
 Every power and IR figure rests on the SRAMs' typical-only views, so it is
 an estimate. The figures are in the table below, and each level's
@@ -309,16 +306,42 @@ each chain's ports, length and flop order.
 Coverage
 ~~~~~~~~
 
-The fault coverage of the scan-inserted netlists is measured by
-``make fault-dematch`` and ``make fault-palatka``. Their results are not
-in this document yet.
+The stuck-at coverage of the routed netlists is measured by ``make
+fault-dematch`` and ``make fault-palatka`` (``tests/fault/README.rst``),
+with 16,384 random loads and one capture pulse each, the SRAM outputs
+unknown, and a fault counted only where the good and the faulty value
+are both known and differ. At the top the partitions are loaded and
+unloaded through their own chains, with no fault inside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``dematch``
+     - ``palatka``
+   * - stuck-at faults, uncollapsed
+     - 197,512
+     - 298,276
+   * - fault coverage, SRAM bypass as built
+     - 92.22%
+     - 92.39%
+   * - fault coverage, bypass read data unknown
+     - 88.89%
+     - 91.30%
+   * - test coverage, untestable classes left out
+     - 98.62%
+     - 97.99%
+
+The undetected faults by class, with the reason for each, are in
+``runs/palatka-closure.rst``.
 
 Figures
 -------
 
-Runs 25 and 26 are the sign-off runs of the partition and the top in
-``runs/runs.rst`` (records in ``runs/palatka-signoff.rst``). The shift
-figures come from ``make ir-shift-palatka`` on the same layouts. Figures
+Runs 28 and 29 are the sign-off runs of the partition and the top in
+``runs/runs.rst``, both SIGNOFF PASS on commit ``9ac787c`` (record in
+``runs/palatka-closure.rst``). The shift figures come from ``make
+ir-shift-palatka`` on the same layouts. Figures
 marked "estimate" rest on the SRAMs' typical-only views.
 
 .. list-table::
@@ -330,54 +353,58 @@ marked "estimate" rest on the SRAMs' typical-only views.
      - limit
      - source
    * - outline (um)
-     - 130.734 x 97.200
-     - 321.354 x 204.120
-     -
-     - runs 25, 26
+     - 127.224 x 99.900
+     - 314.334 x 209.520
+     - 12,750 and 66,000 um2
+     - runs 28, 29
    * - placement pitch in the chip (um)
      -
-     - 400 x 250, channels 78.6 and 45.9
+     - 400 x 250, channels 85.7 and 40.5
      - multiples of 100 x 50
      - from the outline
    * - footprint of 32 copies, 8 x 4 (mm)
      -
-     - 3.12 x 0.95
+     - 3.11 x 0.96
      -
      - from the pitch
    * - setup WNS at SS, func / shift / capture (ps)
-     - +80.8 / +1,604.2 / +1,195.1
-     - +55.5 / +197.8 / +369.0
+     - +79.4 / +1,454.5 / +1,394.3
+     - +17.2 / +106.6 / +398.1
      - 0
-     - runs 25, 26 (estimate)
+     - runs 28, 29 (estimate)
    * - hold WNS at FF, every mode (ps)
-     - +6.9
-     - +9.4
+     - +1.8
+     - +7.3
      - 0
-     - runs 25, 26 (estimate)
+     - runs 28, 29 (estimate)
+   * - flat timing of the top with its partitions, worst setup / hold (ps)
+     -
+     - +40.3 / +6.1
+     - 0
+     - ``make flat-timing`` on runs 28, 29 (estimate)
    * - mean ``core_clk`` arrival at the port registers, SS / TT / FF (ps)
-     - 
-     - 403.3 / 289.9 / 225.8
      -
-     - run 26
+     - 432.2 / 311.4 / 243.3
+     -
+     - run 29
    * - functional power at TT (mW)
-     - 24.32
-     - 28.04 for the top's own cells and register files, 125.3 with the
-       four partitions, 4.01 W for 32 copies
+     - 24.42
+     - 125.62 with the four partitions, 4.02 W for 32 copies
      -
-     - runs 25, 26 (estimate)
+     - runs 28, 29 (estimate)
    * - shift power (mW)
-     - 8.263
-     - 44.306 with the four partitions, 1.42 W for 32 copies
+     - 8.273
+     - 44.155 with the four partitions, 1.41 W for 32 copies
      -
      - ``make ir-shift-palatka`` (estimate)
    * - functional IR, VDD / VSS
-     - 0.184% / 0.206%
-     - 1.01% / 1.89% without the partitions' current
+     - 0.184% / 0.151%
+     - 1.52% / 1.69%
      - 0.4% and 2.0%
-     - runs 25, 26 (estimate)
+     - runs 28, 29 (estimate)
    * - shift IR, VDD / VSS
-     - 0.059% / 0.050%
-     - 0.367% / 0.342%
+     - 0.067% / 0.064%
+     - 0.259% / 0.303%
      - 0.4% and 2.0%
      - ``make ir-shift-palatka`` (estimate)
 
@@ -388,17 +415,11 @@ Known limits
   in the hand-off, and every timing, power and IR figure, is therefore an
   estimate for the paths and currents through them. The timing carries a
   10% derate on the macros instead.
-- The top is not signed off. Its open sign-off item is a row of the
-  sign-off command's own in ``signoff/pending``
-  (``palatka:exceptions:paths``, and the same row for the early run). The
-  command judges the capture SDC's hold cut at the scan clock mux selects
-  to match no path, while ``report_checks`` with the inferred clock gating
-  checks on shows the cut removing a failing gating hold at FF on each of
-  the four muxes (the row gives the figure). The cut rests on the tester
-  rule that ``scan_en`` moves only while every scan clock is low. That
-  rule stands in for the check: ``make capture-palatka`` simulates it, and
-  ``make scan-bad-palatka-early_scan_en`` shows captured bits going wrong
-  when ``scan_en`` moves early.
+- Both levels sign off with no pending row. The capture SDC has no cut at
+  the scan clock muxes, where OpenSTA infers no gating check, and the
+  flow SDC's cut there rests on the tester rule that ``scan_en`` moves
+  only while every scan clock is low, which the scan testbench asserts
+  (``doc/constraints.rst``).
 - The timing-model writer leaves out exceptions given with ``-through`` or
   ``-to``, so a Liberty view can be tighter than the SDC. For example the
   resets appear with setup and hold arcs against the clocks, although the
@@ -408,9 +429,8 @@ Known limits
 - The manifest's last column shows which views a sign-off run read byte
   for byte. A view marked ``-`` there, such as a GDS merged again after
   its run, was judged only through the DEF that it was merged from.
-- The shift IR is vectorless, and the top's functional IR from sign-off
-  leaves out the partitions' current, as described under "Power and IR".
-- The staggered capture was compared with an aligned capture without
-  delays. Flat timing of the top with its partitions (``make
-  flat-timing``) is the check across the partition boundary, and its
-  figures are in ``runs/palatka-signoff.rst``.
+- The shift IR is vectorless.
+- The staggered capture was compared with an aligned capture over eight
+  loads without delays, and over two loads with the routed delays at SS
+  and FF. Flat timing of the top with its partitions (``make
+  flat-timing``) is the check across the partition boundary.

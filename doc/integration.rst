@@ -13,7 +13,7 @@ budgets are derived in the specification.
 Placement and power
 -------------------
 
-The outline at RTL freeze is 321.354 x 204.120 um, derived in the
+The outline at RTL freeze is 314.334 x 209.520 um, derived in the
 specification (section "Outline at RTL freeze"). The chip should take it
 from the hand-off LEF. The
 edges face the block's neighbours in the data flow.
@@ -58,15 +58,17 @@ for its power straps over its whole area, so no chip wiring may cross
 it.
 
 The block is fed from a bump array over its whole area. The bumps are
-16 um wide at 50 um pitch from (2, 25) um, with VDD in the even columns
+16 um wide at 50 um pitch from (2, 29.76) um, with VDD in the even columns
 (x = 2, 102, 202, 302 um) and VSS in the odd ones (x = 52, 152, 252 um),
 and three M9 straps run under every bump. The array sits 2 um from the
 west edge so that each rail has a column within 52 um of every point of
 the west band, the block's densest part (``runs/palatka-signoff.rst``). The chip's bump array must therefore
 land on the block's straps with the same VDD and VSS phase, so copies
 must be placed at offsets that are multiples of 100 um east to west and
-of 50 um north to south. With the present outline a pitch of 400 x
-250 um, for example, leaves channels of 79 um and 46 um between copies.
+of 50 um north to south. With the present outline (314.334 x 209.520 um)
+a pitch of 400 x 250 um, for example, leaves channels of 85.7 um and
+40.5 um between copies. The four bump rows stand 29.76 um from the north
+and south edges.
 The block's IR budget (3% at 1.25 times the workload power) runs from
 the bump to the cell, and any drop ahead of the bumps belongs to the
 chip.

@@ -621,9 +621,9 @@ sign-off limits set the cell count as a ceiling at twice each level's
 first estimate (48,000 and 28,000), because synthesis settings alone
 move the count by about half, so the measured counts lie within them.
 
-Once routed, the block holds 134,798 logic cells: 23,405 in each
-partition and 41,178 at the top, where the clock tree, repair and hold
-buffers add about 14,500 to the synthesized count. Taps (3,409 in each
+Once routed (runs 28 and 29), the block holds 134,413 logic cells:
+23,405 in each partition and 40,793 at the top, where the clock tree,
+repair and hold buffers add about 14,000 to the synthesized count. Taps (3,409 in each
 partition and 4,520 at the top, 18,156 in all) and fill are counted
 apart. This is above the "about 110,000" of the requirements, for the
 same reasons as above: four bottom lanes in place of two, and the
@@ -674,9 +674,9 @@ by up to one pitch, so the die is
 which is 1.50:1 and 65,859 um2 against the goal of 66,000 um2
 (0.066 mm2, and 2.11 mm2 for 32 copies).
 
-The top's own cells took 5,763 um2 once routed (41,914 instances), in
-9,100 um2 of band rows and 4,600 um2 of channel rows, so the rows are 42%
-full.
+The top's own cells take 5,656 um2 once routed (40,793 instances), in
+about 9,350 um2 of band rows and 4,540 um2 of channel rows, so the rows
+are about 41% full.
 
 Placement
 ~~~~~~~~~

@@ -18,16 +18,16 @@ dematch,wire_length_um,155752
 palatka,bench_amplitudes_per_cycle,16
 palatka,bench_frame_latency_cycles,167
 palatka,bench_symbols_per_cycle,4
-palatka,cell_area_um2,5721.96
-palatka,core_area_um2,65594.8
-palatka,die_area_um2,65594.8
-palatka,excepted_endpoints,1374
-palatka,exceptions,20
-palatka,hold_slack_ns,0.009367
+palatka,cell_area_um2,5655.68
+palatka,core_area_um2,65859.3
+palatka,die_area_um2,65859.3
+palatka,excepted_endpoints,1444
+palatka,exceptions,19
+palatka,hold_slack_ns,0.007312
 palatka,max_delays_ns,3.5
 palatka,period_ns,1
-palatka,power_mw,28.0441
-palatka,setup_slack_ns,0.055544
+palatka,power_mw,125.624
+palatka,setup_slack_ns,0.017155
 palatka,synth_cells,26719
-palatka,timed_endpoints,43664
-palatka,wire_length_um,299402
+palatka,timed_endpoints,43660
+palatka,wire_length_um,287487

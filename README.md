@@ -14,78 +14,93 @@ copies of the block.
 deinterleaver register files, the four partitions around the channel
 crossing, and the top's wiring in the band and the channels](runs/palatka-route.png)
 
-**Status: the partition `dematch` signs off (SIGNOFF PASS, run 25); the
-top `palatka` is routed to GDS, and its whole sign-off passes 27 checks but
-not all, so the block is not signed off.** RTL freeze is at commit `566f74f`. Both levels go from
-RTL to GDS with `make final-palatka`, and `make signoff` runs the sign-off
-command on both and then the project's own checks. The figures below come
-from the layouts of commit `ec32204` (runs 25 and 26 in
-[runs/runs.rst](runs/runs.rst)), unless a row names another run. Every
-timing and power figure rests on the typical-only SRAM views, and at the
-top on the partition's Liberty view, so it is an estimate.
+**Status: both levels sign off. The partition `dematch` (run 28) and the
+top `palatka` (run 29) each give SIGNOFF PASS, on commit `9ac787c`, with no
+pending row.** RTL freeze is at commit `566f74f`. Both levels go from RTL to
+GDS with `make final-palatka`, and `make signoff` runs the sign-off command
+on both and then the project's own checks and the hand-off. The figures
+below come from the layouts of commit `9ac787c` (runs 28 and 29 in
+[runs/runs.rst](runs/runs.rst), record in
+[runs/palatka-closure.rst](runs/palatka-closure.rst)), unless a row names
+another run. Every timing and power figure rests on the typical-only SRAM
+views, and at the top on the partition's Liberty view, so it is an
+estimate. Release 1.0, one `make signoff` from a clean checkout, has not
+been run yet.
 
 ## Targets and results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup WNS over every mode and corner: `dematch` +80.8 ps, `palatka` +55.5 ps | 25, 26 |
-| hold in every mode, SS and FF | no negative slack | sign-off hold WNS: `dematch` +6.9 ps, `palatka` +9.4 ps | 25, 26 |
-| flat timing across the hierarchy | no negative slack | worst setup +55.5 ps, worst hold +6.9 ps (inside a partition) over func, shift and capture at SS and FF | `make flat-timing` on runs 25 and 26 |
-| sustained rate | 4 symbols and 16 amplitudes per cycle | 4.0 and 16.0 | `+test=workload` |
-| frame latency | at most 400 cycles | 167 cycles | `+test=workload` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup WNS over every mode and corner: `dematch` +79.4 ps, `palatka` +17.2 ps (the reset bound to `u_dematch2`) | 28, 29 |
+| hold in every mode, SS and FF | no negative slack | sign-off hold WNS: `dematch` +1.8 ps, `palatka` +7.3 ps | 28, 29 |
+| flat timing across the hierarchy | no negative slack | worst setup +40.3 ps, worst hold +6.1 ps (inside a partition) over func, shift and capture at SS and FF | `make flat-timing` on runs 28 and 29 |
+| sustained rate | 4 symbols and 16 amplitudes per cycle | 4.0 and 16.0 | `+test=workload`, 29 |
+| frame latency | at most 400 cycles | 167 cycles | `+test=workload`, 29 |
 | partition utilization at RTL freeze | 56% | 55.9% at the floorplan, 59.7% routed | specification, "Outline at RTL freeze" |
-| channels between partitions | at most 10 um | 9.852 and 9.720 um | `make checks-palatka` |
+| outline | about 1.5:1, die at most 66,000 um2, partition at most 12,750 um2 | die 314.334 x 209.520 um (1.50:1, 65,859 um2), partition 127.224 x 99.900 um (12,710 um2) | 28, 29 (`goals`) |
+| channels between partitions | at most 10 um | 9.696 to 9.864 um | `make checks-palatka` |
 | SLVT share | at most 35% per level | 0% at both levels | `make checks-dematch checks-palatka` |
-| hold cells | under 8% of cell area | 4.8% (`dematch`), 3.6% (`palatka`) | `make checks-dematch checks-palatka` |
-| static IR, functional workload | 0.4% partition, 2.0% top, per rail | `dematch` 0.184% VDD, 0.206% VSS; `palatka` 1.01% VDD, 1.89% VSS | 25, 26 |
-| static IR, shift workload | same split | `dematch` 0.059%/0.050%, `palatka` 0.367%/0.342% | `make ir-shift-palatka` |
+| hold cells | under 8% of cell area | 4.44% (`dematch`), 4.15% (`palatka`) | `make checks-dematch checks-palatka` |
+| static IR, functional workload | 0.4% partition, 2.0% top, per rail | `dematch` 0.184% VDD, 0.151% VSS; `palatka` 1.52% VDD, 1.69% VSS with the partitions' 24.42 mW each | 28, 29 |
+| static IR, shift workload | same split | `dematch` 0.067%/0.064%, `palatka` 0.259%/0.303% | `make ir-shift-palatka` |
 | scan chains | at most 320 flops, balanced | 19 x 319 (`dematch`), 19 x 309 to 310 (`palatka`), 95 chains shift through | `make scan` |
 | no scan-out unknown after one load | none | 0 unknown bits on all 95 chains | `make xscan-dematch xscan-palatka` |
-| staggered capture (finding E1) | equal to an aligned capture | 0 of 30,118 bits differ (zero-delay) | `make capture-palatka` |
-| cell count (estimate) | 24,000 per partition, 14,000 at the top | 18,654 (`dematch`), 26,719 (`palatka`) | sign-off `size` |
-| die | about 1.5:1 | 321.354 x 204.120 um, 1.57:1 | specification |
+| staggered capture (finding E1) | equal to an aligned capture | 0 of 240,944 bits differ over eight loads (zero-delay); 0 of 60,236 over two loads with the routed delays at SS and at FF | `make capture-palatka-loads`, `make scan-sdf` |
+| stuck-at coverage, SRAMs as unknowns | no figure required | `dematch` 92.22% (88.89% with the bypass unknown), `palatka` 92.39% (91.30%); 16,384 random loads | `make fault-dematch fault-palatka` |
+| mutants, all modules and control logic | 85% and 70% | `dematch` 27 of 30 and 18 of 20, `palatka` 30 of 30 and 20 of 20 | 28, 29 |
+| power, functional workload at TT | | `dematch` 24.42 mW, `palatka` 125.62 mW with its partitions (4.02 W for 32 copies) | 28, 29 |
+| cell count (estimate) | 24,000 per partition, 14,000 at the top | 18,654 (`dematch`), 26,719 (`palatka`) after synthesis; 23,405 and 40,793 placed, 134,413 logic cells in the block | sign-off `size`, 28, 29 |
+| SRAMs | 28 at two lanes | 36 at four lanes (a lane table a lane in each partition) | specification |
+
+The block's placed logic cells (four partitions and the top, 134,413)
+are above the "about 110,000" of the requirements, because the sizing
+parameter chose four bottom lanes in place of two and the demapper sits
+at the top. Taps (18,156) and fill are counted apart. The specification
+gives the planned sizes corrected to the measured design.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface reference, integration notes and review table
-  (`doc/`), with the outline at RTL freeze and the shift protocol.
+- Specification, interface reference, integration notes, constraint
+  notes, test protocol, hand-off and review table (`doc/`), with the
+  outline at RTL freeze derived for the 50 um band.
 - Reference model, generated cases, RTL of both levels and the
-  self-checking testbench, with coverage above 90% and the mutant bars met.
-  RTL freeze at `566f74f`; an RTL change now needs a reason from a report,
-  a review or a failing test.
+  self-checking testbench, with coverage above 90% and the mutant bars
+  met; every survivor has a test or a stated reason
+  ([runs/bench-faults.rst](runs/bench-faults.rst)).
 - Constraints for `func`, `shift` and `capture` at both levels, with a
-  reason above every exception.
-- Both levels from RTL to GDS: scan swap and stitching with chain
-  definitions (`build/<level>/chains.txt`), clock trees (the top's
-  balanced to the partition views' latency), routing with no router
-  faults in the partition, fill and the GDS merge.
-- The partition's whole sign-off: SIGNOFF PASS (run 25).
-- The project's own checks, each seen to fail on a bad input: scan shift,
-  unknowns and staggered capture (`tests/scan/`), cells and floorplan
-  (`scripts/check_cells.tcl`, `scripts/check_floorplan.tcl`), shift IR
-  (`flow/ir_shift.tcl`), flat timing (`scripts/flat_timing.tcl`), and the
-  four-state reset checks (`tests/xcheck/`).
+  reason above every exception, and the flow SDC's differences listed in
+  [doc/constraints.rst](doc/constraints.rst).
+- Both levels from RTL to GDS with an ECO stage on the routed database;
+  a clean clone rebuilds byte-identical DEF, GDS and netlists at 8
+  threads, with no router fault.
+- Both levels' whole sign-off: SIGNOFF PASS, runs 28 and 29 on commit
+  `9ac787c`.
+- The project's own checks on that layout, each seen to fail on a bad
+  input: scan shift, unknowns and staggered capture (also with the routed
+  delays), cells and floorplan, shift IR, flat timing, registers behind
+  clock gates, random starts of the testbench, reset release, stuck-at
+  coverage, and the hand-off manifest.
+- `make handoff` builds each level's views with a manifest of checksums.
 
-Open (each sign-off miss with its figure in [signoff/pending](signoff/pending)):
+Open:
 
-- The top's whole sign-off (run 26): 27 checks pass, among them drc, lvs,
-  slack, ir and mutants. `levels` failed because the partition's GDS had
-  been merged again, with new timestamps, after the partition's own run;
-  the GDS is now written without them. `exceptions` stays open on a row of
-  the command's own: it judges the capture SDC's hold cut at the scan clock
-  mux selects to match no path, which `report_checks` shows to be live.
-- After the GDS change the partition passed again (SIGNOFF PASS) and the
-  top's levels check, run alone, passed against it
-  ([runs/palatka-signoff.rst](runs/palatka-signoff.rst)). A second whole
-  run of the top was stopped in DRC, with the 24 checks before it passing,
-  so the top's last whole verdict is still FAIL.
-- The locked limits plan twice the specification's cell estimate at each
-  level (`planned_size`); the top is over its estimate by the demapper.
-- The partition outline was derived for a 35 um band; with the 50 um band
-  the die is 1.57:1. Deriving the partition again for the wider band
-  needs a new layout and sign-off of both levels.
+- Release 1.0: one `make signoff` from a clean checkout, as one command,
+  with the README brought to that run. Its parts were run one by one on
+  commit `9ac787c`, never as one command.
+- The partition's hold margin is +1.8 ps, on the path from
+  `ring_in_data[1]` to the ring node's first stage in shift and capture;
+  it is positive but thin.
+
+Noticed and left alone:
+
+- The register files have typical views only, so every SRAM path and
+  current is an estimate.
+- The router's repair at the top adds about 8,000 buffers at global
+  routing for nets into and over the partitions, which no limit asks for.
+- Gate-level runs of the routed netlists in Verilator need an own model of
+  the kit's set-reset flop (`tests/reset/README.rst`).
 
 ## Building and testing
 
@@ -98,14 +113,17 @@ Verilator and KLayout.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, RTL sign-off groups with coverage and mutants, unit and four-state checks, the partition through global placement with its scan checks, equivalence proof and floorplan check, the checks' bad inputs, and the early sign-off of both levels |
-| `make signoff` | both levels to GDS, the sign-off command on the partition and then on the top, and every own check |
-| `make final-dematch`, `make final-palatka` | a level from RTL to its routed database, DEF, netlist, GDS and picture |
+| `make signoff` | both levels to GDS, the sign-off command on the partition and then on the top (`-j 8`), every own check with its bad input, and the hand-off |
+| `make final-dematch`, `make final-palatka` | a level from RTL to its routed database, DEF, netlist, GDS and picture, through the ECO stage (`flow/eco.tcl`) |
 | `make abstract` | the partition's LEF and Liberty views, one corner a session |
-| `make scan` | scan shift, unknowns after one load, and the top's staggered capture on the routed netlists |
+| `make scan`, `make scan-sdf` | scan shift, unknowns after one load, and the top's staggered capture on the routed netlists, zero-delay over one and eight loads, and with the routed delays at SS and FF |
 | `make checks-dematch`, `make checks-palatka` | SLVT share, hold cells, utilization, channels and clearances on the routed layout |
 | `make ir-shift-dematch`, `make ir-shift-palatka` | static IR of the shift workload |
-| `make flat-timing` | the top with its routed partitions timed flat, every mode at SS and FF, from the sign-off runs' netlists and SPEF |
-| `make test-scan-bad`, `make test-checks`, `make test-ir-shift`, `make test-flat-timing` | each own check on its bad input, which must fail |
+| `make flat-timing`, `make clocked-registers` | the top with its routed partitions timed flat, every mode at SS and FF; every register behind a clock gate clocked, per mode, in the sign-off's timing sessions |
+| `make fault-dematch`, `make fault-palatka` | stuck-at coverage of the routed netlists with the SRAMs as unknowns |
+| `make bench-random-start`, `make reset-release`, `make reset-race` | the testbench from 16 random starts; the release edge of every reset synchronizer; the simulator fault behind finding C1 |
+| `make handoff`, `make handoff-check` | each level's views with a manifest of checksums ([doc/handoff.rst](doc/handoff.rst)) |
+| `make test-scan-bad`, `make test-checks`, `make test-ir-shift`, `make test-flat-timing`, `make test-clocked-registers`, `make test-fault`, `make test-bench-random-start`, `make test-reset-bad`, `make test-handoff-check` | each own check on its bad input, which must fail |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench-sim`, `make units` | the testbench in the four-state simulator, the SRAM bypass and reset checks |
 
