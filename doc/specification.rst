@@ -1056,7 +1056,7 @@ Risks
    * - Scan pins at the vertical channel's south mouth
      - Pins on M5 and M7 at two tracks, scan clocks moved to the band,
        at most 20 chains per partition
-   * - Top's cells in a 35 um band
+   * - Top's cells in the west band (35 um planned, 50 um built)
      - Settings copied per half of the demapper, a reset stage per
        unit, and hold-buffer area measured after the first hold repair
    * - SRAMs as unknown sources in test
