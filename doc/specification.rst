@@ -466,10 +466,11 @@ or under 320 flops.
      - flops per chain
      - source
    * - ``dematch``
-     - 6,048
+     - 6,061
      - ``DEMATCH_CHAINS`` = 19
-     - 318 to 319
-     - ``runs/dematch-4-lanes.rst``
+     - 319
+     - the partition's scan stitching (6,048 at the first synthesis,
+       ``runs/dematch-4-lanes.rst``)
    * - ``palatka``
      - 5,874
      - ``TOP_CHAINS`` = 19

@@ -7,8 +7,8 @@ Their timing is at placement, with ideal clocks, estimated wires, the flow SDC,
 and hold at FF. The SRAMs and, at the top, the partitions rest on
 typical-only or abstract views, so every figure here is an estimate.
 
-Runs 12 to 14, 18, 19, 24 to 27 and 29 went on to GDS. The slacks of runs 12,
-13, 19 and 25 to 29 are those of the sign-off command, on extracted wires with propagated
+Runs 12 to 14, 18, 19, 24 to 27 and 29 to 31 went on to GDS. The slacks of runs 12,
+13, 19 and 25 to 31 are those of the sign-off command, on extracted wires with propagated
 clocks, over every mode at SS and FF. Runs 14 and 18 give the flow's own
 final timing, with the flow SDC. The overflow of these runs is the global router's, and the
 DRC column counts the detailed router's markers.
@@ -352,6 +352,28 @@ given per run.
      - 0
      - 5,656
      - `palatka-closure`_
+   * - 30
+     - dematch
+     - release 1.0, ``make signoff`` from a clean checkout
+     - GDS, sign-off PASS
+     - +79.4
+     - 0
+     - +1.8
+     - 
+     - 0
+     - 3,934
+     - `release-1.0`_
+   * - 31
+     - palatka
+     - release 1.0, ``make signoff`` from a clean checkout
+     - GDS, sign-off PASS
+     - +17.2
+     - 0
+     - +7.3
+     - 
+     - 0
+     - 5,656
+     - `release-1.0`_
 
 For the placed runs, WNS and TNS are those of ``core_clk`` and the hold column is the worst
 ``core_clk`` hold endpoint, a port register with zero input delay and an
@@ -371,3 +393,4 @@ fixes removed them from run 7 on.
 .. _palatka-route: palatka-route.rst
 .. _palatka-signoff: palatka-signoff.rst
 .. _palatka-closure: palatka-closure.rst
+.. _release-1.0: release-1.0.rst

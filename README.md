@@ -14,18 +14,18 @@ copies of the block.
 deinterleaver register files, the four partitions around the channel
 crossing, and the top's wiring in the band and the channels](runs/palatka-route.png)
 
-**Status: both levels sign off. The partition `dematch` (run 28) and the
-top `palatka` (run 29) each give SIGNOFF PASS, on commit `9ac787c`, with no
-pending row.** RTL freeze is at commit `566f74f`. Both levels go from RTL to
-GDS with `make final-palatka`, and `make signoff` runs the sign-off command
-on both and then the project's own checks and the hand-off. The figures
-below come from the layouts of commit `9ac787c` (runs 28 and 29 in
+**Release 1.0. Both levels sign off.** The partition `dematch` and the top
+`palatka` give SIGNOFF PASS on commit `9ac787c` (runs 28 and 29), with no
+pending row, and again in one `make signoff` from a clean checkout of
+commit `d0e5566` (runs 30 and 31), which rebuilt byte-identical layouts,
+passed every own check and its bad input, and built the hand-off
+([runs/release-1.0.rst](runs/release-1.0.rst)). RTL freeze is at commit
+`566f74f`. The figures below come from those layouts (runs 28 to 31 in
 [runs/runs.rst](runs/runs.rst), record in
-[runs/palatka-closure.rst](runs/palatka-closure.rst)), unless a row names
-another run. Every timing and power figure rests on the typical-only SRAM
-views, and at the top on the partition's Liberty view, so it is an
-estimate. Release 1.0, one `make signoff` from a clean checkout, has not
-been run yet.
+[runs/palatka-closure.rst](runs/palatka-closure.rst)); runs 30 and 31
+gave the same figures as 28 and 29. Every timing and power figure rests
+on the typical-only SRAM views, and at the top on the partition's Liberty
+view, so it is an estimate.
 
 ## Targets and results
 
@@ -76,7 +76,8 @@ Closed:
   a clean clone rebuilds byte-identical DEF, GDS and netlists at 8
   threads, with no router fault.
 - Both levels' whole sign-off: SIGNOFF PASS, runs 28 and 29 on commit
-  `9ac787c`.
+  `9ac787c`, and runs 30 and 31 in release 1.0's one `make signoff` from
+  a clean checkout of `d0e5566`.
 - The project's own checks on that layout, each seen to fail on a bad
   input: scan shift, unknowns and staggered capture (also with the routed
   delays), cells and floorplan, shift IR, flat timing, registers behind
@@ -86,12 +87,13 @@ Closed:
 
 Open:
 
-- Release 1.0: one `make signoff` from a clean checkout, as one command,
-  with the README brought to that run. Its parts were run one by one on
-  commit `9ac787c`, never as one command.
 - The partition's hold margin is +1.8 ps, on the path from
   `ring_in_data[1]` to the ring node's first stage in shift and capture;
   it is positive but thin.
+- In the release run the lock check was not applicable, because no
+  locked limits lay beside the clean checkout; `signoff run --only lock`
+  passed on the same checkout afterwards, and runs 28 and 29 and CI
+  compared the same limits with the lock.
 
 Noticed and left alone:
 
