@@ -188,6 +188,39 @@ test-ir-shift: $(call ir_shift_inputs,dematch)
 	$(call ir_shift,dematch,build/ir/test-dematch,SOURCES=tests/cases/ir_shift/corner_feed.toml); test $$? -ne 0
 	test $$(grep -cE '^ir_shift FAIL V(DD|SS):' build/ir/test-dematch/ir_shift.log) -eq 2
 
+# Cells, cell area and power of each routed level by class (where each cell
+# came from), from every stage's database and the level's sign-off run
+BREAKDOWN_STAGES = floorplan scan_swap tap pdn place scan_stitch repair cts global_route route eco fill
+BREAKDOWN_SIGNOFF ?= build/signoff
+KIT_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+breakdown_lefs = $(KIT_LEFS) $(foreach cell,$(SRAM_CELLS),$(FLOW_HOME)/platforms/asap7/lef/$(cell).lef) \
+    $(if $(filter palatka,$(1)),$(ABSTRACT)/dematch.lef)
+
+build/breakdown/%.json: $(foreach stage,$(BREAKDOWN_STAGES),build/%/$(stage).def) build/%/final.def scripts/cell_breakdown.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_breakdown.py --level $* --stages build/$* $(addprefix --lef ,$(call breakdown_lefs,$*)) \
+	    --power $(BREAKDOWN_SIGNOFF)/$*/power/instances.tsv --report $(BREAKDOWN_SIGNOFF)/$*/report.json \
+	    --json $@ > build/breakdown/$*.txt || { cat build/breakdown/$*.txt; false; }
+	cat build/breakdown/$*.txt
+
+breakdown: build/breakdown/dematch.json build/breakdown/palatka.json
+	python3 scripts/cell_breakdown.py --block $^ | tee build/breakdown/block.txt
+
+# The breakdown must refuse a power table that names a cell of no stage
+test-breakdown:
+	rm -rf build/breakdown/test && mkdir -p build/breakdown/test
+	for stage in $(BREAKDOWN_STAGES); do cp tests/cases/cell_breakdown/stage.def build/breakdown/test/$$stage.def; done
+	cp tests/cases/cell_breakdown/final.def build/breakdown/test/final.def
+	python3 scripts/cell_breakdown.py --level tiny --stages build/breakdown/test --lef tests/cases/cell_breakdown/cells.lef \
+	    --power tests/cases/cell_breakdown/power.tsv --report tests/cases/cell_breakdown/report.json \
+	    --json build/breakdown/test/good.json > build/breakdown/test/good.txt
+	grep -F 'placed logic cells (taps, end caps, fill and macros apart): 3' build/breakdown/test/good.txt
+	grep -E '^hold cells +1 ' build/breakdown/test/good.txt
+	python3 scripts/cell_breakdown.py --level tiny --stages build/breakdown/test --lef tests/cases/cell_breakdown/cells.lef \
+	    --power tests/cases/cell_breakdown/power_unknown.tsv --report tests/cases/cell_breakdown/report.json \
+	    --json build/breakdown/test/bad.json > build/breakdown/test/bad.log 2>&1; test $$? -eq 1
+	grep -F 'hold9 is in no stage' build/breakdown/test/bad.log
+
 # Sign-off of every level from the committed files: both levels to GDS, the
 # sign-off command on the partition and then on the top, whose levels check
 # and power read the partition's run, then the project's own checks, each
@@ -209,6 +242,6 @@ cases:
 ci:
 	bash scripts/ci.sh
 
-.PHONY: ci cases signoff layout abstract sram-views ci-layout test-check-floorplan ir-palatka \
+.PHONY: ci cases signoff layout abstract breakdown test-breakdown sram-views ci-layout test-check-floorplan ir-palatka \
     ir-shift-dematch ir-shift-palatka test-ir-shift test-sram-views \
     $(foreach level,$(LEVELS),layout-$(level) check-$(level) early-def-$(level) final-$(level))
