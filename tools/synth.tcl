@@ -27,6 +27,14 @@ foreach lib $::env(SYNTH_MACRO_LIBS) {
 # set/reset flop stays for the reset synchronizers, which are non-scan.
 set_dont_use [list {*x1p*_ASAP7*} {*xp*_ASAP7*} DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG*]
 
+# Clock gates in place of register enables, for a level that asks for them
+# (SYNTH_CLOCK_GATE names the cell). The gate's test enable goes to scan_en,
+# as in the RTL's own gates, so every gated register shifts.
+set clock_gate $::env(SYNTH_CLOCK_GATE)
+if {$clock_gate ne ""} {
+    unset_dont_use $clock_gate
+}
+
 # wires
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(SYNTH_VT) {
@@ -70,7 +78,16 @@ if {[llength [get_clocks -quiet ring_clk]] && [llength [get_clocks -quiet core_c
 # Instantiated clock gates stay even where their enable is a constant.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
+# Sets of at least eight bits behind one enable get a gate, so that the gate's own
+# clock load and enable logic stay small against the flops that it stops.
+if {$clock_gate ne ""} {
+    set_clock_gating -cells $clock_gate -min_bits 8
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+
+# Hints for the equivalence checker, which then takes each gate for its registers' enable
+write_hints $out_dir/hints
 
 # results
 report_results > $out_dir/results.txt

@@ -31,6 +31,10 @@ cell_libs = $(foreach vt,$(1), \
 dematch_MACROS = fakeregfile_64x64 fakeram7_256x32 fakeram_256x64 fakeram7_128x64
 dematch_BLACKBOXES =
 dematch_CLOCKS = clk ring_clk scan_clk
+# The partition's enable registers (2,216 of its 6,061 flops in release 1.0) were clocked
+# every cycle and drew 2.2 mW: synthesis puts them behind clock gates.
+dematch_CLOCK_GATE = ICGx1_ASAP7_75t_R
+dematch_EQ_CLOCK_GATES = as_enables
 
 # The top takes dematch as a black box until the partition's Liberty view exists.
 DEMATCH_LIB ?=
@@ -38,6 +42,10 @@ DEMATCH_LEF ?=
 palatka_MACROS = fakeregfile_128x64
 palatka_BLACKBOXES = $(if $(DEMATCH_LIB),,dematch)
 palatka_CLOCKS = clk ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4
+# The top's registers are mostly the demapper's free-running pipeline, with 339 enable
+# flops of 5,874, so it takes no inferred gates.
+palatka_CLOCK_GATE =
+palatka_EQ_CLOCK_GATES = as_cells
 
 macro_libs = $(foreach cell,$($(1)_MACROS),$(SRAM_VIEW_DIR)/$(cell).lib) $(if $(filter palatka,$(1)),$(DEMATCH_LIB))
 macro_lefs = $(foreach cell,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(cell).lef) $(if $(filter palatka,$(1)),$(DEMATCH_LEF))
@@ -48,7 +56,7 @@ define synth_rules
 build/$(1)/synth/inputs.sha256: FORCE $(filter $(SRAM_VIEW_DIR)/%,$(call macro_libs,$(1)))
 	@mkdir -p $$(@D)
 	@{ cat $(call design_files,$(1)) designs/$(1).json constraints/$(1)/flow.sdc tools/synth.tcl tools/tools.mk $(call macro_libs,$(1)); \
-	   echo '$(SYNTH_VT) $(SYNTH_EFFORT) $(DEMATCH_LIB) $(shell $(GATESYN) --version)'; } | sha256sum > $$@.new
+	   echo '$(SYNTH_VT) $(SYNTH_EFFORT) $(DEMATCH_LIB) $($(1)_CLOCK_GATE) $(shell $(GATESYN) --version)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
@@ -72,14 +80,14 @@ eq-$(1): $$(EQ_NETLIST_$(1))
 	sed -e 's|@TOP@|$(1)|' \
 	    -e "s|@LIBS@|$(foreach lib,$(call cell_libs,$(EQ_VT)) $(call macro_libs,$(1)),'$(lib)',)|" -e 's|,\]|]|' \
 	    -e "s|@CLOCKS@|$(foreach clock,$($(1)_CLOCKS),'$(clock)',)|" -e 's|,\]|]|' \
-	    -e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	    -e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(SYNTH_THREADS)|' -e 's|@CLOCK_GATES@|$($(1)_EQ_CLOCK_GATES)|' \
 	    tools/eqcheck/job.yaml.in > $(BUILD_REAL)/$(1)/eq/job.yaml
 	cd $(BUILD_REAL)/$(1) && $(EQCHECK) --config eq/job.yaml
 endef
 
 run_synth = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT='$(SYNTH_VT)' SYNTH_EFFORT=$(SYNTH_EFFORT) \
     SYNTH_MACRO_LIBS='$(call macro_libs,$(1))' SYNTH_MACRO_LEFS='$(call macro_lefs,$(1))' \
-    SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' SYNTH_SDC=constraints/$(1)/flow.sdc \
+    SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' SYNTH_CLOCK_GATE='$($(1)_CLOCK_GATE)' SYNTH_SDC=constraints/$(1)/flow.sdc \
     $(GATESYN) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; false; }
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
