@@ -144,6 +144,13 @@ The partition's flow SDC follows the same pattern with one scan clock.
    * - ``scan_out`` also on ``core_clk`` at 400
      - added
      - This is func's timing of ``scan_out``.
+   * - the amplitude, word and ring ports also on ``scan_clk`` at 2500,
+       hold at 0
+     - added
+     - This is the timing of shift and capture. Without it, hold repair
+       never saw the ring inputs against the scan clock, and release 1.0's
+       partition met hold there by 1.8 ps only
+       (``runs/area-power-1.1.rst``).
    * - resets to their synchronizers within 1000 of the pin, hold kept
      - same bound, hold added
      - func bounds the resets by the same 1000 and cuts hold.

@@ -167,9 +167,11 @@ set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# Hold is repaired once, on global routes. Repaired here too, on estimated
+# wires, paths got a first hold cell here and a second one at global
+# routing: at the top 1,261 paths held 3,229 hold cells in release 1.0.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

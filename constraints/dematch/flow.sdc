@@ -66,6 +66,16 @@ set_input_delay {*}$scan -min 0 $test_inputs
 set_output_delay {*}$scan -max 2500 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
+# In shift and capture every data port is timed on scan_clk too, as in shift.sdc and
+# capture.sdc, so that hold repair sees the ring and amplitude inputs against the scan
+# clock. The ring node's registers are clocked later than the mean arrival there.
+set data_inputs [get_ports {deal_enable amp_valid amp_first amp_abort amp_data* word_ready ring_in_valid ring_in_data*}]
+set data_outputs [get_ports {word_valid word_first word_last word_error word_data* ring_out_valid ring_out_data*}]
+set_input_delay {*}$scan -max 2500 -add_delay $data_inputs
+set_input_delay {*}$scan -min 0 -add_delay $data_inputs
+set_output_delay {*}$scan -max 2500 -add_delay $data_outputs
+set_output_delay {*}$scan -min 0 -add_delay $data_outputs
+
 # scan_out on core_clk, as in func.sdc
 set_output_delay {*}$core -max 400 -add_delay [get_ports scan_out*]
 set_output_delay {*}$core -min 0 -add_delay [get_ports scan_out*]

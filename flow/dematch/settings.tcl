@@ -28,7 +28,9 @@ set port_room 20.0
 
 # pins: edge, span along it in microns, and the ports. Ring and scan pins
 # sit low on the east edge, because the south edge lies on the die edge at
-# the top, where no wire could reach them. One layer per direction, because
+# the top, where no wire could reach them. They start 2 um above the corner:
+# a pin in the corner's first micron lies on the die edge of two copies at
+# the top, and left a spacing fault between its wire and the partition there. One layer per direction, because
 # the top puts the mirrored copies' pins on its tracks, which it can do for
 # one layer's pitch but not for M4 and M6 together.
 set pin_layers_ew {M4}
@@ -42,7 +44,7 @@ proc pin_regions {block} {
       {clk ring_clk scan_clk deal_enable amp_valid amp_first amp_abort amp_data*}] \
     [list east [expr {0.55 * $height}] $height \
       {word_ready word_valid word_first word_last word_error word_data*}] \
-    [list east 0 [expr {0.45 * $height}] \
+    [list east 2.0 [expr {0.45 * $height}] \
       {rst_n ring_rst_n test_mode scan_en scan_in* scan_out* ring_in_* ring_out_*}]
 }
 
@@ -99,4 +101,9 @@ set sram_clock_pins {clk wclk rclk}
 set sram_clock_buffer BUFx4f_ASAP7_75t_R
 set sram_clock_buffer_gap 1.35
 set setup_margin 10
-set hold_margin 10
+# Hold margin of the repair. Nearly all the partition's hold cells sit on scan
+# links, a QN wired to the next flop's SI. Timed without their hold cells in
+# release 1.0, 104 of 6,061 links missed hold, and 1,708 lay under 10 ps: the
+# margin, not the links, set the count. At 6 ps the worst hold of sign-off is
+# held by paths that the margin does not reach (runs/area-power-1.1.rst).
+set hold_margin 6

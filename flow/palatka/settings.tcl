@@ -140,7 +140,10 @@ set sram_power_mw {fakeregfile_128x64 3.0}
 
 # placement
 set place_density 0.60
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+# The repair may not size flops up past x2. Sized for setup on paths that
+# met with room to spare, 680 SDFHx4 flops at the top drew 0.6 uW more each
+# than SDFHx1 in the functional workload (runs/area-power-1.1.rst).
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDFHx3_ASAP7* SDFHx4_ASAP7*}
 
 # clock tree and repair (ps)
 set clock_estimate_layer M5
