@@ -380,7 +380,7 @@ proc chain_successors {net} {
   return $found
 }
 
-# Whether a net, through buffers, feeds a hardened partition
+# Whether a net, through buffers and inverters, feeds a hardened partition
 proc reaches_partition {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -391,7 +391,7 @@ proc reaches_partition {net} {
     if {[$master isBlock] && ![string match fake* [$master getName]]} {
       return 1
     }
-    if {[regexp {^(BUF|HB)} [$master getName]]} {
+    if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_partition [$output getNet]]} {
           return 1

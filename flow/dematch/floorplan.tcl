@@ -54,6 +54,24 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
   $cell_area $macro_area $die_width $die_height]
 
+# A frozen outline stands in for the derived one, if the netlist fits it at
+# the target utilization; one that needs more room stops the stage.
+if {[info exists frozen_outline]} {
+  lassign $frozen_outline frozen_width frozen_height
+  if {$die_width > $frozen_width + 1e-6 || $die_height > $frozen_height + 1e-6} {
+    puts [format "floorplan: the netlist needs %.3f x %.3f um, over the frozen outline %.3f x %.3f um" \
+      $die_width $die_height $frozen_width $frozen_height]
+    exit 1
+  }
+  set die_width $frozen_width
+  set die_height $frozen_height
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  puts [format "floorplan: frozen outline %.3f x %.3f um, %.1f%% of the core at the floorplan" \
+    $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area + $core_width * $core_height * $tap_area_per_um2) / ($core_width * $core_height)}]]
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin \

@@ -75,7 +75,7 @@ proc pin_regions {block} {
 }
 
 # A scan port that only passes through to a partition, also once repair
-# has buffered it or padded it for hold
+# has buffered it, padded it for hold or put an inverter pair on it
 proc partition_port {bterm} {
   set inward [expr {[$bterm getIoType] eq "INPUT"}]
   set net [$bterm getNet]
@@ -86,7 +86,7 @@ proc partition_port {bterm} {
       if {[[$inst getMaster] getName] eq "dematch"} {
         return 1
       }
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal] == $inward} {
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [$iterm isInputSignal] == $inward} {
         set next [[$inst findITerm [expr {$inward ? "Y" : "A"}]] getNet]
       }
     }
