@@ -55,7 +55,8 @@ macro_lefs = $(foreach cell,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(cell).lef) $(if
 define synth_rules
 build/$(1)/synth/inputs.sha256: FORCE $(filter $(SRAM_VIEW_DIR)/%,$(call macro_libs,$(1)))
 	@mkdir -p $$(@D)
-	@{ cat $(call design_files,$(1)) designs/$(1).json constraints/$(1)/flow.sdc tools/synth.tcl tools/tools.mk $(call macro_libs,$(1)); \
+	@{ cat $(call design_files,$(1)) designs/$(1).json constraints/$(1)/flow.sdc tools/synth.tcl tools/tools.mk \
+	   tools/clock_gate_test_enable.py $(call macro_libs,$(1)); \
 	   echo '$(SYNTH_VT) $(SYNTH_EFFORT) $(DEMATCH_LIB) $($(1)_CLOCK_GATE) $(shell $(GATESYN) --version)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -85,10 +86,14 @@ eq-$(1): $$(EQ_NETLIST_$(1))
 	cd $(BUILD_REAL)/$(1) && $(EQCHECK) --config eq/job.yaml
 endef
 
-run_synth = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT='$(SYNTH_VT)' SYNTH_EFFORT=$(SYNTH_EFFORT) \
+# gatesyn ties the test enable of the clock gates that it infers low, so a level
+# with inferred gates has them wired to scan_en after synthesis, or its gated
+# registers would not shift.
+run_synth = { PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT='$(SYNTH_VT)' SYNTH_EFFORT=$(SYNTH_EFFORT) \
     SYNTH_MACRO_LIBS='$(call macro_libs,$(1))' SYNTH_MACRO_LEFS='$(call macro_lefs,$(1))' \
     SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' SYNTH_CLOCK_GATE='$($(1)_CLOCK_GATE)' SYNTH_SDC=constraints/$(1)/flow.sdc \
-    $(GATESYN) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; false; }
+    $(GATESYN) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; false; }; } \
+    $(if $($(1)_CLOCK_GATE),&& python3 tools/clock_gate_test_enable.py $(2)/$(1).v)
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
@@ -107,5 +112,16 @@ build/dematch/lanes/%/dematch.v: build/dematch/synth/inputs.sha256
 	printf '%s\n' $(patsubst rtl/palatka_pkg.sv,$(@D)/palatka_pkg.sv,$(call design_files,dematch)) > $(@D)/files.f
 	$(call run_synth,dematch,$(@D),$(@D)/files.f)
 
-.PHONY: FORCE lanes $(foreach level,$(LEVELS),synth-$(level) eq-$(level))
+# The test-enable step must refuse a gate whose SE is not tied low
+test-clock-gate-test-enable:
+	@mkdir -p build/synth-test
+	cp tests/cases/clock_gate_test_enable/good.v build/synth-test/good.v
+	python3 tools/clock_gate_test_enable.py build/synth-test/good.v
+	grep -q 'clockgate$$_1 (.GCLK(g1), .CLK(clk), .ENA(e1), .SE(scan_en));' build/synth-test/good.v
+	grep -q 'u_icg (.GCLK(g0), .CLK(clk), .ENA(e0), .SE(scan_en));' build/synth-test/good.v
+	cp tests/cases/clock_gate_test_enable/bad.v build/synth-test/bad.v
+	python3 tools/clock_gate_test_enable.py build/synth-test/bad.v > build/synth-test/bad.log 2>&1; test $$? -eq 1
+	grep -F 'SE is on e0, which no tie-low cell drives' build/synth-test/bad.log
+
+.PHONY: FORCE lanes test-clock-gate-test-enable $(foreach level,$(LEVELS),synth-$(level) eq-$(level))
 FORCE:
