@@ -232,7 +232,7 @@ signoff: final-dematch final-palatka
 	$(MAKE) units bench-random-start checks-dematch checks-palatka scan scan-sdf ir-shift-palatka \
 	    flat-timing clocked-registers fault-dematch fault-palatka reset-release \
 	    test-checks test-scan-bad test-ir-shift test-flat-timing test-clocked-registers test-fault \
-	    test-bench-random-start test-reset-bad handoff test-handoff-check
+	    test-bench-random-start test-reset-bad test-breakdown test-clock-gate-test-enable handoff test-handoff-check breakdown
 
 # Test cases from the reference model
 cases:
