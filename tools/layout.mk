@@ -10,8 +10,13 @@ LAYPNR ?= laypnr
 # TT, and the skew bound under the 30 ps allowed at the port registers.
 CLOCK_TREE_OPTIONS ?= -max_skew 25 -max_sink_slew 50
 
+# laypnr's own settings, sourced by every stage after the wire values
+# (flow/setup.tcl), and read into each stage's hash
+LAYOUT_SETTINGS ?= tools/layout_settings.tcl
+
 # run_layout LEVEL SCRIPT LOG [VARIABLES]
-run_layout = $(4) LEVEL=$(1) CLOCK_TREE_OPTIONS='$(CLOCK_TREE_OPTIONS)' NUM_THREADS=$(NUM_THREADS) NETLIST=$(NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) \
+run_layout = $(4) LEVEL=$(1) CLOCK_TREE_OPTIONS='$(CLOCK_TREE_OPTIONS)' LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
+    NUM_THREADS=$(NUM_THREADS) NETLIST=$(NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) \
     $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) $(2) > $(3) 2>&1 || { tail -20 $(3); false; }
 
 # Messages after which a stage is not to be trusted: a constraint that names
