@@ -32,7 +32,7 @@ include tests/handoff.mk
 
 .DEFAULT_GOAL := layout
 
-flow_common = flow/setup.tcl flow/procs.tcl flow/$(1)/settings.tcl $(FLOW_SDC_$(1)) $(SRAM_VIEWS) \
+flow_common = flow/setup.tcl flow/procs.tcl flow/$(1)/settings.tcl $(FLOW_SDC_$(1)) $(SRAM_VIEWS) $(LAYOUT_SETTINGS) \
     $(if $(filter palatka,$(1)),$(PARTITION_VIEWS))
 stage_inputs = flow/$(2).tcl $(if $(filter floorplan,$(2)),flow/$(1)/floorplan.tcl $(NETLIST_$(1)))
 

@@ -54,13 +54,11 @@ proc set_wire_values {} {
   global platform dont_use_cells
   source $platform/setRC.tcl
   set_dont_use $dont_use_cells
-  # The repair's cures against crosstalk stay off. They sharpened the edges of
-  # every net of the top, which holds hardened blocks, to the router's own
-  # 71 ps noise target, and put 7,741 buffers on 7,412 nets in release 1.0,
-  # nearly all of them short nets in the band. Sign-off times without
-  # crosstalk and sets no noise limit; the Liberty and SDC limits of slew,
-  # capacitance and fanout are still repaired.
-  set_signoff_parts -noise_cures 0
+  # Settings of the layout tool's own, from the make include
+  # (tools/layout.mk), such as the repair's cures against crosstalk
+  if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    source $::env(LAYOUT_SETTINGS)
+  }
 }
 
 proc save_stage {stage} {
