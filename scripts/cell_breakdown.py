@@ -20,7 +20,8 @@ holds it and by the name that the stage gave it:
 Placed logic cells are all but taps, end caps, fill and macros, as the
 specification counts them. Power per class comes from the sign-off run's
 per-instance power table (internal, switching and leakage, in watts), and
-the level's sign-off figures (report.json) give the total and macro power.
+the level's sign-off figures (report.json) give the total and macro power
+and the power of its clock, sequential and combinational groups.
 
   cell_breakdown.py --level NAME --stages DIR --lef LEF [--lef LEF ...]
                     [--power TSV --report JSON] --json OUT
@@ -46,6 +47,8 @@ STAGES = ["floorplan", "scan_swap", "tap", "pdn", "place", "scan_stitch", "repai
 CLASSES = ["synthesized logic", "clock-tree buffers and gates", "port buffers", "placement repair",
            "global-route repair", "hold cells", "ECO", "ties and taps", "fill", "macros"]
 NOT_LOGIC = {"fill", "macros"}
+# sign-off's power groups of a level's own cells
+POWER_GROUPS = ("clock_power_mw", "sequential_power_mw", "combinational_power_mw")
 TAPS = re.compile(r"^(TAPCELL|TAP_|PHY_EDGE_ROW|ENDCAP)")
 
 
@@ -164,7 +167,7 @@ def level_breakdown(args):
     if args.power:
         with open(args.report) as report_file:
             figures = json.load(report_file)["figures"]
-        for key in ("power_mw", "macro_power_mw"):
+        for key in ("power_mw", "macro_power_mw") + POWER_GROUPS:
             if not isinstance(figures.get(key), (int, float)):
                 raise BreakdownError(f"{args.report}: no figure {key}")
         seen = 0
@@ -193,6 +196,7 @@ def level_breakdown(args):
         result["power_mw"] = figures["power_mw"]
         result["macro_power_mw"] = figures["macro_power_mw"]
         result["cell_power_mw"] = figures["power_mw"] - figures["macro_power_mw"]
+        result["groups_mw"] = {key: figures[key] for key in POWER_GROUPS}
     return result
 
 
@@ -248,6 +252,9 @@ def report_level(result):
     if "power_mw" in result:
         print(f"sign-off power {result['power_mw']:.2f} mW, macros {result['macro_power_mw']:.2f} mW, "
               f"cells {result['cell_power_mw']:.2f} mW")
+        groups = result["groups_mw"]
+        print("sign-off power by group: " + ", ".join(
+            f"{key[:-len('_power_mw')]} {groups[key]:.2f} mW" for key in POWER_GROUPS))
 
 
 def block(paths):
@@ -272,6 +279,9 @@ def block(paths):
     if "cell_power_mw" in partition and "cell_power_mw" in top:
         cell_power = partition["cell_power_mw"] * copies + top["cell_power_mw"]
         print(f"cell power of the block (sign-off power less macro power): {cell_power:.2f} mW")
+        print("sign-off power by group, block: " + ", ".join(
+            f"{key[:-len('_power_mw')]} {partition['groups_mw'][key] * copies + top['groups_mw'][key]:.2f} mW"
+            for key in POWER_GROUPS))
 
 
 if __name__ == "__main__":
