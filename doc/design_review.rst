@@ -384,3 +384,54 @@ the runs that followed it.
      - The first bit leads the first shift edge by a cycle.
      - ``make capture-palatka-sdf-ss`` and ``capture-palatka-sdf-ff``
 
+
+Release 1.1 findings
+--------------------
+
+These came out of the trials and runs of release 1.1
+(``runs/area-power-1.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The clock gates that synthesis infers for register enables came
+       with their test enable tied low, so in shift a gated register
+       was clocked only while its functional enable was 1. Sign-off's
+       function, equivalence and gate-level checks hold ``scan_en`` at
+       0 and passed; every chain of the partition was broken.
+     - serious
+     - A step after synthesis wires those test enables to ``scan_en``,
+       as the RTL's own gates have it, and fails on a gate whose test
+       enable no tie-low cell drives.
+     - ``make scan-dematch`` (19 chains shift through, run 32's layout);
+       ``make test-clock-gate-test-enable``
+   * - D2
+     - The partition's outline was derived from its netlist at every
+       build, so a smaller netlist shrank the partition, and the top's
+       die, pins and bump feed points with it.
+     - serious
+     - The outline is frozen at its RTL-freeze size; the floorplan stops
+       if a netlist would need more.
+     - sign-off ``goals`` (runs 32 and 33); the floorplan log of the
+       partition
+   * - D3
+     - The partition's flow SDC timed the ring ports only against the
+       ring clock, so hold repair never saw their shift and capture
+       check, and release 1.0 met it by 1.8 ps.
+     - minor
+     - The flow SDC times every data port on ``scan_clk`` as well.
+     - sign-off ``slack`` (run 32: +5.1 ps at the worst ring input)
+   * - D4
+     - The top's pin regions and floorplan check took a partition's scan
+       input for a top chain once the repair had put an inverter pair on
+       it.
+     - minor
+     - Both follow inverters as well as buffers.
+     - ``make checks-palatka`` on run 33's layout

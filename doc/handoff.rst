@@ -14,9 +14,11 @@ ring and the resets are described in the integration notes
 (``doc/integration.rst``).
 
 Every figure on this page is in the table under "Figures", with the run it
-comes from. They are those of the layouts signed off in runs 28 and 29 at
-commit ``9ac787c``, and they are refreshed in that table alone when the
-layout changes.
+comes from. They are those of release 1.1, the layouts signed off in runs
+32 and 33 at commit ``1479abc`` (and again in the release runs 34 and
+35), and they are refreshed in that table alone when the layout changes.
+Release 1.0's figures (runs 28 and 29 at ``9ac787c``) stand beside them in
+the README.
 
 Building the hand-off
 ---------------------
@@ -289,7 +291,7 @@ shift rate with all clock gates open, and the SRAMs at a tenth of their
 figures. In shift the top's partitions draw the partition's measured
 shift power. In the functional workload the top's sign-off run counts
 each partition with the power of the partition's own sign-off run on the
-same GDS (24.42 mW in run 28), so the top's IR covers the whole block.
+same GDS (23.22 mW in run 32), so the top's IR covers the whole block.
 
 Every power and IR figure rests on the SRAMs' typical-only views, so it is
 an estimate. The figures are in the table below, and each level's
@@ -320,27 +322,30 @@ unloaded through their own chains, with no fault inside them.
      - ``dematch``
      - ``palatka``
    * - stuck-at faults, uncollapsed
-     - 197,512
-     - 298,276
+     - 181,944
+     - 266,222
    * - fault coverage, SRAM bypass as built
-     - 92.22%
-     - 92.39%
+     - 92.02%
+     - 92.08%
    * - fault coverage, bypass read data unknown
-     - 88.89%
-     - 91.30%
+     - 88.43%
+     - 90.86%
    * - test coverage, untestable classes left out
-     - 98.62%
-     - 97.99%
+     - 98.39%
+     - 97.76%
 
-The undetected faults by class, with the reason for each, are in
-``runs/palatka-closure.rst``.
+These are the figures of release 1.1 (the layouts of runs 32 and 33). The
+undetected faults by class, with the reason for each, are in
+``runs/palatka-closure.rst`` for release 1.0; release 1.1's classes were
+not written out again. Its coverage is 0.2 to 0.5 points lower than
+1.0's; the faults behind the difference were not examined.
 
 Figures
 -------
 
-Runs 28 and 29 are the sign-off runs of the partition and the top in
-``runs/runs.rst``, both SIGNOFF PASS on commit ``9ac787c`` (record in
-``runs/palatka-closure.rst``). The shift figures come from ``make
+Runs 32 and 33 are the sign-off runs of the partition and the top in
+``runs/runs.rst``, both SIGNOFF PASS on commit ``1479abc`` (record in
+``runs/area-power-1.1.rst``). The shift figures come from ``make
 ir-shift-palatka`` on the same layouts. Figures
 marked "estimate" rest on the SRAMs' typical-only views.
 
@@ -356,7 +361,7 @@ marked "estimate" rest on the SRAMs' typical-only views.
      - 127.224 x 99.900
      - 314.334 x 209.520
      - 12,750 and 66,000 um2
-     - runs 28, 29
+     - runs 32, 33
    * - placement pitch in the chip (um)
      -
      - 400 x 250, channels 85.7 and 40.5
@@ -368,43 +373,43 @@ marked "estimate" rest on the SRAMs' typical-only views.
      -
      - from the pitch
    * - setup WNS at SS, func / shift / capture (ps)
-     - +79.4 / +1,454.5 / +1,394.3
-     - +17.2 / +106.6 / +398.1
+     - +89.8 / +1,580.2 / +1,233.5
+     - +52.0 / +71.7 / +569.4
      - 0
-     - runs 28, 29 (estimate)
+     - runs 32, 33 (estimate)
    * - hold WNS at FF, every mode (ps)
-     - +1.8
-     - +7.3
+     - +5.1
+     - +9.2
      - 0
-     - runs 28, 29 (estimate)
+     - runs 32, 33 (estimate)
    * - flat timing of the top with its partitions, worst setup / hold (ps)
      -
-     - +40.3 / +6.1
+     - +52.0 / +7.9
      - 0
-     - ``make flat-timing`` on runs 28, 29 (estimate)
+     - ``make flat-timing`` on runs 32, 33 (estimate)
    * - mean ``core_clk`` arrival at the port registers, SS / TT / FF (ps)
      -
-     - 432.2 / 311.4 / 243.3
+     - 440.5 / 323.8 / 256.0
      -
-     - run 29
+     - run 33
    * - functional power at TT (mW)
-     - 24.42
-     - 125.62 with the four partitions, 4.02 W for 32 copies
+     - 23.22
+     - 119.99 with the four partitions, 3.84 W for 32 copies
      -
-     - runs 28, 29 (estimate)
+     - runs 32, 33 (estimate)
    * - shift power (mW)
-     - 8.273
-     - 44.155 with the four partitions, 1.41 W for 32 copies
+     - 8.23
+     - 43.2 with the four partitions, 1.38 W for 32 copies
      -
      - ``make ir-shift-palatka`` (estimate)
    * - functional IR, VDD / VSS
-     - 0.184% / 0.151%
-     - 1.52% / 1.69%
+     - 0.184% / 0.136%
+     - 1.45% / 1.58%
      - 0.4% and 2.0%
-     - runs 28, 29 (estimate)
+     - runs 32, 33 (estimate)
    * - shift IR, VDD / VSS
-     - 0.067% / 0.064%
-     - 0.259% / 0.303%
+     - 0.059% / 0.055%
+     - 0.266% / 0.292%
      - 0.4% and 2.0%
      - ``make ir-shift-palatka`` (estimate)
 

@@ -439,7 +439,10 @@ Test
 ----
 
 The design has full scan. All clock gates are integrated gates whose
-test enable is ``scan_en``, so all flops shift. The scan ports are
+test enable is ``scan_en``, so all flops shift. Besides the gates that
+the RTL instantiates, synthesis turns the partition's register enables
+of eight bits and more into such gates (from release 1.1), and the
+equivalence proof takes each of them for its registers' enable. The scan ports are
 ``scan_in`` and ``scan_out``, ``TOP_SCAN_PORTS`` = ``TOP_CHAINS`` + 4 x
 ``DEMATCH_CHAINS`` bits wide at the top. The low ``TOP_CHAINS`` bits
 belong to group 0, and each following slice of ``DEMATCH_CHAINS`` bits
@@ -622,13 +625,17 @@ sign-off limits set the cell count as a ceiling at twice each level's
 first estimate (48,000 and 28,000), because synthesis settings alone
 move the count by about half, so the measured counts lie within them.
 
-Once routed (runs 28 and 29), the block holds 134,413 logic cells:
-23,405 in each partition and 40,793 at the top, where the clock tree,
-repair and hold buffers add about 14,000 to the synthesized count. Taps (3,409 in each
-partition and 4,520 at the top, 18,156 in all) and fill are counted
-apart. This is above the "about 110,000" of the requirements, for the
-same reasons as above: four bottom lanes in place of two, and the
-demapper at the top. The block holds 36 SRAMs against the 28 planned at
+Once routed in release 1.0 (runs 28 and 29), the block held 134,413
+logic cells: 23,405 in each partition and 40,793 at the top, where the
+clock tree, repair and hold buffers added about 14,000 to the synthesized
+count, 7,741 of them buffers against crosstalk. Release 1.1 (runs 32 and
+33) holds 118,739: 21,490 in each partition, whose synthesis puts clock
+gates in place of register enables (17,392 cells after synthesis), and
+32,779 at the top, with no crosstalk buffers and fewer hold cells
+(``runs/area-power-1.1.rst``). Taps (3,409 in each partition and 4,520
+at the top, 18,156 in all) and fill are counted apart. This is above the
+"about 110,000" of the requirements, for the same reasons as above: four
+bottom lanes in place of two, and the demapper at the top. The block holds 36 SRAMs against the 28 planned at
 two lanes, since each lane adds a 256x32 lane table to every partition
 (4 + 4 x (4 + 4) = 36).
 
@@ -660,7 +667,11 @@ With a 0.54 um margin, whole rows (an even count) and whole sites, this
 gives a core of 126.144 x 98.820 um and a partition outline of
 **127.224 x 99.900 um** (12,710 um2 against the goal of 12,750 um2,
 55.9% at the floorplan and 60% once routed, with the clock tree and the
-hold cells).
+hold cells). From release 1.1 this outline is frozen
+(``frozen_outline`` in ``flow/dematch/settings.tcl``): the floorplan
+still derives a size from the netlist and stops if the netlist needs
+more, and the clock-gated netlist of 1.1 fills 55.1% of the core at the
+floorplan and 58.8% once routed.
 
 The band is 926 sites (50.004 um) wide. It was first planned at 35 um,
 but the demapper then spilled into the horizontal channel and global
@@ -675,9 +686,9 @@ by up to one pitch, so the die is
 which is 1.50:1 and 65,859 um2 against the goal of 66,000 um2
 (0.066 mm2, and 2.11 mm2 for 32 copies).
 
-The top's own cells take 5,656 um2 once routed (40,793 instances), in
-about 9,350 um2 of band rows and 4,540 um2 of channel rows, so the rows
-are about 41% full.
+The top's own cells take 5,006 um2 once routed in release 1.1 (32,779
+instances; 5,656 um2 and 40,793 in release 1.0), in about 9,350 um2 of
+band rows and 4,540 um2 of channel rows, so the rows are about 36% full.
 
 Placement
 ~~~~~~~~~
@@ -1018,9 +1029,14 @@ included, against the specification's 8% (finding B4). We keep under
 - Chains are ordered by placement, so consecutive flops of a chain sit
   on nearby clock branches and the skew that the shift paths must
   cover stays small.
+- Hold is repaired once, on global routes, with a margin of 6 ps in the
+  partition and 10 ps at the top (from release 1.1). Nearly all the
+  partition's hold cells sit on scan links, and at 10 ps the margin, not
+  the links, set their number (``runs/area-power-1.1.rst``).
 - The hold-cell area is measured on each routed level
-  (``scripts/check_cells.tcl``): 4.8% in the partition and 3.6% at the
-  top.
+  (``scripts/check_cells.tcl``): in release 1.1 3.54% in the partition
+  (2,116 cells) and 4.50% at the top (2,862 cells), from 4.44% and 4.15%
+  in release 1.0.
 
 Risks
 -----

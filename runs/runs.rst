@@ -7,8 +7,8 @@ Their timing is at placement, with ideal clocks, estimated wires, the flow SDC,
 and hold at FF. The SRAMs and, at the top, the partitions rest on
 typical-only or abstract views, so every figure here is an estimate.
 
-Runs 12 to 14, 18, 19, 24 to 27 and 29 to 31 went on to GDS. The slacks of runs 12,
-13, 19 and 25 to 31 are those of the sign-off command, on extracted wires with propagated
+Runs 12 to 14, 18, 19, 24 to 27 and 29 to 35 went on to GDS. The slacks of runs 12,
+13, 19 and 25 to 35 are those of the sign-off command, on extracted wires with propagated
 clocks, over every mode at SS and FF. Runs 14 and 18 give the flow's own
 final timing, with the flow SDC. The overflow of these runs is the global router's, and the
 DRC column counts the detailed router's markers.
@@ -374,6 +374,50 @@ given per run.
      - 0
      - 5,656
      - `release-1.0`_
+   * - 32
+     - dematch
+     - clock gates for register enables, ports on scan_clk in the flow SDC, hold margin 6 ps, outline frozen
+     - GDS, sign-off PASS
+     - +89.8
+     - 0
+     - +5.1
+     - 
+     - 0
+     - 3,832
+     - `area-power-1.1`_
+   * - 33
+     - palatka
+     - no crosstalk buffers, hold repaired once, flops up to x2
+     - GDS, sign-off PASS
+     - +52.0
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 5,006
+     - `area-power-1.1`_
+   * - 34
+     - dematch
+     - release 1.1, ``make signoff`` from a clean clone
+     - GDS, sign-off PASS
+     - +89.8
+     - 0
+     - +5.1
+     - 
+     - 0
+     - 3,832
+     - `release-1.1`_
+   * - 35
+     - palatka
+     - release 1.1, ``make signoff`` from a clean clone
+     - GDS, sign-off PASS
+     - +52.0
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 5,006
+     - `release-1.1`_
 
 For the placed runs, WNS and TNS are those of ``core_clk`` and the hold column is the worst
 ``core_clk`` hold endpoint, a port register with zero input delay and an
@@ -394,3 +438,5 @@ fixes removed them from run 7 on.
 .. _palatka-signoff: palatka-signoff.rst
 .. _palatka-closure: palatka-closure.rst
 .. _release-1.0: release-1.0.rst
+.. _area-power-1.1: area-power-1.1.rst
+.. _release-1.1: release-1.1.rst
