@@ -2,7 +2,7 @@ Release 1.1
 ===========
 
 Release 1.1 stands on one ``make signoff`` from a clean clone of commit
-``1479abc``, with the locked files beside it as ``../shared``, run as one
+``1479abc``, with the locked files beside it, run as one
 command in an empty build folder::
 
     git clone <repository> release

@@ -47,7 +47,7 @@ from runs 32 and 33 on commit `1479abc` (the same again in the release
 runs 34 and 35). Own checks ran on each release's layouts in its `make
 signoff`.
 
-| target (specification, issue of 1.1) | limit | 1.0 | 1.1 | run |
+| target (specification and release 1.1) | limit | 1.0 | 1.1 | run |
 |---|---|---|---|---|
 | placed logic cells of the block (taps and fill apart) | at most 125,000 in 1.1 | 134,413: 23,405 a partition, 40,793 at the top | 118,739: 21,490 a partition, 32,779 at the top | `make breakdown`, 28, 29 / 32, 33 |
 | cell power of the block, functional workload at TT (sign-off power less macro power, four partitions and the top) | at most 33.0 mW in 1.1 | 34.93 mW (4 x 4.88 + 15.40) | 29.30 mW (4 x 3.68 + 14.58) | 28, 29 / 32, 33 |
