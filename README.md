@@ -83,7 +83,7 @@ What 1.1 changed, by cause (record in
   its own that sign-off does not set.
 - Synthesis puts clock gates in place of the partition's register enables
   (163 gates for 1,184 bits), with their test enable on `scan_en`. The
-  partition's flops drew 2.69 mW and now draw 1.36 mW.
+  partition's sequential power fell from 2.68 to 1.36 mW.
 - Hold is repaired once, on global routes, with a margin of 6 ps in the
   partition, where the margin had set the count of scan-link hold cells.
 - The partition's flow SDC times its data ports on the scan clock too,
@@ -127,9 +127,9 @@ Noticed and left alone:
 
 - The register files have typical views only, so every SRAM path and
   current is an estimate.
-- The top's 5,237 free-running demapper flops draw 7.1 mW, the largest
-  share of the block's cell power; only a change of the RTL could gate
-  them.
+- The top's 5,237 flops without an enable, most of them the demapper's
+  free-running pipeline, drew 7.1 mW in release 1.0, the largest share of
+  the block's cell power; only a change of the RTL could gate them.
 - The partition's clock trees draw 2.14 mW each, mostly wires and sink
   pins: leaves aimed at a slower slew gave 30% fewer tree buffers and no
   less power (trial F).
