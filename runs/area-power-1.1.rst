@@ -194,7 +194,7 @@ flop clocked every cycle: they drew 2.19 mW of the partition's 2.69 mW of
 flop power, about 1 uW a flop, against 0.06 uW for the flops behind the
 RTL's own clock gates. Most of the ungated clock tree (218 buffers,
 1.80 mW of the partition's 2.0 mW) feeds them. At the top 5,237 of 5,874
-flops have no enable, 4,086 of them the demapper's free-running
+flops have neither an enable nor a reset, 4,086 of them the demapper's free-running
 pipeline, which no gate can stop without a change of the RTL.
 
 Fixes and trials

@@ -127,7 +127,7 @@ Noticed and left alone:
 
 - The register files have typical views only, so every SRAM path and
   current is an estimate.
-- The top's 5,237 flops without an enable, most of them the demapper's
+- The top's 5,237 flops with neither an enable nor a reset, most of them the demapper's
   free-running pipeline, drew 7.1 mW in release 1.0, the largest share of
   the block's cell power; only a change of the RTL could gate them.
 - The partition's clock trees draw 2.14 mW each, mostly wires and sink
