@@ -1,7 +1,7 @@
 package palatka_pkg;
 
   // sizing
-  localparam int BOTTOM_LANES = 4;
+  localparam int BOTTOM_LANES = 2;
 
   // scan chains per shift group
   localparam int TOP_CHAINS = 19;

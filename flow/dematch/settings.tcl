@@ -17,10 +17,10 @@ proc macro_libs {corner} {
 
 # floorplan
 set target_utilization 0.56
-# The outline stays at its size at RTL freeze (specification, "Outline at RTL
-# freeze"), on which the top's die, pins and bumps stand. Release 1.1's
-# clock-gated netlist alone would have shrunk it to 126.252 x 99.360 um.
-set frozen_outline {127.224 99.900}
+# The outline stays at its size at the freeze of release 2.0 (specification,
+# "Outline at two lanes"), on which the top's die, pins and bumps stand. It is
+# the derived outline of the two-lane netlist after the scan swap.
+set frozen_outline {117.072 93.420}
 set utilization_window {0.55 0.64}
 set top_band 50.0
 set top_channel 10.0
