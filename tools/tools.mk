@@ -112,16 +112,30 @@ build/dematch/lanes/%/dematch.v: build/dematch/synth/inputs.sha256
 	printf '%s\n' $(patsubst rtl/palatka_pkg.sv,$(@D)/palatka_pkg.sv,$(call design_files,dematch)) > $(@D)/files.f
 	$(call run_synth,dematch,$(@D),$(@D)/files.f)
 
-# The test-enable step must refuse a gate whose SE is not tied low
+# The test-enable step must refuse a gate whose SE is not tied low and a tie-low cell
+# that it cannot read, and must remove a tie-low cell left without a load.
+SYNTH_TEST_BUILD ?= build/synth-test
+synth_test_cases = tests/cases/clock_gate_test_enable
+
 test-clock-gate-test-enable:
-	@mkdir -p build/synth-test
-	cp tests/cases/clock_gate_test_enable/good.v build/synth-test/good.v
-	python3 tools/clock_gate_test_enable.py build/synth-test/good.v
-	grep -q 'clockgate$$_1 (.GCLK(g1), .CLK(clk), .ENA(e1), .SE(scan_en));' build/synth-test/good.v
-	grep -q 'u_icg (.GCLK(g0), .CLK(clk), .ENA(e0), .SE(scan_en));' build/synth-test/good.v
-	cp tests/cases/clock_gate_test_enable/bad.v build/synth-test/bad.v
-	python3 tools/clock_gate_test_enable.py build/synth-test/bad.v > build/synth-test/bad.log 2>&1; test $$? -eq 1
-	grep -F 'SE is on e0, which no tie-low cell drives' build/synth-test/bad.log
+	@mkdir -p $(SYNTH_TEST_BUILD)
+	cp $(synth_test_cases)/good.v $(SYNTH_TEST_BUILD)/good.v
+	python3 tools/clock_gate_test_enable.py $(SYNTH_TEST_BUILD)/good.v
+	grep -q 'clockgate$$_1 (.GCLK(g1), .CLK(clk), .ENA(e1), .SE(scan_en));' $(SYNTH_TEST_BUILD)/good.v
+	grep -q 'u_icg (.GCLK(g0), .CLK(clk), .ENA(e0), .SE(scan_en));' $(SYNTH_TEST_BUILD)/good.v
+	cp $(synth_test_cases)/last_load.v $(SYNTH_TEST_BUILD)/last_load.v
+	python3 tools/clock_gate_test_enable.py $(SYNTH_TEST_BUILD)/last_load.v > $(SYNTH_TEST_BUILD)/last_load.log
+	grep -Fx 'clock_gate_test_enable: 1 tie-low cells without a load removed' $(SYNTH_TEST_BUILD)/last_load.log
+	! sed '/^\/\//d' $(SYNTH_TEST_BUILD)/last_load.v | grep -E 'tie_gate|gate_low'
+	grep -Fq 'wire shared_low;' $(SYNTH_TEST_BUILD)/last_load.v
+	grep -Fq 'tie_shared (.L(shared_low));' $(SYNTH_TEST_BUILD)/last_load.v
+	yosys -q -p 'read_verilog -noautowire $(SYNTH_TEST_BUILD)/last_load.v'
+	cp $(synth_test_cases)/bad.v $(SYNTH_TEST_BUILD)/bad.v
+	python3 tools/clock_gate_test_enable.py $(SYNTH_TEST_BUILD)/bad.v > $(SYNTH_TEST_BUILD)/bad.log 2>&1; test $$? -eq 1
+	grep -F 'SE is on e0, which no tie-low cell drives' $(SYNTH_TEST_BUILD)/bad.log
+	cp $(synth_test_cases)/bad_tie.v $(SYNTH_TEST_BUILD)/bad_tie.v
+	python3 tools/clock_gate_test_enable.py $(SYNTH_TEST_BUILD)/bad_tie.v > $(SYNTH_TEST_BUILD)/bad_tie.log 2>&1; test $$? -eq 1
+	grep -F 'tie: cannot read the output of tie-low cell' $(SYNTH_TEST_BUILD)/bad_tie.log
 
 .PHONY: FORCE lanes test-clock-gate-test-enable $(foreach level,$(LEVELS),synth-$(level) eq-$(level))
 FORCE:
