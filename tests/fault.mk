@@ -51,15 +51,21 @@ $(addprefix fault-,$(LEVELS)): fault-%: $(FAULT_BIN)
 	    --capture-sdc constraints/$*/capture.sdc --shift-sdc constraints/$*/shift.sdc \
 	    $(fault_test_setup) --unknown-flops bypass_reg \
 	    --out $(FAULT_BUILD)/$* > $(FAULT_BUILD)/$*/run.log 2>&1 || { tail -20 $(FAULT_BUILD)/$*/run.log; exit 1; }
-	@sed -n '/^level/,/^detected as built/p' $(FAULT_BUILD)/$*/report.txt
+	@sed -n -e '/^level/,/^detected as built/p' -e '/^undetected faults by module/,/^  enable logic in all/p' \
+	    $(FAULT_BUILD)/$*/report.txt
 
 fault_case = $(fault_common) --level case --top case_top --netlist $(FAULT_CASES)/case.v \
     --macro-liberty $(FAULT_CASES)/case_ram.lib --chains $(FAULT_CASES)/chains.txt \
     --capture-sdc $(FAULT_CASES)/capture.sdc --shift-sdc $(FAULT_CASES)/shift.sdc \
     --hold clk=0 --capture-hold scan_en=0
 
+fault_modules_case = $(fault_common) --level modules --top modules_top --chains $(FAULT_CASES)/modules_chains.txt \
+    --capture-sdc $(FAULT_CASES)/capture.sdc --shift-sdc $(FAULT_CASES)/shift.sdc --capture-hold scan_en=0
+
 # The case must match its expected list, and a changed list must be reported
-# as a mismatch (exit 1), not pass and not crash.
+# as a mismatch (exit 1), not pass and not crash. The cells of the modules case
+# must land in their expected modules, and a name that gives no module must
+# fail the run and be listed.
 test-fault: $(FAULT_BIN)
 	@mkdir -p $(FAULT_BUILD)/case $(FAULT_BUILD)/case-changed
 	@$(fault_case) --out $(FAULT_BUILD)/case --expect $(FAULT_CASES)/expected.txt > $(FAULT_BUILD)/case/run.log 2>&1 \
@@ -72,5 +78,20 @@ test-fault: $(FAULT_BIN)
 	    grep -qx 'mismatch: u_merge/A2 sa1 expected capture, simulated redundant' $(FAULT_BUILD)/case-changed/run.log \
 	    || { echo "case with a changed expected list: the changed fault is not reported"; exit 1; }; \
 	    echo "test-fault: the changed expected list is reported as a mismatch"
+	@mkdir -p $(FAULT_BUILD)/modules $(FAULT_BUILD)/modules-unparsed
+	@$(fault_modules_case) --netlist $(FAULT_CASES)/modules.v --out $(FAULT_BUILD)/modules \
+	    > $(FAULT_BUILD)/modules/run.log 2>&1 || { tail -5 $(FAULT_BUILD)/modules/run.log; exit 1; }
+	@grep -v "^#" $(FAULT_CASES)/modules_expected.txt | diff - $(FAULT_BUILD)/modules/modules.txt \
+	    || { echo "modules case: cells placed in other modules than expected"; exit 1; }
+	@grep -Eq '^  fan-in cells feeding enables only +1 +6 ' $(FAULT_BUILD)/modules/report.txt \
+	    || { echo "modules case: the enable logic is not reported"; exit 1; }
+	@echo "test-fault: every cell of the modules case is in its expected module"
+	@$(fault_modules_case) --netlist $(FAULT_CASES)/modules_unparsed.v --out $(FAULT_BUILD)/modules-unparsed \
+	    > $(FAULT_BUILD)/modules-unparsed/run.log 2>&1; status=$$?; \
+	    grep -E '^fault_sim: .*give no module' $(FAULT_BUILD)/modules-unparsed/run.log; \
+	    test $$status -ne 0 || { echo "modules case with a bad name: exit 0"; exit 1; }; \
+	    grep -qx '  u_pack..out' $(FAULT_BUILD)/modules-unparsed/report.txt \
+	    || { echo "modules case with a bad name: the name is not listed"; exit 1; }; \
+	    echo "test-fault: the name that gives no module fails the run and is listed"
 
 .PHONY: test-fault $(addprefix fault-,$(LEVELS))

@@ -13,6 +13,7 @@
 #include <thread>
 
 #include "classify.h"
+#include "modules.h"
 
 namespace {
 
@@ -386,8 +387,142 @@ std::string pin_kind(const Circuit &circuit, const Fault &fault) {
   return type + "/" + cell.pins[fault.pin].name + (fault.stuck ? "-sa1" : "-sa0");
 }
 
+bool untestable(const Record &record) {
+  return record.status == "redundant" || record.status == "sram-pins-only" || record.status == "tie" ||
+         record.status == "test-mode";
+}
+
+bool detected(const Record &record) { return record.block >= 0 || record.chain; }
+
+// Undetected faults by module, and in the enable logic of the inferred clock gates
+void write_modules(std::ostream &out, const Circuit &circuit, const std::vector<Fault> &faults,
+                   const std::vector<Variant> &variants, const Attribution &attribution) {
+  size_t groups = attribution.groups.size();
+  std::vector<size_t> cells(groups, 0);
+  std::vector<size_t> fault_count(groups, 0);
+  std::vector<size_t> proved(groups, 0);
+  std::vector<std::vector<size_t>> undetected(variants.size(), std::vector<size_t>(groups, 0));
+  std::map<Basis, size_t> bases;
+  for (size_t c = 0; c < circuit.cells.size(); c++) {
+    cells[attribution.group[c]]++;
+    bases[attribution.basis[c]]++;
+  }
+  for (size_t i = 0; i < faults.size(); i++) {
+    uint32_t group = attribution.group[faults[i].cell];
+    fault_count[group]++;
+    proved[group] += untestable(variants[0].records[i]);
+    for (size_t v = 0; v < variants.size(); v++) undetected[v][group] += !detected(variants[v].records[i]);
+  }
+  for (size_t v = 0; v < variants.size(); v++) {
+    size_t total = 0;
+    size_t expected = 0;
+    for (size_t g = 0; g < groups; g++) total += undetected[v][g];
+    for (const auto &record : variants[v].records) expected += !detected(record);
+    if (total != expected)
+      throw Failure("undetected faults by module add up to " + std::to_string(total) + ", not " + std::to_string(expected));
+  }
+
+  std::vector<uint32_t> order(groups);
+  for (uint32_t g = 0; g < groups; g++) order[g] = g;
+  std::sort(order.begin(), order.end(), [&](uint32_t a, uint32_t b) {
+    if (undetected[0][a] != undetected[0][b]) return undetected[0][a] > undetected[0][b];
+    return attribution.groups[a] < attribution.groups[b];
+  });
+
+  out << "\nundetected faults by module, largest first\n";
+  out << "cells placed by their own name " << bases[Basis::Name] << ", by a net name " << bases[Basis::NetName]
+      << ", by their readers " << bases[Basis::FanOut] << ", by their drivers " << bases[Basis::FanIn]
+      << ", in the level for want of either " << bases[Basis::Level] << ", layout " << bases[Basis::Layout]
+      << ", unparsed " << bases[Basis::Unparsed] << "\n";
+  char text[256];
+  std::snprintf(text, sizeof text, "%-44s%8s%10s%12s", "module", "cells", "faults", "untestable");
+  out << text;
+  for (const auto &variant : variants) {
+    std::snprintf(text, sizeof text, "%18s", variant.name.c_str());
+    out << text;
+  }
+  out << "\n";
+  size_t totals[3] = {0, 0, 0};
+  std::vector<size_t> undetected_total(variants.size(), 0);
+  auto line = [&](const std::string &name, size_t cell_count, size_t fault_total, size_t proved_count,
+                  const std::vector<size_t> &missed) {
+    std::snprintf(text, sizeof text, "  %-42s%8zu%10zu%12zu", name.c_str(), cell_count, fault_total, proved_count);
+    out << text;
+    for (size_t count : missed) {
+      std::snprintf(text, sizeof text, "%18zu", count);
+      out << text;
+    }
+    out << "\n";
+  };
+  size_t clean_modules = 0;
+  size_t clean_cells = 0;
+  size_t clean_faults = 0;
+  for (uint32_t g : order) {
+    std::vector<size_t> missed;
+    size_t any = 0;
+    for (size_t v = 0; v < variants.size(); v++) {
+      missed.push_back(undetected[v][g]);
+      undetected_total[v] += undetected[v][g];
+      any += undetected[v][g];
+    }
+    totals[0] += cells[g];
+    totals[1] += fault_count[g];
+    totals[2] += proved[g];
+    if (any == 0 && attribution.groups[g] != "unparsed") {
+      clean_modules++;
+      clean_cells += cells[g];
+      clean_faults += fault_count[g];
+      continue;
+    }
+    line(attribution.groups[g], cells[g], fault_count[g], proved[g], missed);
+  }
+  if (clean_modules)
+    line(std::to_string(clean_modules) + " modules with every fault detected", clean_cells, clean_faults, 0,
+         std::vector<size_t>(variants.size(), 0));
+  line("total", totals[0], totals[1], totals[2], undetected_total);
+
+  std::vector<std::vector<size_t>> parts(4, std::vector<size_t>(variants.size() + 2, 0));
+  std::vector<size_t> part_cells(4, 0);
+  for (size_t c = 0; c < circuit.cells.size(); c++)
+    if (attribution.enable[c]) part_cells[attribution.enable[c] + 1]++;
+  part_cells[1] = attribution.inferred_gates;
+  for (size_t i = 0; i < faults.size(); i++) {
+    int part = attribution.enable_part(faults[i]);
+    if (!part) continue;
+    parts[part][0]++;
+    parts[part][1] += untestable(variants[0].records[i]);
+    for (size_t v = 0; v < variants.size(); v++) parts[part][v + 2] += !detected(variants[v].records[i]);
+  }
+  out << "\nenable logic of the inferred clock gates (clockgate$_N): " << attribution.inferred_gates
+      << " gates, besides " << attribution.design_gates << " of the RTL\n";
+  std::vector<size_t> all(variants.size(), 0);
+  size_t all_cells = 0;
+  size_t all_faults = 0;
+  size_t all_proved = 0;
+  const char *labels[4] = {"", "ENA pins", "fan-in cells shared with other logic", "fan-in cells feeding enables only"};
+  for (int part = 1; part <= 3; part++) {
+    std::vector<size_t> missed(parts[part].begin() + 2, parts[part].end());
+    line(labels[part], part_cells[part], parts[part][0], parts[part][1], missed);
+    if (part > 1) all_cells += part_cells[part];
+    all_faults += parts[part][0];
+    all_proved += parts[part][1];
+    for (size_t v = 0; v < variants.size(); v++) all[v] += missed[v];
+  }
+  line("enable logic in all", all_cells, all_faults, all_proved, all);
+
+  if (!attribution.unparsed.empty()) {
+    out << "\nunparsed cell names (" << attribution.unparsed.size() << ")\n";
+    for (const auto &name : attribution.unparsed) out << "  " << name << "\n";
+  }
+  if (!attribution.unknown_gates.empty()) {
+    out << "\nclock gates neither inferred nor of the RTL (" << attribution.unknown_gates.size() << ")\n";
+    for (const auto &name : attribution.unknown_gates) out << "  " << name << "\n";
+  }
+}
+
 void write_report(std::ostream &out, const Options &options, const Circuit &circuit, const std::vector<Fault> &faults,
-                  const std::vector<Variant> &variants, size_t scan_flops, size_t other_flops) {
+                  const std::vector<Variant> &variants, size_t scan_flops, size_t other_flops,
+                  const Attribution &attribution) {
   size_t pins = 0;
   for (const auto &cell : circuit.cells) pins += cell.pins.size();
   out << "level " << options.level << "\n";
@@ -480,6 +615,8 @@ void write_report(std::ostream &out, const Options &options, const Circuit &circ
         << percent(lost, before) << ")\n";
   }
 
+  write_modules(out, circuit, faults, variants, attribution);
+
   out << "\nclasses\n";
   for (const auto &[name, reason] : class_reasons) out << "  " << name << ": " << reason << "\n";
 
@@ -557,6 +694,7 @@ int run(const Options &options) {
   circuit.opaque_modules = options.opaque;
   circuit.build(modules, options.top, library);
   circuit.levelize();
+  Attribution attribution = attribute(circuit, modules.at(options.top), modules, library, options.level);
 
   // chains name the flops that are loaded and unloaded
   std::set<uint32_t> scan_inputs;
@@ -635,16 +773,29 @@ int run(const Options &options) {
 
   std::filesystem::create_directories(options.out);
   std::ofstream report(options.out + "/report.txt");
-  write_report(report, options, circuit, faults, variants, scan_flops, circuit.flops.size() - scan_flops);
-  write_report(std::cout, options, circuit, faults, variants, scan_flops, circuit.flops.size() - scan_flops);
+  write_report(report, options, circuit, faults, variants, scan_flops, circuit.flops.size() - scan_flops, attribution);
+  write_report(std::cout, options, circuit, faults, variants, scan_flops, circuit.flops.size() - scan_flops,
+               attribution);
   for (const auto &variant : variants) {
     std::string file = variant.name == "bypass as built" ? "faults.txt" : "faults-bypass-unknown.txt";
     std::ofstream list(options.out + "/" + file);
     for (size_t i = 0; i < faults.size(); i++)
       list << fault_name(circuit, faults[i]) << " " << variant.records[i].status << "\n";
   }
+  std::ofstream placed(options.out + "/modules.txt");
+  const char *enable_names[3] = {"-", "enable", "enable-only"};
+  for (size_t c = 0; c < circuit.cells.size(); c++)
+    placed << circuit.cells[c].name << " " << attribution.groups[attribution.group[c]] << " "
+           << basis_name(attribution.basis[c]) << " " << enable_names[attribution.enable[c]] << "\n";
+  placed.flush();
   report.flush();
-  if (!report) throw Failure(options.out + "/report.txt: cannot write");
+  if (!report || !placed) throw Failure(options.out + "/report.txt or modules.txt: cannot write");
+  if (!attribution.unparsed.empty())
+    throw Failure(std::to_string(attribution.unparsed.size()) + " cell names give no module, listed in " + options.out +
+                  "/report.txt");
+  if (!attribution.unknown_gates.empty())
+    throw Failure(std::to_string(attribution.unknown_gates.size()) +
+                  " clock gates are neither inferred nor of the RTL, listed in " + options.out + "/report.txt");
 
   if (!options.expect.empty()) return compare(options.expect, circuit, faults, variants[0]);
   return 0;
