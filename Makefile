@@ -95,8 +95,8 @@ build/$(1)/$(1).png: build/$(1)/repair.def flow/picture.tcl
 	LEVEL=$(1) DEF=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $$@.log 2>&1
 
 # The placed design and the flow's settings against the floorplan and scan targets
-check-$(1): build/$(1)/repair.def
-	LEVEL=$(1) DEF=$$< LEGAL=1 openroad -exit -no_splash scripts/check_floorplan.tcl | grep -E '^(ok|FAIL|note|check_floorplan)'; \
+check-$(1): build/$(1)/repair.def $(if $(filter palatka,$(1)),build/dematch/final.def)
+	LEVEL=$(1) DEF=$$< PARTITION_DEF=build/dematch/final.def LEGAL=1 openroad -exit -no_splash scripts/check_floorplan.tcl | grep -E '^(ok|FAIL|note|check_floorplan)'; \
 	    test $$$${PIPESTATUS[0]} -eq 0
 
 layout-$(1): build/$(1)/reports/summary.txt build/$(1)/$(1).png check-$(1)
@@ -146,6 +146,12 @@ ci-layout: build/dematch/place.odb build/dematch/place.def
 	    test $${PIPESTATUS[0]} -eq 0
 
 # The floorplan check must fail on a small bad floorplan, naming each fault
+# The top's count of the block's SRAMs, on a partition DEF that lacks a lane table
+test-check-block-srams: build/palatka/repair.def
+	LEGAL=1 LEVEL=palatka DEF=$< PARTITION_DEF=tests/cases/check_floorplan/partition_five_srams.def \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl > build/check_block_srams_bad.log 2>&1; test $$? -eq 1
+	grep -qF 'FAIL 24 SRAMs in the block, 4 at the top and 4 x 5 in the partitions, 28 expected' build/check_block_srams_bad.log
+
 test-check-floorplan:
 	LEGAL=1 LEVEL=dematch DEF=tests/cases/check_floorplan/bad.def openroad -exit -no_splash scripts/check_floorplan.tcl \
 	    > build/check_floorplan_bad.log 2>&1; test $$? -eq 1
@@ -232,7 +238,7 @@ signoff: final-dematch final-palatka
 	$(MAKE) units bench-random-start checks-dematch checks-palatka scan scan-sdf ir-shift-palatka \
 	    flat-timing clocked-registers fault-dematch fault-palatka reset-release \
 	    test-checks test-scan-bad test-ir-shift test-flat-timing test-clocked-registers test-fault \
-	    test-bench-random-start test-reset-bad test-breakdown test-clock-gate-test-enable handoff test-handoff-check breakdown
+	    test-bench-random-start test-reset-bad test-breakdown test-clock-gate-test-enable test-check-block-srams handoff test-handoff-check breakdown
 
 # Test cases from the reference model
 cases:
@@ -242,6 +248,6 @@ cases:
 ci:
 	bash scripts/ci.sh
 
-.PHONY: ci cases signoff layout abstract breakdown test-breakdown sram-views ci-layout test-check-floorplan ir-palatka \
+.PHONY: ci cases signoff layout abstract breakdown test-breakdown test-check-block-srams sram-views ci-layout test-check-floorplan ir-palatka \
     ir-shift-dematch ir-shift-palatka test-ir-shift test-sram-views \
     $(foreach level,$(LEVELS),layout-$(level) check-$(level) early-def-$(level) final-$(level))

@@ -95,6 +95,53 @@ foreach cell [lsort -unique [concat [dict keys $expected] [dict keys $counts]]] 
   }
 }
 
+# SRAMs of the block at the top: its own and those of each placed partition,
+# counted in the partition's DEF. Each partition holds the buffer, one table
+# a lane and three count tables, and the top four register files.
+if {[dict exists $expected dematch]} {
+  regexp {set macro_cells \{([^\}]*)\}} [read [open flow/dematch/settings.tcl]] -> partition_srams
+  proc expected_block_srams {lanes} {
+    expr {4 + 4 * (4 + $lanes)}
+  }
+  set partition_def [expr {[info exists ::env(PARTITION_DEF)] ? $::env(PARTITION_DEF) : ""}]
+  set in_partition 0
+  set copies [expr {[dict exists $counts dematch] ? [dict get $counts dematch] : 0}]
+  if {$partition_def eq "" || ![file readable $partition_def]} {
+    fault "no partition DEF to count its SRAMs (PARTITION_DEF '$partition_def')"
+  } else {
+    set inside 0
+    set parsed 0
+    foreach line [split [read [open $partition_def]] "\n"] {
+      if {[regexp {^COMPONENTS \d+ ;} $line]} {
+        set inside 1
+      } elseif {[regexp {^END COMPONENTS} $line]} {
+        set inside 0
+      } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} {
+        incr parsed
+        if {$master in $partition_srams} {
+          incr in_partition
+        }
+      }
+    }
+    set own 0
+    dict for {cell count} $counts {
+      if {$cell ne "dematch"} {
+        incr own $count
+      }
+    }
+    set total [expr {$own + $copies * $in_partition}]
+    set want [expected_block_srams $lanes]
+    set text "$total SRAMs in the block, $own at the top and $copies x $in_partition in the partitions"
+    if {$parsed == 0} {
+      fault "no components read from $partition_def"
+    } elseif {$total != $want} {
+      fault "$text, $want expected"
+    } else {
+      pass $text
+    }
+  }
+}
+
 # macros: orientation, legality, keep-outs and the access gap
 proc overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1
