@@ -127,10 +127,10 @@ set bump_pitch 50.0
 # The array sits 2 um east of the die's west edge, so that each rail has a
 # bump column within 50 um of every point of the band. With columns at 25
 # and 75 um the band's VSS was fed from 75 um away and dropped 2.9%.
-# The rows are centred on the die, 29.76 um from its north and south edges.
-# From 25 um the band's north-west corner lay 35 um beyond the last row.
+# The rows are centred on the die, 23.28 um from its north and south edges,
+# so that no corner of the band lies far beyond the last row.
 set bump_offset_x 2.0
-set bump_offset_y 29.76
+set bump_offset_y 23.28
 set bump_width 16.0
 set bump_straps 3
 set bump_strap_width 1.6
