@@ -21,6 +21,41 @@ source $platform/openRoad/make_tracks.tcl
 # channels are set a little under 10 um to leave room for the move.
 set east_x [expr {$band_width + $width + $channel_width}]
 set north_y [expr {$height + $channel_height}]
+
+# The north copies face the channel with M5 pins, which the router reaches by
+# a via from an M6 track over them. Where an M6 track lay within a via's reach
+# of a pin's inner end, the via's M5 enclosure ran past the pin into the
+# partition's obstruction, a short that rerouting did not mend. So the copies
+# move down by whole M4 tracks until an M6 track lies wholly inside the pins
+# and none reaches past their inner end.
+set tech [[ord::get_db] getTech]
+set m4_pitch 0.048
+set via_reach 0.027
+set pin_depth 0.0
+foreach mpin [[[[ord::get_db] findMaster dematch] findMTerm amp_valid] getMPins] {
+  foreach box [$mpin getGeometry] {
+    set pin_depth [expr {max($pin_depth, [microns [$box getDY]])}]
+  }
+}
+set m6_tracks [lmap y [[$block findTrackGrid [$tech findLayer M6]] getGridY] {microns $y}]
+proc pin_access_clear {bottom} {
+  global pin_depth via_reach m6_tracks
+  set inside 0
+  foreach track $m6_tracks {
+    if {$track - $via_reach < $bottom + $pin_depth && $track + $via_reach > $bottom + $pin_depth} {
+      return 0
+    }
+    if {$track - $via_reach >= $bottom && $track + $via_reach <= $bottom + $pin_depth} {
+      set inside 1
+    }
+  }
+  return $inside
+}
+set north_y [expr {floor(($north_y - 0.012) / $m4_pitch) * $m4_pitch + 0.012}]
+while {![pin_access_clear $north_y]} {
+  set north_y [expr {$north_y - $m4_pitch}]
+}
+puts [format "floorplan: north copies at y %.3f um, channel %.3f um high" $north_y [expr {$north_y - $height}]]
 set places [dict create \
   u_dematch0 [list $band_width 0] u_dematch1 [list $band_width $north_y] \
   u_dematch2 [list $east_x $north_y] u_dematch3 [list $east_x 0]]
