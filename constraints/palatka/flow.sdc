@@ -86,9 +86,15 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # test controls and resets, as in shift.sdc and capture.sdc
 set group0 [at_mean_arrival scan_clk0]
-set test_inputs [get_ports {scan_en test_mode rst_n ring_rst_n}]
+set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$group0 -max 2500 $test_inputs
 set_input_delay {*}$group0 -min 0 $test_inputs
+
+# The resets' late delay counts from the ideal edge, so that the bound on their
+# wire below is the 1 ns of func whatever the tree's latency.
+set resets [get_ports {rst_n ring_rst_n}]
+set_input_delay -clock scan_clk0 -max 2500 $resets
+set_input_delay {*}$group0 -min 0 -add_delay $resets
 
 # The router's timer infers a gating check where scan_clk0 meets the inverted scan_en
 # at each scan clock mux. Its setup stays. Hold is cut, because the tester moves
@@ -96,17 +102,12 @@ set_input_delay {*}$group0 -min 0 $test_inputs
 set_false_path -hold -from [get_ports scan_en] -through [get_pins u_test_ctrl.u_scan_clock_mux*.u_select_inv/Y]
 
 # In func the resets reach only their synchronizers, here and in the partitions, within
-# one core period of the pin.
-# The bound counts from the 2.5 ns input delay above, so 3.5 ns leaves that 1 ns. After
-# the tree that delay starts at the mean register arrival of scan_clk0 (about 0.9 ns at
-# the slow corner), which is added to the bound so that the wire keeps its 1 ns.
-set group0_arrival 0.0
-if {[info commands sta::scenes] ne "" && "ss" in [lmap scene [sta::scenes] {$scene name}]} {
-    set group0_arrival [mean_clock_arrival scan_clk0 ss]
-}
+# one core period of the pin, so the bound counts 1 ns from the 2.5 ns input delay.
+# A bound that added the mean arrival of scan_clk0 left these wires 1.3 ns more
+# than sign-off does, because that mean was not the reference register's arrival.
 set sync_resets [get_pins {u_test_ctrl.u_core_reset_sync.stage_reg*/RESETN u_test_ctrl.u_ring_reset_sync.stage_reg*/RESETN
     u_dematch*/rst_n u_dematch*/ring_rst_n}]
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $sync_resets [expr {3500 + $group0_arrival}]
+set_max_delay -ignore_clock_latency -from $resets -to $sync_resets 3500
 
 # scan ports, each chain on its own group's clock as in shift.sdc
 set package_file [open rtl/palatka_pkg.sv]
