@@ -16,8 +16,9 @@ cells-$(1): build/$(1)/$(CHECK_STAGE).def
 
 # The floorplan check again on the routed layout: utilization, keep-outs,
 # channels between partitions, pins and chains
-check-routed-$(1): build/$(1)/$(CHECK_STAGE).def
-	$$(call run_check,scripts/check_floorplan.tcl,$(CHECKS_BUILD)/routed-$(1).log,LEVEL=$(1) DEF=$$< LEGAL=1)
+check-routed-$(1): build/$(1)/$(CHECK_STAGE).def $(if $(filter palatka,$(1)),build/dematch/$(CHECK_STAGE).def)
+	$$(call run_check,scripts/check_floorplan.tcl,$(CHECKS_BUILD)/routed-$(1).log,LEVEL=$(1) DEF=$$< LEGAL=1 \
+	    PARTITION_DEF=build/dematch/$(CHECK_STAGE).def)
 
 checks-$(1): cells-$(1) check-routed-$(1)
 endef
