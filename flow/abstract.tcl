@@ -23,11 +23,8 @@ if {$stage eq "final"} {
 if {$view eq "lef"} {
   # Whole layers blocked over the die also covered the pins, and the top's
   # router found no access to any of them. The shapes are kept within 1 um of
-  # the edge and merged further in. Merged from ten spacings apart, the pin
-  # stubs and clock jogs by the edge became one obstruction that also covered
-  # the metal right behind some pins, and the top's router landed vias there
-  # that reached past the pin into it. Three spacings leave that metal open.
-  write_abstract_lef -bloat_factor 3 -edge_detail 1 $build/views/$level.lef
+  # the edge and merged further in.
+  write_abstract_lef -bloat_factor 10 -edge_detail 1 $build/views/$level.lef
 
   # The top places the copies mirrored, which the LEF must allow.
   set file [open $build/views/$level.lef]
