@@ -29,6 +29,7 @@ include tests/checks.mk
 include tests/flat.mk
 include tests/fault.mk
 include tests/handoff.mk
+include tests/long_nets.mk
 
 .DEFAULT_GOAL := layout
 
@@ -238,7 +239,9 @@ signoff: final-dematch final-palatka
 	$(MAKE) units bench-random-start checks-dematch checks-palatka scan scan-sdf ir-shift-palatka \
 	    flat-timing clocked-registers fault-dematch fault-palatka reset-release \
 	    test-checks test-scan-bad test-ir-shift test-flat-timing test-clocked-registers test-fault \
-	    test-bench-random-start test-reset-bad test-breakdown test-clock-gate-test-enable test-check-block-srams handoff test-handoff-check breakdown
+	    test-bench-random-start test-reset-bad test-breakdown test-clock-gate-test-enable test-check-block-srams test-long-nets \
+	    handoff test-handoff-check breakdown
+	$(MAKE) long-nets LONG_NET_SLEWS=1
 
 # Test cases from the reference model
 cases:

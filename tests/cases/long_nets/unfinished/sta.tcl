@@ -1,0 +1,3 @@
+set ::so::odb "final.odb"
+set ::so::spef "SS.spef"
+set ::so::libs [list]
