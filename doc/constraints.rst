@@ -116,6 +116,13 @@ that it cuts or adds is listed here, first for the top.
      - same bound, hold added
      - func bounds the resets by the same 1000 and cuts hold. In func the
        resets reach only those pins, so the bound covers the same paths.
+       The resets' late input delay counts from the ideal edge of
+       ``scan_clk0`` (their early delay from the mean register), so that
+       the bound leaves the wire exactly the 1000 of func. Until release
+       2.0 the bound added a mean arrival that differed from the
+       reference register's by 1.3 ns, and sign-off found the north
+       partitions' ``rst_n`` 83 ps late where the layout had seen
+       margin (``runs/release-2.0.rst``).
    * - ``ring_clk`` and ``core_clk`` bounded by 1000 both ways, hold cut
      - same
      - Copied from ``func.sdc``.

@@ -64,7 +64,7 @@ Findings
        24,000 cells is taken among those that keep the rate. One lane
        only after a 200-frame sustained run without a lost cycle. SRAM
        count and floorplan follow the setting. Four lanes were taken
-       (18,844 cells, 36 SRAMs).
+       (18,844 cells, 36 SRAMs). Release 2.0 changes the rule (L2).
      - ``runs/synthesis-lanes.rst``, ``+test=workload`` at four lanes,
        macro count in ``scripts/check_floorplan.tcl``. The 200-frame run
        at one lane is not built, and it is not needed at four lanes.
@@ -152,8 +152,8 @@ Findings
        and the partition's 0.6% was three times what a block drops.
      - serious
      - Split 2.0% top and 0.4% partition (2.4% at measured power, 3% at
-       1.25 times). M8/M9 straps at bump width through every bump, dense
-       M7 over the partitions, deinterleaver register files spread over
+       1.25 times). M9 straps at bump width through every bump column
+       over a dense M8 mesh of both nets, dense M7 over the partitions, deinterleaver register files spread over
        different bumps.
      - Sign-off's ir check at each level with the bump footprints as
        feed points, and the shift-workload IR (``make ir-shift-dematch
@@ -198,9 +198,9 @@ Findings
        slot, and other settings change the SRAM count.
      - serious
      - As N4.
-     - ``scripts/check_floorplan.tcl`` (macro count per level, eight
-       SRAMs per partition). The 200-frame run at one lane is not
-       needed at four lanes.
+     - ``scripts/check_floorplan.tcl`` (macro count per level, four
+       SRAMs and one per lane in each partition). The 200-frame run at
+       one lane is not needed at two or four lanes.
    * - B6
      - Rows in a 10 um channel are under the 14 um that the tap rule
        needs beside a macro, so about half the top's rows would have no
@@ -435,3 +435,184 @@ These came out of the trials and runs of release 1.1
      - minor
      - Both follow inverters as well as buffers.
      - ``make checks-palatka`` on run 33's layout
+
+
+Release 2.0 findings
+--------------------
+
+The change to two bottom lanes was reviewed against the requirements in
+the same way, by recomputing its figures (macros, the outline at 56%,
+pins, the west band, bumps and IR, the hold share, chains, the rate and
+the ring map), and two minor faults were found (L1 and L2). One fresh
+review of the changed specification followed, with only the
+requirements and the specification, and found R1 to R10. Each was then
+checked against the design as built, and the fix column says whether
+the design or only the specification's text was at fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The two-lane frame latency was put at 167 + 64 = 231 cycles from
+       ``fec_*`` to ``out_*``. At four lanes the walks, not the lanes,
+       set the pace. At two lanes sequence ``j`` is complete at about
+       15 + 8j, the last walk starts at about 135 and ends at about
+       167, and the dealer's and merger's registers add 3, so the
+       latency is about 183 cycles.
+     - minor
+     - The specification states about 183 cycles.
+     - The sustained workload at two lanes (``+test=workload``), which
+       measures the latency against at most 400: 183 cycles in sign-off run 36
+   * - L2
+     - The lane rule took the setting whose partition count after
+       synthesis was nearest 24,000 cells, which picks four lanes
+       (18,844 cells, 5,156 short of 24,000) over two (17,279 cells,
+       6,721 short), against the two lanes of release 2.0.
+     - minor
+     - Among the settings that keep the rate, the one whose block comes
+       nearest about 110,000 placed logic cells and 28 SRAMs is taken.
+       The lane record and the risk row follow.
+     - The block's placed logic-cell count and the floorplan check's
+       macro count at two lanes
+   * - R1
+     - The protocol's rules let ``scan_en`` move at any moment with no
+       clock high, and during shift some clock is always high. With
+       group 4's last shift edge at 4.0 ns, ``scan_en`` falling at 8.9
+       ns and capture at 9.0 ns keep the rules but leave ``scan_en``
+       0.1 ns of the 2.35 ns that the capture constraints give it.
+       Nothing bounded the first unload edge after capture, the clock
+       table gave no waveform, and the text said two rules for three.
+     - serious
+     - A fault of the specification's text. The constraints, the test
+       protocol's ``scan_en`` window and the scan testbench already keep
+       ``scan_en`` 2.5 ns ahead of the next edge, in pause cycles. The
+       specification now says so in rule 1, bounds the first unload
+       edge in rule 2, gives the clocks' waveform and counts three
+       rules. The test protocol also bounds the first unload edge.
+     - Sign-off's timing in capture on the routed top, which times
+       ``scan_en`` with 2.5 ns outside (runs 33 and 35; the two-lane
+       top's run not complete). ``make capture-palatka``, with
+       ``scan_en`` 2.5 ns before the capture edge, and
+       ``scan-bad-palatka-scan_en_in_pulse`` (release 1.1 layouts, not
+       yet run on 2.0). The scan testbench does not itself check that
+       ``scan_en`` moves 2.5 ns ahead of the next edge.
+   * - R2
+     - A 16 um bump centred at x = 2 um spans -6 to 10 um, so the west
+       VDD column is clipped by the die's edge, and the only IR figure
+       in the specification came from an early run on another array.
+     - minor, lowered from serious
+     - No change of the array, whose west column keeps both rails
+       within about 50 um of the band. The grid script starts the third
+       strap's pattern at its VSS twin and the feed points leave out
+       off-die straps, so sign-off's IR feeds each west VDD bump through
+       its two straps on the die, as built. Release 1.1
+       had the same west column and met the top's 2.0% with 1.45% and
+       1.58%. The specification now states the clip and gives the
+       measured IR of both releases.
+     - Sign-off's ir check: runs 32 and 33 (release 1.1), run 36 for
+       the partition at two lanes (0.202% and 0.191% against 0.4%), and
+       the two-lane top (MEASURED-IR). ``make ir-shift-dematch
+       ir-shift-palatka`` not yet run on 2.0.
+   * - R3
+     - In shift the dealer's group 0 reaches ``u_dematch0``'s group 1,
+       and ``u_dematch3``'s words reach the merger, in 1 ns less 150 ps.
+       The partition's shift constraints give every port 2.5 ns outside,
+       and the ring out of ``u_dematch3`` and the scan feedthroughs to
+       the north partitions get 2.5 ns at both levels, so the two sides'
+       budgets add to more than the window.
+     - minor
+     - A fault of the budgets, which close none of these paths. No
+       change in release 2.0, because the top's sign-off times every
+       crossing path whole in shift through the partition's timing
+       view, and flat timing times them again. The specification now
+       derives the 850 ps windows and says where they are closed.
+       Tighter partition budgets in shift need a new partition layout.
+     - Sign-off's timing in shift of the top, with the partition's
+       timing view (runs 33 and 35; the two-lane top's run not
+       complete). ``make flat-timing`` (func, shift and capture at SS
+       and FF): release 1.1, worst setup +52.0 ps; not yet run on
+       2.0.
+   * - R4
+     - The pin table adds up to 129 + 241 + 34 + 68 + 80 + 155 = 707,
+       and the text said 709.
+     - minor
+     - A fault of the text. The top has 707 signal pins, and the
+       floorplan check's 709 ports include VDD and VSS (the partition's
+       184 and 186 likewise). The specification now says both.
+     - ``make checks-palatka`` on the layout of ``c193add`` (709 ports
+       on their edges and layers, 155 of them in the south mouth)
+   * - R5
+     - At one M3 track the south mouth takes far more than one further
+       chain per partition, and a risk row still gave pins on M5 and M7
+       at two tracks with at most 20 chains, against the Pins section.
+     - minor
+     - A fault of the text. With the M5 strap pairs every 2.7 um kept
+       clear, the mouth has about 219 usable tracks for 155 pins, room
+       for eight more chains per partition. The chain section, the Pins
+       section and the risk rows now agree (the LLR row also said two
+       tracks).
+     - The floorplan check on the layout of ``c193add``. No layout with
+       more than 19 chains per level was built.
+   * - R6
+     - "M8/M9 straps through every bump" would join VDD to VSS, because
+       the rails alternate by column and M8 runs east to west.
+     - minor
+     - A fault of the text. M8 is a dense mesh of both nets, and only
+       the M9 straps run through a bump column, three per column, each
+       of that column's net. The specification and row B1 now say so.
+     - Sign-off's grid, lvs and ir checks of the top (runs 33 and 35;
+       the two-lane top's run not complete)
+   * - R7
+     - "Two shift cycles flush" the synchronizers only if the scan flop
+       that feeds one holds loaded bits two cycles before the load ends.
+       A flop among the last two of a chain as long as the load would
+       leave an unknown for the capture.
+     - minor
+     - A fault of the text, with no such case in the design. Only the
+       ring node's request and acknowledge synchronizers take a scan
+       flop. In release 2.0 their flops stand at positions 287 and 52
+       of a 312-flop chain in the partition and 223 and 99 of 309 at
+       the top. The specification now states the condition. Stitching
+       does not enforce it, but the unknowns check would fail on such a
+       layout.
+     - ``make xscan-dematch xscan-palatka`` (0 unknown bits after one
+       load on the release 1.1 layouts, not yet run on 2.0), chain
+       files of both levels
+   * - R8
+     - The north copies stand at y = 103.068 um, so their outer edge is
+       at 196.488 um, not at the die's 196.560 um. The channel is 9.648
+       um, yet the channel area used 9.72 um.
+     - minor
+     - A fault of the text. The die keeps its whole-row height of
+       196.560 um and the bump rows stay centred on it. The
+       specification now describes the 72 nm strip, gives the channel
+       area as 4,200 um2 and the partitions' edges as they lie.
+     - ``make checks-palatka`` on the layout of ``c193add`` (channels
+       9.648 to 9.864 um)
+   * - R9
+     - The placed-count estimate took 1,565 cells from the first,
+       ungated synthesis and the ratio 1.24 from release 1.1's gated
+       netlist. Like for like, 17,392 - 15,979 = 1,413 and the block
+       places about 111,760.
+     - minor
+     - A fault of the text. The estimate now uses the first synthesis
+       throughout (1.14 placed cells per cell, about 111,600 at two
+       lanes and 115,500 at three) and gives the like-for-like 111,760.
+       Two lanes stay nearest either way.
+     - Sign-off ``size`` (15,979 cells, run 36) and the placed counts
+       of the routed layouts of ``c193add``: 113,976 logic cells
+       (4 x 20,297 + 32,788)
+   * - R10
+     - The 183-cycle latency appeared in the table as measured, while
+       the text derived it as 180 + 3.
+     - minor
+     - A fault of the text. It was measured, and the text now says so
+       and shows that it equals the partition's 180 plus 3.
+     - ``+test=workload`` at two lanes (``runs/bench-2-lanes.rst``) and
+       ``bench_frame_latency_cycles`` of sign-off run 36, both 183

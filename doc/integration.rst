@@ -13,10 +13,12 @@ budgets are derived in the specification.
 Placement and power
 -------------------
 
-The outline at RTL freeze is 314.334 x 209.520 um, derived in the
-specification (section "Outline at RTL freeze"). The chip should take it
-from the hand-off LEF. The
-edges face the block's neighbours in the data flow.
+The block's outline in release 2.0, with two bottom lanes, is 294.030 x
+196.560 um, derived in the specification (section "Outline at two
+lanes"). Each partition inside it is 117.072 x 93.420 um. Release 1.1,
+with four lanes, measured 314.334 x 209.520 um. The chip should take
+the outline from the hand-off LEF. The edges face the block's
+neighbours in the data flow.
 
 .. list-table::
    :header-rows: 1
@@ -42,47 +44,50 @@ edge are grouped in short segments, and the chip's routing must reach
 each segment from outside the block. With the present outline the
 segments are these:
 
-- ``sym_*`` on the middle 60% of the west edge, 41 to 164 um from the
-  south,
-- ``llr_*`` within the west 35 um of the north edge, and ``fec_*``
-  between 165.9 and 175.9 um from the west,
-- ``out_*`` on the east edge, 97.7 to 107.7 um from the south,
-- on the south edge, the ring, the resets, all five scan clocks, the
-  test controls and the top's scan ports within the west 35 um, and
-  ``clk`` with the partitions' scan ports between 165.9 and 175.9 um
-  from the west.
+- ``sym_*`` on the middle 60% of the west edge, 39.3 to 157.2 um from
+  the south,
+- ``llr_*`` within the west 50 um of the north edge, and ``fec_*``
+  between 167.1 and 177.0 um from the west,
+- ``out_*`` on the east edge, 93.4 to 103.1 um from the south,
+- on the south edge, the ring, ``ring_clk``, all five scan clocks, the
+  test controls and the top's scan ports within the west 50 um, and
+  ``clk``, both resets and the partitions' scan ports between 167.1 and
+  177.0 um from the west.
 
-The south edge carries 235 pins on M3, of which 155 sit in the 10 um
-segment of the vertical channel. The block uses M1 to M7 for signals and M8 and M9
+The pins keep their number and edge from release 1.1. The south edge
+carries 235 pins on M3, of which 155 sit in the 10 um segment of the
+vertical channel. The block uses M1 to M7 for signals and M8 and M9
 for its power straps over its whole area, so no chip wiring may cross
 it.
 
 The block is fed from a bump array over its whole area. The bumps are
-16 um wide at 50 um pitch from (2, 29.76) um, with VDD in the even columns
-(x = 2, 102, 202, 302 um) and VSS in the odd ones (x = 52, 152, 252 um),
-and three M9 straps run under every bump. The array sits 2 um from the
-west edge so that each rail has a column within 52 um of every point of
-the west band, the block's densest part (``runs/palatka-signoff.rst``). The chip's bump array must therefore
-land on the block's straps with the same VDD and VSS phase, so copies
-must be placed at offsets that are multiples of 100 um east to west and
-of 50 um north to south. With the present outline (314.334 x 209.520 um)
-a pitch of 400 x 250 um, for example, leaves channels of 85.7 um and
-40.5 um between copies. The four bump rows stand 29.76 um from the north
-and south edges.
-The block's IR budget (3% at 1.25 times the workload power) runs from
-the bump to the cell, and any drop ahead of the bumps belongs to the
-chip.
+16 um wide at 50 um pitch from (2, 23.28) um, with VDD in the even
+columns (x = 2, 102, 202 um) and VSS in the odd ones (x = 52, 152, 252
+um), and three M9 straps, 1.6 um wide and 6.4 um apart, run under every bump. The west column's bumps reach 6 um past the block's west edge (x = -6 to 10 um), and only two of their straps (x = 2.0 and 8.4 um) lie inside the block, so the chip's bump array must allow for that overhang west of the block. The array sits 2 um from
+the west edge so that each rail has a column within 52 um of every
+point of the west band, the block's densest part
+(``runs/palatka-signoff.rst``). The four bump rows (y = 23.28, 73.28,
+123.28 and 173.28 um) stand 23.28 um from the north and south edges.
+The east-most VDD column lies 92 um and the east-most VSS column 42 um
+from the east edge. The chip's bump array must land on the block's
+straps with the same VDD and VSS phase, so copies must be placed at
+offsets that are multiples of 100 um east to west and of 50 um north to
+south. With the two-lane outline a pitch of 400 x 250 um, for example,
+leaves channels of 106.0 um and 53.4 um between copies. A pitch of 300
+um would leave only 6.0 um between copies for the wiring to the west
+and east pins. The block's IR budget (3% at 1.25 times the workload power)
+runs from the bump to the cell, and any drop ahead of the bumps belongs
+to the chip.
 
-The first IR estimate draws 2.5 mW of cells and 18.5 mW of SRAMs in
-each partition and 3.0 mW in each deinterleaver file, 96 mW in all,
-plus the top's cells at default activity (``runs/palatka-grid.rst``).
-A copy is therefore over 100 mW, or over 3.2 W for 32 copies.
-The SRAMs take 86 mW of this at full access. These figures rest on
-typical-only SRAM views and default activity, so they are estimates
-until the sign-off power report replaces them. In shift the SRAMs take
-a tenth of their figure, but all flops toggle at 200 MHz, so shift
-power must be checked separately against the chip's test supply. It
-has not been computed yet.
+At two lanes the SRAMs take 70 mW at full access: 14.5 mW in each
+partition and 3.0 mW in each deinterleaver file. In the functional
+workload at TT a copy draws MEASURED-POWER in all (119.99 mW at four
+lanes in release 1.1). Its static IR drop from bump to cell in that
+workload is MEASURED-IR, against the 2.4% that the budget leaves at the
+measured power. These figures rest on typical-only SRAM views, so they
+are estimates. In shift the SRAMs take a tenth of their figure, but all
+flops toggle at 200 MHz, so shift power must be checked separately
+against the chip's test supply.
 
 Clocks
 ------
@@ -132,6 +137,9 @@ cycle outside it, measured from the clock edge at the pin.
    * - every port in shift and capture
      - 2.5 ns
 
+The worst setup slack of the routed block at SS, over every mode and
+with these budgets, is MEASURED-SLACK.
+
 No interface has backpressure. The FEC decoder must take an LLR beat
 in each cycle where ``llr_valid`` is 1, and the framer a word in each
 cycle where ``out_valid`` is 1. At full rate a copy sends 23 words per
@@ -146,6 +154,92 @@ of wire at 0.173 fF/um plus one buffer input, so the chip should buffer
 or register each port within about 55 um of its pin. A chip-side driver
 weaker than this, or a load above it, invalidates the port budgets
 above.
+
+Crosstalk
+---------
+
+Sign-off times the block without crosstalk analysis, and the layout's
+crosstalk repair has been off since release 1.1. That repair served an
+edge-rate target of the router's own, which no Liberty or SDC limit
+sets, and in release 1.0 it had put 7,741 buffers on short nets of the
+band. The block's timing margins therefore include no coupling delay
+or noise. The nets most exposed are the top's long ones, which run
+along the band and the channels beside many others.
+
+The routed top of commit ``c193add`` has 121 signal nets longer than
+100 um of wire, with 14,603 um between them, and 14 clock nets with
+1,852 um, nearly all of it on M6 and M7. The signal nets use every
+routing layer of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - wire (um)
+     - share
+   * - M2
+     - 2,393
+     - 16%
+   * - M3
+     - 861
+     - 6%
+   * - M4
+     - 3,686
+     - 25%
+   * - M5
+     - 1,633
+     - 11%
+   * - M6
+     - 3,764
+     - 26%
+   * - M7
+     - 2,266
+     - 16%
+   * - all
+     - 14,603
+     - 100%
+
+We took their load slews from sign-off run 37 at SS, in a timing
+session of our own on exactly that run's database, libraries, SPEF and
+effective SDC of the functional mode. That session gives the run's own
+worst slew of the whole top on the same pin (272.2 ps at
+``hold5867/Y``), so the two agree. The slowest edge on a long net is
+205.1 ps, on ``net4504`` (100 um, into ``rebuffer18/A``), against the
+Liberty limit of 320 ps. The median is 125 ps, and no long net comes
+within 114 ps of its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst load slew at SS
+     - long signal nets
+   * - above 50 ps
+     - 121
+   * - above 80 ps
+     - 118
+   * - above 100 ps
+     - 102
+   * - above 150 ps
+     - 18
+   * - above 200 ps
+     - 2
+
+No long net is driven by an x1 cell. Eight are driven by x2 cells, and
+five of those are among the eight slowest edges, from 172 to 205 ps.
+Three of them
+(``net4504``, ``net4508`` and ``net4510``) carry scan data in from the
+south edge, and two (``net200`` and ``net204``) carry ``amp_data`` bits
+to all four partitions. The clock nets' edges are at most 76.5 ps.
+
+Coupling makes up most of these nets' capacitance. In the SS parasitics
+it is a median 66% of a long net's wire capacitance, and more than half
+on 104 of the 121. Sign-off counts it as capacitance to ground, so a
+neighbour switching the other way can slow an edge well beyond the
+figures above. An integrator who times the chip with a crosstalk-aware
+timer should check these nets first, with the routed parasitics of the
+hand-off. ``make long-nets LONG_NET_SLEWS=1`` lists each one with its
+wire per layer, driver, fanout, slowest load, slew, limit and coupling
+capacitance.
 
 Resets
 ------
@@ -247,12 +341,14 @@ After both resets the partitions are idle, because ``ENABLE`` is 0, and
 the tables hold whatever they held before. The order is:
 
 1. Read ``ID`` at hops 0 to 4 (0x5053_4430 at the top, 0x5053_4431 in
-   each partition) to check the ring, and ``LANES`` in one partition.
+   each partition) to check the ring, and ``LANES`` in one partition
+   (2 in this release).
 2. Load the bottom table (0x100 to 0x1FF), the middle table (0x200 to
    0x2FF) and the top table (0x300 to 0x37F) by broadcast while the
    partitions are idle. Repeat any packet answered with ``err``.
 3. If required, read the tables back in each partition through the
-   per-copy windows (0x800 and 0xC00) and at 0x300.
+   per-copy windows (0x800 and 0x900 for the two lanes, 0xC00 and
+   0xD00 for the walkers) and at 0x300.
 4. Write ``PAYLOAD_BITS`` in each partition, at most 1,984. The reset
    value, 1,452, suits the shipped code.
 5. Write ``DEMAP_CFG``, ``PRIOR_X``, ``PRIOR_Y`` and ``DELAY`` at hop 0.
@@ -276,17 +372,17 @@ Group 0 is the top on ``scan_clk0`` and group ``k + 1`` is
 ``scan_in`` and ``scan_out`` are group 0's chains, and each following
 slice of ``DEMATCH_CHAINS`` bits belongs to the next partition. With
 19 top chains and 19 per partition, ``scan_in`` and ``scan_out`` are 95
-bits wide. No chain crosses a group, and the chains hold 309 to 319
-flops, so a load takes 319 shift cycles. The chain definitions in the
-hand-off give each chain's ports, length and flop order. ``clk`` and ``ring_clk`` are not used in test
+bits wide. No chain crosses a group. The partitions' chains hold 311 to
+312 flops and the top's are given in the scan test protocol, and a load
+takes as many shift cycles as the longest chain holds flops. The chain
+definitions in the hand-off give each chain's ports, length and flop
+order. ``clk`` and ``ring_clk`` are not used in test
 and should be held low.
 
-The tester keeps three rules. ``scan_en`` changes only while all scan
-clocks are low, the capture pulse comes at least one full period after
-group 4's last shift edge, and ``rst_n`` and ``ring_rst_n`` stay high for
+The tester keeps three rules. ``scan_en`` changes only in a pause cycle, while all scan clocks are low and at least 2.5 ns before the next rising edge of any scan clock, the capture edge comes at least one full period after every group's last shift edge and a full period before the first unload edge, and ``rst_n`` and ``ring_rst_n`` stay high for
 the whole load and unload. In capture the top clocks all groups
 from ``scan_clk0``, so ``scan_clk1`` to ``scan_clk4`` stay low. The
-waveforms below keep both rules with one pause cycle on each side of
+waveforms below keep the three rules with one pause cycle on each side of
 the capture cycle. Times are from the start of each 5 ns tester cycle.
 
 .. list-table::

@@ -465,8 +465,8 @@ Partition registers (hops 1 to 4)
    * - 0x003
      - ``LANES``
      - RO
-     - ``BOTTOM_LANES``
-     - 2:0
+     - ``BOTTOM_LANES``, 2
+     - 2:0, the number of bottom lanes
    * - 0x100 + i
      - bottom table
      - RW
@@ -486,12 +486,17 @@ Partition registers (hops 1 to 4)
      - bottom table of lane ``l``
      - RW
      - kept
-     - one copy
+     - one copy, for ``l`` below ``LANES``
    * - 0xC00 + 0x100*w + i
      - middle table of walker ``w``
      - RW
      - kept
      - one copy
+
+The configuration of record has two bottom lanes, so ``LANES`` reads 2
+and the windows of lanes 2 and 3 (0xA00 to 0xBFF) are unmapped. An
+access there is refused with ``err`` whether or not the partition is
+idle, and a write at 0x100 + i writes the tables of lanes 0 and 1.
 
 Table contents survive a core reset. A table access is performed only
 while the partition is idle: ``deal_enable`` is 0 and no frame is held

@@ -109,8 +109,9 @@ Dematch partition
 
 A partition registers all its ports. ``amp_buf`` gathers two beats
 into a 64-bit row and holds two frames of 32 rows in one 1R1W 64x64 register
-file. ``BOTTOM_LANES`` lanes read the blocks out of the buffer and look
-each one up in an SP 256x32 table per lane. Two middle walkers, each
+file. ``BOTTOM_LANES`` lanes (two in the configuration of record) read
+the blocks out of the buffer and look each one up in an SP 256x32 table
+per lane. Two middle walkers, each
 with an SP 256x64 table, rank the 16 middle sequences. A top walker
 with an SP 128x64 table ranks the sequence of middle types. The packer
 assembles the payload into words. The partition is idle when
@@ -179,7 +180,9 @@ as 64 beats of four blocks and must accept its next frame 256 cycles
 later. The requirement is that a frame's last word leaves the partition
 within 400 cycles of its first amplitude. The table counts cycles from
 the frame's first amplitude at the partition. Its steps are estimates
-from the pipeline, and the last two rows are measured.
+from the pipeline, and the two rows marked measured come from
+simulation. Two lanes are the configuration of record from release 2.0,
+and the four-lane column is the design up to release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +201,7 @@ from the pipeline, and the last two rows are measured.
      - about 7
    * - bottom lookups, 256 blocks
      - 7 to about 71, paced by the arrival
-     - 7 to 134
+     - 7 to 134, two blocks a cycle
      - 7 to 262
    * - last middle walk starts
      - about 119
@@ -225,8 +228,8 @@ from the pipeline, and the last two rows are measured.
      - 180
      - 308
    * - measured, ``fec_*`` to ``out_*`` (``+test=workload``)
-     - 167
-     -
+     - 167 (release 1.1)
+     - 183
      -
    * - required
      - 400
@@ -240,28 +243,33 @@ from the pipeline, and the last two rows are measured.
 At two lanes the lanes deliver two types per cycle, so sequence ``j``'s
 types are known at about cycle 15 + 8j and a sequence starts every 8
 cycles. Two walkers with two sequences each finish a sequence every 32
-/ 4 = 8 cycles, exactly the arrival rate. At four lanes the types come
-twice as fast and the walkers set the pace. Sequence ``j = 4k + i``
-starts at about 11 + 4i + 32k, so the last one starts at about 119. The
-sequence store holds the lanes to at most six sequences ahead of the
-walkers. Four lanes therefore buy about 16 cycles of latency and no
-rate. At one lane the bottom layer needs all 256 cycles of the slot,
-and a single lost cycle per frame would overrun it. The top walk is off
-the critical path at every setting, because its rank is packed after
-the middle ranks.
+/ 4 = 8 cycles, exactly the arrival rate. The last sequence (``j`` =
+15) starts at about 135 and its walk ends at about 167. At four lanes
+the types come twice as fast and the walkers set the pace. Sequence
+``j = 4k + i`` starts at about 11 + 4i + 32k, so the last one starts at
+about 119. The sequence store holds the lanes to at most six sequences
+ahead of the walkers. Two lanes therefore cost about 16 cycles of
+latency against four, not the 64 cycles by which their lookups end
+later, and no rate. At one lane the bottom layer needs all 256 cycles
+of the slot, and a single lost cycle per frame would overrun it. The
+top walk is off the critical path at every setting, because its rank
+is packed after the middle ranks.
 
 The partition-alone figures come from a simulation of the partition at
-each setting, and ``+test=workload`` gives the figure for the block at
-four lanes. The testbench counts from the first beat on ``fec_*`` to the
-last word on ``out_*``, which adds the dealer's and the merger's port
-registers (3 cycles) to the partition's 164. Four lanes meet 400 cycles
-with 233 to spare.
+each setting (``runs/bench-2-lanes.rst``). The testbench
+(``+test=workload``) counts from the first beat on ``fec_*`` to the last
+word on ``out_*``, which adds the dealer's and the merger's port
+registers (3 cycles) to the partition's figure. At two lanes it
+measured 183 cycles, which is the partition's 180 plus those 3 and
+leaves 217 cycles to the limit. The same figure comes from the
+testbench run in the partition's sign-off (run 36). At four lanes
+release 1.1 measured 167 (164 + 3).
 
-A frame holds its credit until its ``out_last``. At four lanes that is
-about 167 cycles, so at full rate a frame has left before the next one
-for its partition arrives at 256, and one credit is in use. At one lane
-two credits are in use for about 60 cycles of each slot, so two credits
-per partition suffice at every setting.
+A frame holds its credit until its ``out_last``. At two lanes that is
+183 cycles (167 at four), so at full rate a frame has left before
+the next one for its partition arrives at 256, and one credit is in
+use. At one lane two credits are in use for about 60 cycles of each
+slot, so two credits per partition suffice at every setting.
 
 Sizing parameter
 ~~~~~~~~~~~~~~~~
@@ -275,8 +283,9 @@ planned 2. The rule is:
 2. Only settings that keep the sustained rate are eligible. One lane is
    eligible only if a sustained run of at least 200 frames per
    partition loses no cycle.
-3. Among the eligible settings we take the one whose count is nearest
-   24,000 cells.
+3. Among the eligible settings we take the one whose block comes
+   nearest the size in the requirements, about 110,000 placed logic
+   cells and 28 SRAMs.
 
 The first synthesis gave these counts (``runs/synthesis-lanes.rst``).
 
@@ -307,11 +316,45 @@ The first synthesis gave these counts (``runs/synthesis-lanes.rst``).
 A lane adds 580 to 860 cells (3 to 5% of the partition), one SP 256x32
 and a packer input. Two, three and four lanes all keep the rate. One
 lane was not eligible, because its 200-frame sustained run was not
-made, and that run is not needed at four lanes. Four lanes are nearest
-24,000, so ``BOTTOM_LANES`` is 4. A partition then holds eight SRAMs
-(the 64x64 buffer file, four 256x32 lane tables, two 256x64 middle
-tables and the 128x64 top table), and the block 36. The floorplan and
-the floorplan check follow the setting.
+made, and that run is not needed at two lanes.
+
+We estimate a setting's placed count from release 1.1 at four lanes,
+which placed 118,739 logic cells with 21,490 in each partition. The
+counts in the table above all come from the first synthesis, which had
+no inferred clock gates and gave 18,844 cells at four lanes, so we scale
+its differences by 21,490 / 18,844 = 1.14 placed cells per synthesized
+cell. Two lanes synthesize 18,844 - 17,279 = 1,565 cells fewer than
+four, so the block at two lanes places about
+
+    118,739 - 4 x 1,565 x 21,490 / 18,844 = 111,600
+
+logic cells and holds 28 SRAMs. Three lanes give about 115,500 cells
+and 32 SRAMs, and four lanes 118,739 and 36. Two lanes are nearest on
+both counts, so ``BOTTOM_LANES`` is 2 from release 2.0. A partition
+then holds six SRAMs with 2,702 um2 of macros: the 1R1W 64x64 buffer
+file, two SP 256x32 lane tables, two SP 256x64 middle tables and the
+SP 128x64 top table. With the top's four 1R1W 128x64 register files the
+block holds 28. The floorplan and the floorplan check follow the
+setting, and so does the register map. ``LANES`` reads 2, and the
+per-lane windows of lanes 2 and 3 (0xA00 to 0xBFF) map no table, so an
+access there is refused with ``err`` (interface reference, "Partition
+registers").
+
+Release 2.0's own synthesis, with the inferred clock gates, gives the
+partition 15,979 cells at two lanes against 17,392 at four in release
+1.1. Like for like that is 1,413 cells fewer, or about 118,739 - 4 x
+1,413 x 21,490 / 17,392 = 111,760 placed cells. Either way two lanes
+stay the nearest setting.
+
+Up to release 1.1 the third step took the setting whose partition count
+was nearest the planned 24,000 cells. That rule picked four lanes,
+whose 18,844 cells lie 5,156 short of 24,000 against 6,721 for the
+17,279 of two lanes, and the block then placed 118,739 logic cells with
+36 SRAMs, above the requirements on both counts (finding L2). The
+partition's synthesized count is a poor measure of the block, because
+it leaves out the top with its demapper and the cells that the layout
+adds. Release 1.1 at four lanes stays buildable from its commit
+``1479abc``.
 
 SRAM cycle budget
 ~~~~~~~~~~~~~~~~~
@@ -357,7 +400,8 @@ Clocks, modes and resets
      - 300 / 10 ps
    * - ``scan_clk0`` .. ``scan_clk4`` (top), ``scan_clk`` (partition)
      - same names
-     - 5.0 ns
+     - 5.0 ns, high for the first 2.5 ns, ``scan_clk<g>`` rising at
+       ``g`` ns in shift
      - shift, capture
      - 150 / 10 ps
 
@@ -388,7 +432,7 @@ and here.
    * - ``capture``
      - 1
      - timed, free
-     - scan clocks, all rising together
+     - ``scan_clk0`` alone, ``scan_clk1`` to ``scan_clk4`` held low
 
 Shift has five groups. Group 0 is the top and group ``k + 1`` is
 ``u_dematch<k>``. Each group has a clock pin, and the groups'
@@ -469,22 +513,25 @@ or under 320 flops.
      - flops per chain
      - source
    * - ``dematch``
-     - 6,061
+     - 5,923
      - ``DEMATCH_CHAINS`` = 19
-     - 319
-     - the partition's scan stitching (6,048 at the first synthesis,
-       ``runs/dematch-4-lanes.rst``)
+     - 311 to 312
+     - the partition's scan stitching at two lanes (6,061 flops in
+       chains of 319 at four lanes)
    * - ``palatka``
      - 5,874
      - ``TOP_CHAINS`` = 19
      - 309 to 310
-     - the top's scan stitching
+     - the top's scan stitching, the same as in release 1.1
 
 The top's scan ports are therefore ``TOP_SCAN_PORTS`` = 19 + 4 x 19 = 95
-bits wide, 95 ``scan_in`` and 95 ``scan_out`` pins. A partition chain
-holds at most 319 flops, so a few more registers in the partition would
-need a twentieth chain. The pins at the vertical channel's south mouth
-can take one more chain per partition but not two (see "Pins").
+bits wide, 95 ``scan_in`` and 95 ``scan_out`` pins. The chain counts do
+not depend on the lane count. At two lanes a partition chain holds at
+most 312 flops, so 19 chains have room for 19 x 320 - 5,923 = 157 more
+registers before a partition needs a twentieth chain. Pins do not set
+that limit. The vertical channel's south mouth has about 219 usable M3
+tracks for its 155 pins, so at one track it can take eight more chains
+per partition (see "Pins").
 
 Shift and capture protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,21 +540,37 @@ With one ``scan_en`` and group edges 1 ns apart, a change of
 ``scan_en`` during shift would land within 0.5 ns of some group's edge,
 and a capture pulse at the next period start would leave group 4's
 paths 0.85 ns (1 ns less the 150 ps uncertainty), not the 5 ns that
-the capture constraints assume (finding E1). The tester therefore
-keeps two rules:
+the capture constraints assume (finding E1). During continuous shift
+some scan clock is always high, because the pulses of ``scan_clk3`` and
+``scan_clk4`` run into the next period, so ``scan_en`` can only move in
+pause cycles, in which the clocks stay low. The capture constraints
+time ``scan_en`` as an input of ``scan_clk0`` with 2.5 ns outside the
+block, which leaves it 2.35 ns to reach every flop. The tester
+therefore keeps three rules:
 
-1. ``scan_en`` changes only in a window where no scan clock is high.
-2. The capture pulse comes at least one full period after group 4's
-   last shift edge.
+1. ``scan_en`` changes only in a pause cycle, after the last pulse of
+   every scan clock has ended and at least 2.5 ns before the next
+   rising edge of any scan clock.
+2. The capture edge comes at least one full period after every group's
+   last shift edge, and the first unload edge of every group comes at
+   least one full period after the capture edge.
 3. ``rst_n`` and ``ring_rst_n`` are held high (released) for the whole
    load and unload. They may move only around the capture pulse, where
    the capture constraints time them on ``scan_clk0``.
 
-With these rules the capture constraints (all clocks aligned, 5 ns)
-hold for all groups, and ``scan_en`` is timed in capture. The
-partitions' clock muxes switch with ``scan_en`` and so also switch
-only while their clocks are low. The tester waveforms that satisfy
-both rules are given in the integration notes.
+With one pause cycle on each side of the capture cycle, ``scan_en``
+falls 2.5 ns into the first pause cycle, the capture edge comes 6 ns
+after group 4's last shift edge, and ``scan_en`` rises 2.5 ns into the
+second pause cycle, 2.5 ns ahead of the first unload edge. Note that
+the first rule asks for more than a moment with no clock high. For
+example, with group 4's last shift edge at 4.0 ns, ``scan_en`` falling
+at 8.9 ns and the capture edge at 9.0 ns keep the other rules but leave
+``scan_en`` 0.1 ns to settle, against the 2.35 ns that the constraints
+give it. With the three rules the capture constraints (``scan_clk0``
+alone, 5 ns) hold for all groups. The partitions' clock muxes switch with ``scan_en`` and so also switch only
+while their clocks are low. The scan test protocol
+(``doc/test_protocol.rst``) gives the waveforms, with the earliest and
+latest time of each ``scan_en`` change.
 
 In capture the constraints hold ``scan_clk1`` to ``scan_clk4`` low and
 time every partition from ``scan_clk0`` through the top's clock muxes.
@@ -547,12 +610,22 @@ power. The macros' arrays are covered only by functional tests, and
 the plan contains no memory self-test.
 
 The second rule for unknowns is that no scan output may be unknown
-after one load. The synchronizer flops are outside the chains
-but are clocked by the scan clock in test mode, and their inputs come
-from scan flops or from the reset pins, so two shift cycles flush
-them. All other flops are in chains. A scan shift simulation from an
-all-unknown start checks this rule on each level's routed netlist
-(``make xscan-dematch xscan-palatka``). A
+after one load. The synchronizer flops and the top's reset stages are
+outside the chains but are clocked by the scan clock in test mode. The
+reset synchronizers and reset stages take a constant 1 and are cleared
+only from the reset pins, which stay released through the load, so two
+shift cycles flush them. The ring node's two handshake synchronizers at
+each level (``u_request_sync`` and ``u_ack_sync``) take the output of a
+scan flop (``request_line`` and ``ack``) instead. Their last stage
+holds a loaded bit only if that flop held loaded bits two shift cycles
+before the load ends, so neither flop may be among the last two of a
+chain as long as the load. Scan stitching does not place them by rule.
+In the partition's chains of release 2.0 they stand at positions 287
+and 52 of a 312-flop chain, and at the top at positions 223 and 99 of
+309-flop chains. All other flops are in chains. A scan simulation from
+an all-unknown start checks this rule on each level's routed netlist
+(``make xscan-dematch xscan-palatka``), so a stitch that moved either
+flop to the end of a chain would fail there. A
 unit testbench (``tests/units/bypass_tb.sv``) checks that every address,
 enable and data bit of each SRAM wrapper reaches the test-mode read
 data.
@@ -566,78 +639,85 @@ Area and utilization
 The partition is sized for 56% utilization (cells, taps and macros over
 the core). Before synthesis we planned with 0.12 um2 per cell, an average
 for ASAP7 logic with about a fifth of flops, and with the macro sizes
-from the kit's abstracts. The table shows the plan at four lanes next to
-the first placement at four lanes (run 3, ``runs/dematch-4-lanes.rst``).
+from the kit's abstracts. The table shows the plan at two lanes next to
+the floorplan of release 2.0, which measures the two-lane netlist after
+the scan swap.
 
-.. list-table:: Partition at four lanes
+.. list-table:: Partition at two lanes
    :header-rows: 1
 
    * - item
      - count
      - planned (um2)
-     - run 3 (um2)
+     - floorplan of release 2.0 (um2)
    * - ``fakeregfile_64x64`` (8.36 x 28.0 um)
      - 1
-     - 234
-     - 234
+     - 234.1
+     - 234.1
    * - ``fakeram7_256x32`` (8.36 x 42.0 um)
-     - 4
-     - 1,404
-     - 1,404
+     - 2
+     - 702.2
+     - 702.2
    * - ``fakeram_256x64`` (16.72 x 42.0 um)
      - 2
-     - 1,404
-     - 1,404
+     - 1,404.5
+     - 1,404.5
    * - ``fakeram7_128x64`` (16.72 x 21.6 um)
      - 1
-     - 361
-     - 361
-   * - cells (24,000 x 0.12 um2 planned, 18,844 synthesized and scan-swapped)
+     - 361.2
+     - 361.2
+   * - cells (24,000 x 0.12 um2 planned, 15,979 synthesized and scan-swapped)
      -
      - 2,880
-     - 3,538
-   * - taps and placement buffers (the difference)
+     - 3,225.0
+   * - taps (one every 12.5 um of row)
      -
-     -
-     - 208
+     - 43
+     - 46
    * - total
      -
-     - 6,283
-     - 7,150
+     - 5,625
+     - 5,973
    * - core
      -
-     - 11,220 at 56%
-     - 129.9 x 96.7 = 12,553, so 57.0%
+     - 10,045 at 56%
+     - 115.992 x 92.340 = 10,711, so 55.8%
 
-The partition has 21% fewer cells than planned but more cell area,
-because the synthesized cells average 0.163 um2 (3,077.7 um2 for 18,844
-cells, ``runs/synthesis-lanes.rst``) and the scan swap adds to the flops.
-The top was planned at 14,000 cells and is about 25,600 after synthesis,
-almost all of it the demapper (16 slices, about 21,500 cells in a first
-estimate before the per-half configuration copies were added). These are
-measured counts. The planned figures are not relaxed, and no logic is
-added or removed to bring the counts nearer to them.
+The first synthesis at two lanes gave 17,279 cells, 28% fewer than
+planned, but all of the planned cell area (2,880.6 um2), because the
+synthesized cells average 0.167 um2 rather than 0.12 um2
+(``runs/synthesis-lanes.rst``). Release 2.0's synthesis puts clock
+gates in place of register enables and gives 15,979 cells, and the
+scan swap then adds to the flops. The top was planned at 14,000 cells and is
+about 25,600 after synthesis, almost all of it the demapper (16 slices,
+about 21,500 cells in a first estimate before the per-half
+configuration copies were added). These are measured counts. The
+planned figures are not relaxed, and no logic is added or removed to
+bring the counts nearer to them.
 
-Corrected to the measured design, the planned sizes are about 18,700
-cells for the partition at four bottom lanes and about 26,700 for the
-top with its demapper (the sign-off size check, after synthesis). The
-sign-off limits set the cell count as a ceiling at twice each level's
-first estimate (48,000 and 28,000), because synthesis settings alone
-move the count by about half, so the measured counts lie within them.
+Corrected to the measured design, the planned sizes are about 16,000
+cells for the partition at two bottom lanes (about 18,700 at four) and
+about 26,700 for the top with its demapper (the sign-off size check,
+after synthesis). The sign-off limits set the cell count as a ceiling
+at twice each level's first estimate (48,000 and 28,000), because
+synthesis settings alone move the count by about half, so the measured
+counts lie within them.
 
 Once routed in release 1.0 (runs 28 and 29), the block held 134,413
-logic cells: 23,405 in each partition and 40,793 at the top, where the
-clock tree, repair and hold buffers added about 14,000 to the synthesized
-count, 7,741 of them buffers against crosstalk. Release 1.1 (runs 32 and
-33) holds 118,739: 21,490 in each partition, whose synthesis puts clock
-gates in place of register enables (17,392 cells after synthesis), and
-32,779 at the top, with no crosstalk buffers and fewer hold cells
-(``runs/area-power-1.1.rst``). Taps (3,409 in each partition and 4,520
-at the top, 18,156 in all) and fill are counted apart. This is above the
-"about 110,000" of the requirements, for the same reasons as above: four
-bottom lanes in place of two, and the demapper at the top. The block holds 36 SRAMs against the 28 planned at
-two lanes, since each lane adds a 256x32 lane table to every partition
-(4 + 4 x (4 + 4) = 36).
+logic cells at four lanes: 23,405 in each partition and 40,793 at the
+top, where the clock tree, repair and hold buffers added about 14,000
+to the synthesized count, 7,741 of them buffers against crosstalk.
+Release 1.1 (runs 32 and 33) held 118,739: 21,490 in each partition,
+whose synthesis puts clock gates in place of register enables (17,392
+cells after synthesis), and 32,779 at the top, with no crosstalk
+buffers and fewer hold cells (``runs/area-power-1.1.rst``). Taps (3,409
+in each partition and 4,520 at the top, 18,156 in all) and fill are
+counted apart. That was above the "about 110,000" of the requirements,
+mainly because the old lane rule took four bottom lanes in place of
+two, and the block held 36 SRAMs (4 + 4 x (4 + 4)). At two lanes the
+block places MEASURED-PLACED logic cells, against about 111,600
+estimated in "Sizing parameter" (111,760 like for like), and holds 28
+SRAMs (4 + 4 x (4 + 2)).
 
 The die is four partitions in a 2 x 2 cluster with one vertical and one
 horizontal channel of at most 10 um, plus a band along the west edge for
@@ -667,11 +747,11 @@ With a 0.54 um margin, whole rows (an even count) and whole sites, this
 gives a core of 126.144 x 98.820 um and a partition outline of
 **127.224 x 99.900 um** (12,710 um2 against the goal of 12,750 um2,
 55.9% at the floorplan and 60% once routed, with the clock tree and the
-hold cells). From release 1.1 this outline is frozen
-(``frozen_outline`` in ``flow/dematch/settings.tcl``): the floorplan
-still derives a size from the netlist and stops if the netlist needs
-more, and the clock-gated netlist of 1.1 fills 55.1% of the core at the
-floorplan and 58.8% once routed.
+hold cells). Release 1.1 froze this outline (``frozen_outline`` in
+``flow/dematch/settings.tcl``), so that the floorplan still derived a
+size from the netlist but stopped if the netlist needed more. Its
+clock-gated netlist filled 55.1% of the core at the floorplan and 58.8%
+once routed.
 
 The band is 926 sites (50.004 um) wide. It was first planned at 35 um,
 but the demapper then spilled into the horizontal channel and global
@@ -684,11 +764,59 @@ by up to one pitch, so the die is
 - 2 x 99.900 + 9.720 = **209.520 um** high,
 
 which is 1.50:1 and 65,859 um2 against the goal of 66,000 um2
-(0.066 mm2, and 2.11 mm2 for 32 copies).
+(0.066 mm2, and 2.11 mm2 for 32 copies). This is the outline of release
+1.1 at four lanes.
 
-The top's own cells take 5,006 um2 once routed in release 1.1 (32,779
-instances; 5,656 um2 and 40,793 in release 1.0), in about 9,350 um2 of
-band rows and 4,540 um2 of channel rows, so the rows are about 36% full.
+Outline at two lanes
+^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 sizes the partition again by the same rule, from the
+two-lane netlist after the scan swap. The floorplan stage measures
+
+- standard cells 3,225.0 um2,
+- macros 2,702.0 um2 (the six SRAMs),
+- taps about 46 um2 on the core,
+
+so the core needs (3,225.0 + 2,702.0 + 46) / 0.56 = 10,666 um2. With
+the band and channels as before, 50 + 2 w + 10 = 1.5 x (2 h + 10) and
+this core give h = 93.05 um and w = 117.07 um. Whole rows (342, an
+even count) and whole sites (2,148) round the core up to 115.992 x
+92.340 um, and the 0.54 um margin gives a partition outline of
+**117.072 x 93.420 um**. That is 10,937 um2 against the goal of 11,250
+um2. The netlist fills 55.8% of the core at the floorplan and 56.8%
+after placement and repair (the floorplan check). The outline is frozen
+at this size for release 2.0 (``frozen_outline``), because the top's
+die, pins and bump feed points stand on it.
+
+With the same band of 926 sites and channels of 183 sites and 36 rows,
+the die is
+
+- 50.004 + 2 x 117.072 + 9.882 = **294.030 um** wide,
+- 2 x 93.420 + 9.720 = **196.560 um** high,
+
+which is 1.496:1 and 57,794 um2 against the goal of 59,500 um2 (0.058
+mm2, and 1.85 mm2 for 32 copies), 12% less than at four lanes. The
+partition's edges are about 7% shorter than in release 1.1 (8.0% on
+the north edge, 6.5% on the east edge), and its pins keep their
+number, sides and segments. The west band keeps its width for the same
+demapper, deinterleaver and ring node, but is 12.96 um shorter (196.56
+um against 209.52 um). The die's height counts a 36-row channel
+(9.720 um), but the north copies are then moved 72 nm down onto the
+tracks (see "Placement"). The horizontal channel is therefore 9.648 um
+high, and a strip of 72 nm lies between the north copies and the die's
+north edge. It holds no row, pin or macro. We keep the die at 196.560
+um so that its height stays the rule's whole rows and the bump rows stay
+centred on it.
+
+The top's own cells took 5,006 um2 once routed in release 1.1 (32,779
+instances; 5,656 um2 and 40,793 in release 1.0). The two-lane die has
+about 8,700 um2 of band and 4,200 um2 of channels for them (9.882 x
+196.560 um of vertical channel and 2 x 117.072 x 9.648 um of
+horizontal channel, against 9,350 and 4,540 um2 in release 1.1), so
+the same cells fill that area to about 39%, against 36% before. These
+are the areas between the macros' outlines. The rows that the layout
+places there are fewer, because each macro keeps a 1 um keep-out (28
+rows of the 35.7 row heights of the horizontal channel).
 
 Placement
 ~~~~~~~~~
@@ -713,7 +841,19 @@ channel's south mouth and runs up the channel to the crossing and west
 to the band. Channel rows are too short for the kit's tap rule, so taps
 are placed there by script (finding B6).
 
-Inside a partition the two middle tables and the four lane tables stand
+Each copy is placed so that its pins lie on the top's tracks. The north
+copies stand at y = 103.068 um, one M4 track below 103.116 um, the
+nearest position on the M4 tracks under the 103.140 um that a 36-row
+channel would give, so the horizontal channel is 9.648 um high. Their M5 pins face the channel and are 84 nm deep, and the
+router reaches them by a via from an M6 track (64 nm pitch). One M4 track
+higher, an M6 track lay 68 nm into each pin, and the via's M5 enclosure
+reached 11 nm past the pin into the partition's obstruction. The router
+left that short on two nets and did not mend it by rerouting. At 103.068
+um an M6 track lies wholly inside every such pin and none reaches past
+its inner end. The floorplan script finds that position from the pin
+depth and the tracks.
+
+Inside a partition the two middle tables and the two lane tables stand
 on the south edge, and the buffer and the top table hang from the north
 edge near the crossing corner. The macros' pins are all on their short
 west face and the macros are not rotated, so each macro keeps a 6 um
@@ -742,7 +882,7 @@ the segment where its wires can leave.
      - ports
      - pins
      - width needed at one track
-   * - west, middle 60% (122 um)
+   * - west, middle 60% (118 um)
      - ``sym_*``
      - 128 + 1 = 129
      - 6.2 um on M4
@@ -768,14 +908,18 @@ the segment where its wires can leave.
      - 3 + 2 x 76 = 155
      - 5.6 um on M3
 
-The top has 709 pins. The vertical channel's south mouth is the tight
-segment: with the strap pairs kept clear it has about 8.9 um, 247 tracks,
-for 155 pins. The resets enter there, by the partitions' reset pins,
+The top has 707 signal pins, and the floorplan check counts 709 ports
+with the VDD and VSS pins. The vertical channel's south mouth is the
+tight segment. Its 9.882 um hold 275 M3 tracks, of which the M5 strap
+pairs (every 2.7 um at the top) keep 56 clear, so about 219 tracks
+(7.9 um) remain for 155 pins at one track. The 64 spare tracks would
+take eight more chains per partition. The resets enter there, by the partitions' reset pins,
 because in func each must reach every partition within 1 ns of its pin.
 
 The partition's pins follow from the orientations. We name its edges
-in its own frame. The partitions touch the die's north and south edges,
-so the partition's south edge lies on a die edge in all four copies,
+in its own frame. The partitions touch the die's south edge and come
+within 72 nm of its north edge, so in all four copies the partition's
+south edge lies on a die edge or 72 nm from it,
 and its west edge lies on the die's east edge in ``u_dematch2`` and
 ``u_dematch3``. The top could not reach a pin on either. All partition
 pins are therefore on its east edge, which faces the vertical channel,
@@ -788,11 +932,11 @@ and its north edge, which faces the horizontal channel.
      - ports
      - pins
      - width needed at 4 tracks
-   * - north (130.95 um, M5), east 30%
+   * - north (117.07 um, M5), east 30%
      - ``clk``, ``ring_clk``, ``scan_clk``, ``deal_enable``, ``amp_*``
      - 3 + 1 + 35 = 39
      - 7.5 um
-   * - east (97.74 um, M4 and M6), north 45%
+   * - east (93.42 um, M4), north 45%
      - ``word_*``, ``word_ready``
      - 68 + 1 = 69
      - 13.2 um
@@ -802,9 +946,12 @@ and its north edge, which faces the horizontal channel.
      - 34 + 4 + 2 x 19 = 76
      - 14.6 um
 
-The partition has 184 pins and each group uses a third of its segment
-at most. The amplitude, word and clock pins sit at the corner that faces
-the channel crossing. The ring and scan pins sit low on the east edge,
+The partition has 184 signal pins (186 ports with VDD and VSS). The
+ring and scan group is the tightest, with 14.6 um of the 40.0 um
+between 2 um and 45% of the east edge, and
+the other groups need less than a third of their segments. The
+amplitude, word and clock pins sit at the corner that faces the channel
+crossing. The ring and scan pins sit low on the east edge,
 so in the R0 and MY copies (``u_dematch0`` and ``u_dematch3``) they land
 near the vertical channel's south mouth, by the top's pins. In the MX
 and R180 copies the same pins lie near the channel's north mouth, and
@@ -815,9 +962,37 @@ Routing layers and grid
 
 Partitions route to M6 and the top to M7. The partition's grid has
 M1/M2 rails and M5/M6 straps, with its supply pins on M6. The top adds
-M7 straps, dense over the partitions, and M8/M9 straps at bump width
-through every bump of an array over the whole block at 50 um pitch,
-with VDD and VSS alternating. The bump footprints are the feed points.
+M7 straps, dense over the partitions, and a dense M8 mesh of both nets,
+horizontal straps 1.6 um wide with VDD and VSS alternating every 2.7
+um. Above it lies an array of 16 um bumps at 50 um pitch over the whole
+block, with VDD and VSS in alternate columns. Each bump column has
+three vertical M9 straps of its own net, 1.6 um wide and 6.4 um apart,
+which run the height of the die and meet every M8 strap of that net.
+The M9 straps under the bump footprints are the feed points.
+
+The array's columns stand at x = 2 + 50 i um, so that each rail has a
+column within about 50 um of every point of the west band, with VDD in
+the even columns and VSS in the odd ones. Its rows are centred on the
+die. On the two-lane die (294.030 x 196.560 um) that gives six columns
+at 2, 52, 102, 152, 202 and 252 um and four rows at y = 23.28 + 50 j
+um, 12 bumps per rail. The east-most VDD column (202 um) lies 92 um
+from the east edge and the east-most VSS column (252 um) 42 um, so
+``u_dematch2`` and ``u_dematch3`` draw their VDD from farther than the
+band does. On the die of release 1.1 a fifth column of VDD stood at
+302 um and the rows at y = 29.76 + 50 j um.
+
+A bump centred at x = 2 um reaches from -6 to 10 um, 6 um past the
+die's west edge, so only two of the west column's three M9 straps (x =
+2.0 and 8.4 um) lie on the die. The third would stand at x = -4.4 um,
+so the grid script starts its pattern at its VSS twin (x = 45.6 um)
+instead, and the feed points of
+the IR check (``scripts/bump_sources.py``) leave out straps off the
+die, so each west VDD bump feeds the band through two straps. The
+chip's bump lands over those two straps and its overhang lies outside
+the block (integration notes). We keep the column at 2 um, because
+each rail then has a column within about 50 um of every point of the
+band. The array of release 1.1 had the same west column, and its IR
+figures are under "IR budget".
 
 Timing across the level boundary
 --------------------------------
@@ -872,6 +1047,41 @@ port gets 2.5 ns in shift and capture. At placement, with ideal clocks
 at SS and 5% OCV, the partition meets ``core_clk`` with +76 ps after the
 constraint fixes. This is an estimate, and the top's current figure is
 kept in ``runs/runs.rst``.
+
+The shift and capture figures bound the partition's own side only and
+are not a split of the window that a crossing path has. In capture
+every group runs on ``scan_clk0``, so a crossing path has 5 ns less
+150 ps and 2.5 ns on each side fits. In shift the stagger shortens the
+window of a path from group ``g`` to group ``g + 1`` to 1 ns less the
+150 ps uncertainty, 850 ps.
+
+.. list-table:: Crossing paths with 850 ps in shift
+   :header-rows: 1
+
+   * - path
+     - groups
+   * - dealer and merger to ``u_dematch0`` (``amp_*``, ``deal_enable``,
+       ``word_ready``)
+     - 0 to 1
+   * - ``u_dematch3`` to the merger (``word_*``)
+     - 4 to 0 of the next period
+   * - ring, from the top's node to ``u_dematch0`` and from each
+       partition to the next
+     - ``g`` to ``g + 1``
+
+The other copies' crossings get 2 to 4 ns, but the partition is
+hardened once, so its ports have to suit the copy with 850 ps. Two
+kinds of path have no top register at all. The ``ring_out_*`` ports
+leave the block from ``u_dematch3``, and the north partitions'
+``scan_in`` and ``scan_out`` run through the vertical channel as
+buffered feedthroughs. On these paths the partition's budget alone
+takes the 2.35 ns that the top's constraints leave inside the block,
+and nothing is left for the wire to the block's pin. The partition's
+budgets therefore close none of these paths. The top's sign-off times
+each of them whole in shift, through the partition's timing view, and
+flat timing (``make flat-timing``) times them again with the
+partitions' netlists and parasitics in func, shift and capture at SS
+and FF.
 
 The top's ports have the specification's budgets.
 
@@ -930,31 +1140,58 @@ add, so the limit is shared out.
 
 An earlier split of 1.8% and 0.6% failed (finding B1). With VDD and VSS
 in alternate columns at 50 um, each rail has one bump per 2 x 50 x 50 =
-5,000 um2, 12 bumps per rail over the present die. That is twice the area
+5,000 um2, 12 bumps per rail over the two-lane die. That is twice the area
 per bump of the case in the kit's notes that read 1.3%, and the die
 runs near 2 W/mm2, so the top would have read about 3%. The partition's
 0.6% was about three times what a block of its size drops from its
 pins to its cells, so we moved 0.2% to the top. The top's share stays
-the hard one. We therefore run M8/M9 straps at bump width through every
-bump, make M7 dense over the partitions, spread the deinterleaver's
-register files over different bumps, and check IR on the first
-floorplan.
+the hard one. We therefore run M9 straps through every bump column
+over a dense M8 mesh of both nets, make M7 dense over the partitions,
+spread the deinterleaver's register files over different bumps, and
+check IR on every routed level.
 
-The first estimate on the top's floorplan reads 1.02% on VDD and 1.94%
-on VSS against the top's 2.0% (run 6, ``runs/palatka-grid.rst``). It
-feeds 16 um bumps at 50 um pitch from (25, 25) um, with VDD in the even
-columns, and takes the top's cells at default activity and the SRAMs at
-their figures below. It rests on typical-only SRAM views and default
-activity, so it is an estimate, and it has not been checked against the
-sustained workload. VSS is the worse rail because the nearest VSS
-column runs 50 to 65 um east of the deinterleaver files. The
-partition's own drop has not been computed yet.
+The table gives the measured drops, VDD then VSS. Sign-off's ir check
+takes the functional workload's power from the testbench's activity,
+and ``make ir-shift-dematch ir-shift-palatka`` takes the shift
+workload. Both feed the top from the M9 straps under the bumps, as
+built. Every figure includes the SRAMs at the figures below and rests
+on their typical-only views, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and workload
+     - release 1.1, four lanes (runs 32 and 33)
+     - release 2.0, two lanes
+     - limit
+   * - partition, functional
+     - 0.184% / 0.136%
+     - 0.202% / 0.191% (run 36)
+     - 0.4%
+   * - partition, shift
+     - 0.059% / 0.055%
+     - not run
+     - 0.4%
+   * - top, functional
+     - 1.45% / 1.58%
+     - MEASURED-IR
+     - 2.0%
+   * - top, shift
+     - 0.266% / 0.292%
+     - not run
+     - 2.0%
+
+Release 1.1 had the same west column at x = 2 um, with its rows at y =
+29.76 + 50 j um. The array first started at 25 um, where the band's
+north end lay 75 um from the nearest VSS column, and sign-off read
+2.88% on VSS. Moved to 2 um, it read 1.89% (``runs/palatka-signoff.rst``).
 
 SRAM power
 ~~~~~~~~~~
 
 The specification gives SRAM power for IR at full access. In shift it
-is a tenth of these figures.
+is a tenth of these figures. The table is for two lanes, and each
+further lane adds 8.0 mW to the block at full rate.
 
 .. list-table::
    :header-rows: 1
@@ -985,10 +1222,10 @@ is a tenth of these figures.
      - 1.0
    * - SP 256x32 (``fakeram7_256x32``)
      - 2.0
-     - 4
+     - 2
      -
-     - 32.0
-     - 3.2
+     - 16.0
+     - 1.6
    * - SP 128x64 (``fakeram7_128x64``)
      - 2.0
      - 1
@@ -997,10 +1234,10 @@ is a tenth of these figures.
      - 0.8
    * - total
      -
-     - 18.5 mW
+     - 14.5 mW
      - 12.0 mW
-     - 86.0
-     - 8.6
+     - 70.0
+     - 7.0
 
 The kit's SRAM timing views carry 1.345 pJ of placeholder energy on
 each clock edge, which at 1 GHz is about 2.8 mW per single-port macro
@@ -1054,25 +1291,26 @@ Risks
        tables, the packer by the word pins
    * - 240-bit LLR bus
      - Demapper and deinterleaver in the same band, the bus registered
-       at both ends, LLR pins at two tracks within the band
+       at both ends, LLR pins on M3 within the band
    * - Stagger boundary in shift
-     - No chain crosses a group, and ``scan_en`` changes only while no
-       clock is high. Functional ports that several groups use are to be
-       timed against each group's own clock
+     - No chain crosses a group, and ``scan_en`` changes only in pause
+       cycles, 2.5 ns ahead of the next edge. Functional paths across
+       the stagger have 850 ps and are timed whole at the top and flat
    * - Capture across five groups
      - One capture clock, ``scan_clk0``, reaches all groups through
        the top's clock muxes
    * - Shift power on a functional grid
      - Shift IR checked at every level from the first full pass
    * - IR at the top's 2.0%
-     - Bump-width M8/M9 straps, dense M7, IR checked on the first
-       floorplan
+     - M9 straps through every bump column over a dense M8 mesh of
+       both nets, dense M7, IR checked on every routed level
    * - Horizontal top wiring
      - Dealer and merger at the channel crossing, only ``out_*`` along a
        channel
    * - Scan pins at the vertical channel's south mouth
-     - Pins on M5 and M7 at two tracks, scan clocks moved to the band,
-       at most 20 chains per partition
+     - Pins on M3 at one track, clear of the M5 strap pairs, and scan
+       clocks in the band. The mouth has about 219 usable tracks for
+       its 155 pins, room for eight more chains per partition
    * - Top's cells in the west band (35 um planned, 50 um built)
      - Settings copied per half of the demapper, a reset stage per
        unit, and hold-buffer area measured after the first hold repair
@@ -1080,5 +1318,15 @@ Risks
      - Test bypass in each SRAM wrapper, with the address and enables
        folded into the captured data
    * - One lane leaves no spare cycle
-     - Four lanes taken by the lane rule. One lane would need a
-       200-frame sustained run without a lost cycle
+     - Two lanes taken by the lane rule, as the setting whose block
+       comes nearest about 110,000 placed logic cells and 28 SRAMs
+       among those that keep the rate. Their lookups leave half the
+       slot spare. One lane would need a 200-frame sustained run
+       without a lost cycle
+   * - Timing is signed off without crosstalk
+     - Sign-off has no crosstalk analysis, and the layout's crosstalk
+       repair has been off since release 1.1, because it served an edge
+       target of the router's own that sign-off does not set. The
+       integration notes list the top's nets longer than 100 um, with
+       their layers and worst slew at SS, for the integrator to check in
+       a crosstalk-aware timer

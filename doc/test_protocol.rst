@@ -33,7 +33,8 @@ Test pins
        synchronizers pass the reset pins straight through.
    * - ``scan_en``
      - 1 in shift, 0 in capture
-     - Moves only while every scan clock is low (see below).
+     - Moves only in a pause cycle, while every scan clock is low and
+       at least 2.5 ns before the next rising edge (see below).
    * - ``scan_clk0`` .. ``scan_clk4``
      - 5 ns period, high for 2.5 ns
      - ``scan_clk<g>`` rises ``g`` ns after the start of the tester cycle.
@@ -108,8 +109,10 @@ groups is set inside the block, where the capture constraints time it.
 the first unload edge.
 
 The capture edge must come at least one full period after group 4's last
-shift edge. With one pause cycle on each side of the capture cycle it
-comes 6 ns after it.
+shift edge, and the first unload edge of every group at least one full
+period after the capture edge. With one pause cycle on each side of the
+capture cycle the capture edge comes 6 ns after group 4's last shift
+edge and 10 ns before the first unload edge.
 
 The waveforms below show the end of a load, the capture and the start of
 the unload, at 0.5 ns a character. The last two rows are the clock pins
@@ -128,8 +131,9 @@ of the first and last partition, behind the top's muxes.
    u_dematch0/scan_clk __‾‾‾‾‾_____‾‾‾‾‾_____________‾‾‾‾‾_________________‾‾‾‾‾___
    u_dematch3/scan_clk ‾‾‾_____‾‾‾‾‾_____‾‾‾‾‾_______‾‾‾‾‾_______________________‾‾
 
-A pattern therefore takes 319 shift cycles for the longest chain plus the
-two pause cycles and the capture cycle, 322 tester cycles or 1.61 us.
+A pattern therefore takes one shift cycle per flop of the longest chain,
+plus the two pause cycles and the capture cycle. With a partition's
+312-flop chain as the longest, that is 315 tester cycles or 1.575 us.
 
 The scan_en window
 ------------------
@@ -172,8 +176,8 @@ Chains
 ------
 
 No chain crosses a shift group, so the stagger lies between chains and
-not inside one, and no lockup latch is needed. The present layouts have
-these chains.
+not inside one, and no lockup latch is needed. The layouts of release
+2.0, with two bottom lanes, have these chains.
 
 .. list-table::
    :header-rows: 1
@@ -189,43 +193,43 @@ these chains.
      - ``scan_clk0``
      - top
      - 19
-     - 309 (16 chains) and 310 (3 chains)
+     - 309 to 310
      - 5,874
      - 0 to 18
    * - 1
      - ``scan_clk1``
      - ``u_dematch0``
      - 19
-     - 319
-     - 6,061
+     - 311 (5 chains) and 312 (14 chains)
+     - 5,923
      - 19 to 37
    * - 2
      - ``scan_clk2``
      - ``u_dematch1``
      - 19
-     - 319
-     - 6,061
+     - 311 (5 chains) and 312 (14 chains)
+     - 5,923
      - 38 to 56
    * - 3
      - ``scan_clk3``
      - ``u_dematch2``
      - 19
-     - 319
-     - 6,061
+     - 311 (5 chains) and 312 (14 chains)
+     - 5,923
      - 57 to 75
    * - 4
      - ``scan_clk4``
      - ``u_dematch3``
      - 19
-     - 319
-     - 6,061
+     - 311 (5 chains) and 312 (14 chains)
+     - 5,923
      - 76 to 94
    * - all
      -
      -
      - 95
-     - 309 to 319
-     - 30,118
+     -
+     -
      - 0 to 94
 
 The full definitions are written by scan stitching into
@@ -252,8 +256,8 @@ partition's own, and bit ``i`` of ``u_dematch<k>`` is bit 19 + 19 x ``k``
 Each flop's scan input takes the previous flop's QN, so a bit is inverted
 at every flop it passes. The stream at ``scan_out`` is the stream at
 ``scan_in`` delayed by the chain's length, and inverted when the length is
-odd. All partition chains and the top's 309-flop chains invert, and the
-top's 310-flop chains do not.
+odd. The partitions' 311-flop chains therefore invert and their
+312-flop chains do not.
 
 Checks in simulation
 --------------------
@@ -275,8 +279,9 @@ The capture check loads the same pattern once with the staggered clocks
 and once with all five clocks aligned, and the two unloads must be equal
 and free of unknown bits. The runs with routed delays annotate the whole
 block from one SDF file of the corner, and a timing check violation
-fails them. The results below are from the routed netlists of the
-present layouts.
+fails them. The results below are from the routed netlists of release
+1.1 at four lanes, with 30,118 scan flops in all. The same runs check
+the layouts of release 2.0.
 
 .. list-table::
    :header-rows: 1

@@ -53,3 +53,15 @@ from the plan and its 200-frame sustained run has not been made.
 
 By the synthesis estimate every setting meets 1.0 GHz at SS within a few
 picoseconds. These figures rest on estimated wires and ideal clocks.
+
+Release 2.0 changes the rule, and with it the choice. Release 1.1 at four
+lanes placed 118,739 logic cells and held 36 SRAMs, above the requirements'
+size of about 110,000 placed cells and 28 SRAMs. The rule now takes, among
+the settings that keep the rate, the one whose block comes nearest that
+size. Scaled by 1.1's 21,490 placed cells per partition for 17,392
+synthesized, the 1,565 cells that two lanes save in each partition take
+the block to about 118,739 - 4 x 1,565 x 21,490 / 17,392 = 111,000 placed
+cells, with 28 SRAMs. Two lanes are nearest on both counts, so
+``BOTTOM_LANES`` is 2 from release 2.0. The table above stays as the
+record of the first synthesis, and release 1.1 at four lanes stays
+buildable from its commit ``1479abc``.
