@@ -516,9 +516,10 @@ the design or only the specification's text was at fault.
        1.58%. The specification now states the clip and gives the
        measured IR of both releases.
      - Sign-off's ir check: runs 32 and 33 (release 1.1), run 36 for
-       the partition at two lanes (0.202% and 0.191% against 0.4%), and
-       the two-lane top (MEASURED-IR). ``make ir-shift-dematch
-       ir-shift-palatka`` not yet run on 2.0.
+       the partition at two lanes (0.201% and 0.191% against 0.4%), and
+       run 42 for the two-lane top (1.82% and 1.57% against 2.0%).
+       ``make ir-shift-dematch ir-shift-palatka`` on the 2.0 layouts:
+       0.056% / 0.055% and 0.531% / 0.252%.
    * - R3
      - In shift the dealer's group 0 reaches ``u_dematch0``'s group 1,
        and ``u_dematch3``'s words reach the merger, in 1 ns less 150 ps.
@@ -534,10 +535,10 @@ the design or only the specification's text was at fault.
        derives the 850 ps windows and says where they are closed.
        Tighter partition budgets in shift need a new partition layout.
      - Sign-off's timing in shift of the top, with the partition's
-       timing view (runs 33 and 35; the two-lane top's run not
-       complete). ``make flat-timing`` (func, shift and capture at SS
-       and FF): release 1.1, worst setup +52.0 ps; not yet run on
-       2.0.
+       timing view (run 42: shift setup +40.8 ps at SS). ``make
+       flat-timing`` (func, shift and capture at SS and FF) on the 2.0
+       layouts: worst setup +50.2 ps in shift, on ``u_dematch3``'s
+       ``word_valid`` into the merger, and hold +8.3 ps.
    * - R4
      - The pin table adds up to 129 + 241 + 34 + 68 + 80 + 155 = 707,
        and the text said 709.
@@ -581,9 +582,8 @@ the design or only the specification's text was at fault.
        the top. The specification now states the condition. Stitching
        does not enforce it, but the unknowns check would fail on such a
        layout.
-     - ``make xscan-dematch xscan-palatka`` (0 unknown bits after one
-       load on the release 1.1 layouts, not yet run on 2.0), chain
-       files of both levels
+     - ``make scan`` on the 2.0 layouts (0 unknown bits after one load
+       on all 95 chains), chain files of both levels
    * - R8
      - The north copies stand at y = 103.068 um, so their outer edge is
        at 196.488 um, not at the die's 196.560 um. The channel is 9.648

@@ -14,11 +14,12 @@ ring and the resets are described in the integration notes
 (``doc/integration.rst``).
 
 Every figure on this page is in the table under "Figures", with the run it
-comes from. They are those of release 1.1, the layouts signed off in runs
-32 and 33 at commit ``1479abc`` (and again in the release runs 34 and
-35), and they are refreshed in that table alone when the layout changes.
-Release 1.0's figures (runs 28 and 29 at ``9ac787c``) stand beside them in
-the README.
+comes from. They are those of release 2.0, whose layouts were built by
+the flow of commit ``bcb2c72`` and signed off in runs 36 and 42 (the same
+layouts as release runs 43 and 44, on commit ``07a80c1``). They are
+refreshed in that table alone when the layout changes. Release 1.1's
+figures (runs 32 and 33 at ``1479abc``) are kept in
+``runs/release-1.1.rst``.
 
 Building the hand-off
 ---------------------
@@ -166,9 +167,9 @@ whole area, so no chip wiring may cross it.
 
 The block is fed by the chip's bump array, 16 um bumps at 50 um pitch with
 VDD and VSS in alternate columns. In the block's own frame the bump
-centres are at x = 2 + 50i um and y = 25 + 50j um, and VDD is on the
+centres are at x = 2 + 50i um and y = 23.28 + 50j um, and VDD is on the
 columns with even i. A copy placed at (X, Y) therefore needs a chip VDD
-column at X + 2 um and a bump row at Y + 25 um. Since the same phase
+column at X + 2 um and a bump row at Y + 23.28 um. Since the same phase
 repeats every 100 um east to west and every 50 um north to south, copies
 can only be stepped by multiples of those. The smallest pitch that holds
 the outline is the next multiple above each side. The pitch, the
@@ -291,7 +292,7 @@ shift rate with all clock gates open, and the SRAMs at a tenth of their
 figures. In shift the top's partitions draw the partition's measured
 shift power. In the functional workload the top's sign-off run counts
 each partition with the power of the partition's own sign-off run on the
-same GDS (23.22 mW in run 32), so the top's IR covers the whole block.
+same GDS (18.66 mW in run 36), so the top's IR covers the whole block.
 
 Every power and IR figure rests on the SRAMs' typical-only views, so it is
 an estimate. The figures are in the table below, and each level's
@@ -309,11 +310,12 @@ Coverage
 ~~~~~~~~
 
 The stuck-at coverage of the routed netlists is measured by ``make
-fault-dematch`` and ``make fault-palatka`` (``tests/fault/README.rst``),
-with 16,384 random loads and one capture pulse each, the SRAM outputs
-unknown, and a fault counted only where the good and the faulty value
-are both known and differ. At the top the partitions are loaded and
-unloaded through their own chains, with no fault inside them.
+fault-dematch`` and ``make fault-palatka`` (``tests/fault/README.rst``).
+Each applies 16,384 random loads with one capture pulse each, and then a
+chain test of the scan path. The SRAM outputs are unknown, and a fault is
+counted only where the good and the faulty value are both known and
+differ. At the top the partitions are loaded and unloaded through their
+own chains, with no fault inside them.
 
 .. list-table::
    :header-rows: 1
@@ -322,32 +324,91 @@ unloaded through their own chains, with no fault inside them.
      - ``dematch``
      - ``palatka``
    * - stuck-at faults, uncollapsed
-     - 181,944
-     - 266,222
+     - 169,160
+     - 269,518
    * - fault coverage, SRAM bypass as built
-     - 92.02%
-     - 92.08%
+     - 91.83%
+     - 91.95%
    * - fault coverage, bypass read data unknown
-     - 88.43%
-     - 90.86%
+     - 88.68%
+     - 90.77%
    * - test coverage, untestable classes left out
-     - 98.39%
-     - 97.76%
+     - 98.52%
+     - 97.70%
 
-These are the figures of release 1.1 (the layouts of runs 32 and 33). The
-undetected faults by class, with the reason for each, are in
-``runs/palatka-closure.rst`` for release 1.0; release 1.1's classes were
-not written out again. Its coverage is 0.2 to 0.5 points lower than
-1.0's; the faults behind the difference were not examined.
+These are the figures of release 2.0, on the layouts of runs 36 and 42.
+Each run's report (``build/fault/<level>/report.txt``) now lists the
+undetected faults by class and by module. Most of them are untestable by
+structure (11,497 of the partition's 13,827 and 15,855 of the top's
+21,693), and the largest class is that of redundant pins on complex
+cells. The largest groups by module are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - undetected, bypass as built
+     - of them untestable
+     - undetected, bypass unknown
+   * - ``dematch``
+     - ``u_packer``
+     - 6,373
+     - 5,280
+     - 6,373
+   * - ``dematch``
+     - cells added by the layout
+     - 1,529
+     - 1,494
+     - 1,559
+   * - ``dematch``
+     - ``u_regs`` (ring registers)
+     - 1,400
+     - 1,123
+     - 3,298
+   * - ``dematch``
+     - ``u_seq_store``
+     - 1,020
+     - 1,020
+     - 1,020
+   * - ``palatka``
+     - ``u_demap.g_slice[*]`` (16 slices)
+     - 13,406
+     - 10,156
+     - 13,406
+   * - ``palatka``
+     - cells added by the layout
+     - 2,502
+     - 2,182
+     - 2,562
+   * - ``palatka``
+     - ``u_top_regs``
+     - 1,987
+     - 232
+     - 1,987
+   * - ``palatka``
+     - ``u_deint``
+     - 1,771
+     - 1,765
+     - 4,891
+
+In the partition, the enable logic of the 157 clock gates that synthesis
+inferred holds 196 undetected faults. Every one of them is in a cell that
+also feeds data, and none is on an enable pin. The top has no inferred
+clock gates. The classes are defined at the end of each report, and
+``runs/palatka-closure.rst`` gives the reasons behind them for release
+1.0.
 
 Figures
 -------
 
-Runs 32 and 33 are the sign-off runs of the partition and the top in
-``runs/runs.rst``, both SIGNOFF PASS on commit ``1479abc`` (record in
-``runs/area-power-1.1.rst``). The shift figures come from ``make
-ir-shift-palatka`` on the same layouts. Figures
-marked "estimate" rest on the SRAMs' typical-only views.
+Runs 36 and 42 are the sign-off runs of the partition and the top in
+``runs/runs.rst``, both SIGNOFF PASS (record in ``runs/release-2.0.rst``).
+Their layouts were built by the flow of commit ``bcb2c72``, and the
+release runs 43 and 44 of commit ``07a80c1`` judge the same DEF and GDS
+byte for byte. The shift figures come from ``make ir-shift-palatka`` on
+the same layouts. Figures marked "estimate" rest on the SRAMs'
+typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -358,58 +419,58 @@ marked "estimate" rest on the SRAMs' typical-only views.
      - limit
      - source
    * - outline (um)
-     - 127.224 x 99.900
-     - 314.334 x 209.520
-     - 12,750 and 66,000 um2
-     - runs 32, 33
+     - 117.072 x 93.420 (10,937 um2)
+     - 294.030 x 196.560 (57,794 um2)
+     - 11,250 and 59,500 um2
+     - runs 36, 42
    * - placement pitch in the chip (um)
      -
-     - 400 x 250, channels 85.7 and 40.5
+     - 300 x 200, channels 6.0 and 3.4
      - multiples of 100 x 50
      - from the outline
    * - footprint of 32 copies, 8 x 4 (mm)
      -
-     - 3.11 x 0.96
+     - 2.39 x 0.80
      -
      - from the pitch
    * - setup WNS at SS, func / shift / capture (ps)
-     - +89.8 / +1,580.2 / +1,233.5
-     - +52.0 / +71.7 / +569.4
+     - +60.7 / +1,386.0 / +857.3
+     - +67.7 / +40.8 / +244.0
      - 0
-     - runs 32, 33 (estimate)
+     - runs 36, 42 (estimate)
    * - hold WNS at FF, every mode (ps)
      - +5.1
-     - +9.2
+     - +8.8
      - 0
-     - runs 32, 33 (estimate)
+     - runs 36, 42 (estimate)
    * - flat timing of the top with its partitions, worst setup / hold (ps)
      -
-     - +52.0 / +7.9
+     - +50.2 / +8.3
      - 0
-     - ``make flat-timing`` on runs 32, 33 (estimate)
+     - ``make flat-timing`` on runs 36, 42 (estimate)
    * - mean ``core_clk`` arrival at the port registers, SS / TT / FF (ps)
      -
-     - 440.5 / 323.8 / 256.0
+     - 459.8 / 335.2 / 263.4
      -
-     - run 33
+     - run 42
    * - functional power at TT (mW)
-     - 23.22
-     - 119.99 with the four partitions, 3.84 W for 32 copies
+     - 18.66
+     - 101.94 with the four partitions, 3.26 W for 32 copies
      -
-     - runs 32, 33 (estimate)
+     - runs 36, 42 (estimate)
    * - shift power (mW)
-     - 8.23
-     - 43.2 with the four partitions, 1.38 W for 32 copies
+     - 7.23
+     - 39.4 with the four partitions, 1.26 W for 32 copies
      -
      - ``make ir-shift-palatka`` (estimate)
    * - functional IR, VDD / VSS
-     - 0.184% / 0.136%
-     - 1.45% / 1.58%
+     - 0.201% / 0.191%
+     - 1.82% / 1.57%
      - 0.4% and 2.0%
-     - runs 32, 33 (estimate)
+     - runs 36, 42 (estimate)
    * - shift IR, VDD / VSS
-     - 0.059% / 0.055%
-     - 0.266% / 0.292%
+     - 0.056% / 0.055%
+     - 0.531% / 0.252%
      - 0.4% and 2.0%
      - ``make ir-shift-palatka`` (estimate)
 
@@ -436,6 +497,11 @@ Known limits
   its run, was judged only through the DEF that it was merged from.
 - The shift IR is vectorless.
 - The staggered capture was compared with an aligned capture over eight
-  loads without delays, and over two loads with the routed delays at SS
-  and FF. Flat timing of the top with its partitions (``make
-  flat-timing``) is the check across the partition boundary.
+  loads without delays (236,528 bits), and over two loads with the routed
+  delays (59,132 bits at SS and again at FF). No bit differed. Flat timing
+  of the top with its partitions (``make flat-timing``) is the check
+  across the partition boundary.
+- Timing is signed off without crosstalk analysis, so no slack on this
+  page includes coupling delay or noise. The top's long nets, which are
+  the most exposed, are listed in the Crosstalk section of the
+  integration notes (``doc/integration.rst``).

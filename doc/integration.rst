@@ -81,10 +81,11 @@ to the chip.
 
 At two lanes the SRAMs take 70 mW at full access: 14.5 mW in each
 partition and 3.0 mW in each deinterleaver file. In the functional
-workload at TT a copy draws MEASURED-POWER in all (119.99 mW at four
+workload at TT a copy draws 101.94 mW in all (sign-off run 42; 119.99 mW at four
 lanes in release 1.1). Its static IR drop from bump to cell in that
-workload is MEASURED-IR, against the 2.4% that the budget leaves at the
-measured power. These figures rest on typical-only SRAM views, so they
+workload is at most 1.82% on VDD and 1.57% on VSS from bump to
+partition pin (run 42), plus at most 0.20% inside a partition (run 36),
+against the 2.4% that the budget leaves at the measured power. These figures rest on typical-only SRAM views, so they
 are estimates. In shift the SRAMs take a tenth of their figure, but all
 flops toggle at 200 MHz, so shift power must be checked separately
 against the chip's test supply.
@@ -138,7 +139,7 @@ cycle outside it, measured from the clock edge at the pin.
      - 2.5 ns
 
 The worst setup slack of the routed block at SS, over every mode and
-with these budgets, is MEASURED-SLACK.
+with these budgets, is +40.8 ps (shift, sign-off run 42).
 
 No interface has backpressure. The FEC decoder must take an LLR beat
 in each cycle where ``llr_valid`` is 1, and the framer a word in each
@@ -166,10 +167,10 @@ band. The block's timing margins therefore include no coupling delay
 or noise. The nets most exposed are the top's long ones, which run
 along the band and the channels beside many others.
 
-The routed top of commit ``c193add`` has 121 signal nets longer than
-100 um of wire, with 14,603 um between them, and 14 clock nets with
-1,852 um, nearly all of it on M6 and M7. The signal nets use every
-routing layer of the top:
+The routed top of release 2.0 (commit ``07a80c1``, the layout of sign-off
+runs 42 and 44) has 167 signal nets longer than 100 um of wire, with
+19,921 um between them, and 15 clock nets with 2,051 um, 92% of it on
+M6 and M7. The signal nets use every routing layer of the top:
 
 .. list-table::
    :header-rows: 1
@@ -178,35 +179,35 @@ routing layer of the top:
      - wire (um)
      - share
    * - M2
-     - 2,393
-     - 16%
+     - 2,804
+     - 14%
    * - M3
-     - 861
-     - 6%
+     - 1,493
+     - 8%
    * - M4
-     - 3,686
-     - 25%
+     - 4,199
+     - 21%
    * - M5
-     - 1,633
-     - 11%
+     - 2,734
+     - 14%
    * - M6
-     - 3,764
-     - 26%
+     - 5,533
+     - 28%
    * - M7
-     - 2,266
+     - 3,158
      - 16%
    * - all
-     - 14,603
+     - 19,921
      - 100%
 
-We took their load slews from sign-off run 37 at SS, in a timing
-session of our own on exactly that run's database, libraries, SPEF and
-effective SDC of the functional mode. That session gives the run's own
-worst slew of the whole top on the same pin (272.2 ps at
-``hold5867/Y``), so the two agree. The slowest edge on a long net is
-205.1 ps, on ``net4504`` (100 um, into ``rebuffer18/A``), against the
-Liberty limit of 320 ps. The median is 125 ps, and no long net comes
-within 114 ps of its limit.
+We took their load slews from sign-off run 42 at SS, in a timing session
+of our own on exactly that run's database, libraries, SPEF and effective
+SDC of the functional mode, which gives the run's own worst slew of the
+whole top on the same pin. The slowest edge on a long net is 280.3 ps,
+on ``net3211``, against the Liberty limit of 320 ps. That net is 317 um
+long with one load and a BUFx24 driver, and 187 um of it run on M7. It
+is the only long net above 200 ps, and the next slowest is
+``ring_in_valid`` at 180.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -214,32 +215,36 @@ within 114 ps of its limit.
    * - worst load slew at SS
      - long signal nets
    * - above 50 ps
-     - 121
+     - 167
    * - above 80 ps
-     - 118
+     - 161
    * - above 100 ps
-     - 102
+     - 149
    * - above 150 ps
-     - 18
+     - 29
    * - above 200 ps
-     - 2
+     - 1
 
-No long net is driven by an x1 cell. Eight are driven by x2 cells, and
-five of those are among the eight slowest edges, from 172 to 205 ps.
-Three of them
-(``net4504``, ``net4508`` and ``net4510``) carry scan data in from the
-south edge, and two (``net200`` and ``net204``) carry ``amp_data`` bits
-to all four partitions. The clock nets' edges are at most 76.5 ps.
+No long net is driven by an x1 cell. Seven are driven by x2 cells, and
+six of those have edges from 151 to 178 ps. The clock nets' edges are
+at most 87.7 ps.
 
 Coupling makes up most of these nets' capacitance. In the SS parasitics
-it is a median 66% of a long net's wire capacitance, and more than half
-on 104 of the 121. Sign-off counts it as capacitance to ground, so a
+it is a median 69% of a long net's wire capacitance, and more than half
+on 154 of the 167. Sign-off counts it as capacitance to ground, so a
 neighbour switching the other way can slow an edge well beyond the
 figures above. An integrator who times the chip with a crosstalk-aware
 timer should check these nets first, with the routed parasitics of the
 hand-off. ``make long-nets LONG_NET_SLEWS=1`` lists each one with its
 wire per layer, driver, fanout, slowest load, slew, limit and coupling
 capacitance.
+
+We did not add a length or slew guard to the layout. No long net has a
+weak driver, and every one keeps at least 39.7 ps of slew margin. A
+trial with a 100 um wire-length bound in the top's repair left 113 long
+nets and a 330 um single-load net with a BUFx24 driver, because those
+nets run around the partitions, where the placement's estimate sees a
+straight line (``runs/release-2.0.rst``).
 
 Resets
 ------

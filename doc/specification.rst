@@ -715,7 +715,8 @@ in each partition and 4,520 at the top, 18,156 in all) and fill are
 counted apart. That was above the "about 110,000" of the requirements,
 mainly because the old lane rule took four bottom lanes in place of
 two, and the block held 36 SRAMs (4 + 4 x (4 + 4)). At two lanes the
-block places MEASURED-PLACED logic cells, against about 111,600
+block places 114,854 logic cells (4 x 20,297 + 33,666, runs 42 and
+44), against about 111,600
 estimated in "Sizing parameter" (111,760 like for like), and holds 28
 SRAMs (4 + 4 x (4 + 2)).
 
@@ -1166,19 +1167,19 @@ on their typical-only views, so it is an estimate.
      - limit
    * - partition, functional
      - 0.184% / 0.136%
-     - 0.202% / 0.191% (run 36)
+     - 0.201% / 0.191% (run 36)
      - 0.4%
    * - partition, shift
      - 0.059% / 0.055%
-     - not run
+     - 0.056% / 0.055% (``make ir-shift-dematch``)
      - 0.4%
    * - top, functional
      - 1.45% / 1.58%
-     - MEASURED-IR
+     - 1.82% / 1.57% (run 42)
      - 2.0%
    * - top, shift
      - 0.266% / 0.292%
-     - not run
+     - 0.531% / 0.252% (``make ir-shift-palatka``)
      - 2.0%
 
 Release 1.1 had the same west column at x = 2 um, with its rows at y =
