@@ -232,11 +232,13 @@ test-breakdown:
 # sign-off command on the partition and then on the top, whose levels check
 # and power read the partition's run, then the project's own checks, each
 # with its bad input, and the hand-off. One whole sign-off runs at a time.
+# The own checks run on past a failure, so that one miss hides no other,
+# and the target still fails.
 SIGNOFF_JOBS ?= 8
 signoff: final-dematch final-palatka
 	signoff run signoff/dematch.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/dematch
 	signoff run signoff/palatka.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/palatka
-	$(MAKE) units bench-random-start checks-dematch checks-palatka scan scan-sdf ir-shift-palatka \
+	$(MAKE) -k units bench-random-start checks-dematch checks-palatka scan scan-sdf ir-shift-palatka \
 	    flat-timing clocked-registers fault-dematch fault-palatka reset-release \
 	    test-checks test-scan-bad test-ir-shift test-flat-timing test-clocked-registers test-fault \
 	    test-bench-random-start test-reset-bad test-breakdown test-clock-gate-test-enable test-check-block-srams test-long-nets \
