@@ -16,6 +16,10 @@ LONG_NETS_DEF ?= $(if $(LONG_NET_SLEWS),$(LONG_NETS_SIGNOFF)/layout/final.def,bu
 
 long_nets_command = python3 scripts/long_nets.py $(addprefix --lef ,$(LONG_NETS_LEFS)) --threshold $(LONG_NETS_THRESHOLD)
 
+# The cases use kit cells only, so the test runs before the partition's views exist.
+long_nets_test_command = python3 scripts/long_nets.py \
+    $(addprefix --lef ,$(filter-out $(ABSTRACT)/%,$(LONG_NETS_LEFS))) --threshold $(LONG_NETS_THRESHOLD)
+
 long-nets: $(LONG_NETS_DEF) scripts/long_nets.py
 	@mkdir -p $(LONG_NETS_BUILD)
 	$(long_nets_command) --def $(LONG_NETS_DEF) --out $(LONG_NETS_BUILD)/palatka.txt
@@ -28,14 +32,14 @@ ifneq ($(LONG_NET_SLEWS),)
 endif
 
 # The good case must pass with one long net, and each bad input must fail with its message.
-long_nets_expect_failure = status=0; $(long_nets_command) $(1) --out $(LONG_NETS_BUILD)/test.txt \
+long_nets_expect_failure = status=0; $(long_nets_test_command) $(1) --out $(LONG_NETS_BUILD)/test.txt \
     2> $(LONG_NETS_BUILD)/test.err || status=$$?; cat $(LONG_NETS_BUILD)/test.err; \
     test $$status -eq 1 || { echo "exit $$status, 1 expected"; exit 1; }; \
     grep -q "$(2)" $(LONG_NETS_BUILD)/test.err || { echo "missing: $(2)"; exit 1; }
 
 test-long-nets:
 	@mkdir -p $(LONG_NETS_BUILD)
-	@$(long_nets_command) --def $(LONG_NETS_CASES)/good.def --out $(LONG_NETS_BUILD)/test.txt \
+	@$(long_nets_test_command) --def $(LONG_NETS_CASES)/good.def --out $(LONG_NETS_BUILD)/test.txt \
 	    | grep -qx 'signal nets longer than 100 um: 1, 140.1 um of wire' || { echo "good case misread"; exit 1; }
 	@$(call long_nets_expect_failure,--def $(LONG_NETS_CASES)/no_nets.def,no NETS section)
 	@$(call long_nets_expect_failure,--def $(LONG_NETS_CASES)/bad_wire.def,unparsable wire statement)
