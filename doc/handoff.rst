@@ -16,7 +16,7 @@ ring and the resets are described in the integration notes
 Every figure on this page is in the table under "Figures", with the run it
 comes from. They are those of release 2.0, whose layouts were built by
 the flow of commit ``bcb2c72`` and signed off in runs 36 and 42 (the same
-layouts as release runs 43 and 44, on commit ``07a80c1``). They are
+layouts as release runs 45 and 46, on commit ``c9d4f7b``). They are
 refreshed in that table alone when the layout changes. Release 1.1's
 figures (runs 32 and 33 at ``1479abc``) are kept in
 ``runs/release-1.1.rst``.
@@ -405,7 +405,7 @@ Figures
 Runs 36 and 42 are the sign-off runs of the partition and the top in
 ``runs/runs.rst``, both SIGNOFF PASS (record in ``runs/release-2.0.rst``).
 Their layouts were built by the flow of commit ``bcb2c72``, and the
-release runs 43 and 44 of commit ``07a80c1`` judge the same DEF and GDS
+release runs 45 and 46 of commit ``c9d4f7b`` judge the same DEF and GDS
 byte for byte. The shift figures come from ``make ir-shift-palatka`` on
 the same layouts. Figures marked "estimate" rest on the SRAMs'
 typical-only views.

@@ -167,8 +167,8 @@ band. The block's timing margins therefore include no coupling delay
 or noise. The nets most exposed are the top's long ones, which run
 along the band and the channels beside many others.
 
-The routed top of release 2.0 (commit ``07a80c1``, the layout of sign-off
-runs 42 and 44) has 167 signal nets longer than 100 um of wire, with
+The routed top of release 2.0 (commit ``c9d4f7b``, the layout of sign-off
+runs 42 and 46) has 167 signal nets longer than 100 um of wire, with
 19,921 um between them, and 15 clock nets with 2,051 um, 92% of it on
 M6 and M7. The signal nets use every routing layer of the top:
 

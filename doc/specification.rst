@@ -1304,7 +1304,12 @@ Risks
      - Shift IR checked at every level from the first full pass
    * - IR at the top's 2.0%
      - M9 straps through every bump column over a dense M8 mesh of
-       both nets, dense M7, IR checked on every routed level
+       both nets, dense M7, IR checked on every routed level. At two
+       lanes the top's VDD drop is 1.82% (run 42), with its worst point
+       in ``u_dematch2``, 92 um from the east-most VDD column, because
+       the array keeps its origin on the narrower die. A VDD column
+       nearer the east edge would need a bump origin other than the
+       band's, which the chip's bump array decides
    * - Horizontal top wiring
      - Dealer and merger at the channel crossing, only ``out_*`` along a
        channel

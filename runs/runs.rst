@@ -7,8 +7,9 @@ Their timing is at placement, with ideal clocks, estimated wires, the flow SDC,
 and hold at FF. The SRAMs and, at the top, the partitions rest on
 typical-only or abstract views, so every figure here is an estimate.
 
-Runs 12 to 14, 18, 19, 24 to 27 and 29 to 35 went on to GDS. The slacks of runs 12,
-13, 19 and 25 to 35 are those of the sign-off command, on extracted wires with propagated
+Runs 12 to 14, 18, 19, 24 to 27, 29 to 36 and 40 to 46 went on to GDS. Runs 37 to 39 stopped
+after the ECO stage on router faults, with the flow's own timing. The slacks of runs 12,
+13, 19, 25 to 36 and 40 to 46 are those of the sign-off command, on extracted wires with propagated
 clocks, over every mode at SS and FF. Runs 14 and 18 give the flow's own
 final timing, with the flow SDC. The overflow of these runs is the global router's, and the
 DRC column counts the detailed router's markers.
@@ -418,6 +419,127 @@ given per run.
      - 0
      - 5,006
      - `release-1.1`_
+   * - 36
+     - dematch
+     - release 2.0: two lanes, outline derived again and frozen
+     - GDS, sign-off PASS
+     - +60.7
+     - 0
+     - +5.1
+     - 
+     - 0
+     - 3,629
+     - `release-2.0`_
+   * - 37
+     - palatka
+     - release 2.0 floorplan and bump rows
+     - routed, 4 router markers left after the ECO
+     - +44.4 (flow)
+     - 
+     - +9.9 (flow)
+     - 
+     - 4
+     - 
+     - `release-2.0`_
+   * - 38
+     - palatka
+     - as 37, ECO with M4 and M6 blocked over the faults
+     - routed, 16 markers after the ECO
+     - +44.4 (flow)
+     - 
+     - +9.9 (flow)
+     - 
+     - 16
+     - 
+     - `release-2.0`_
+   * - 39
+     - palatka
+     - as 37, partition LEF merged from three spacings
+     - routed, 4 markers after the ECO
+     - +45.5 (flow)
+     - 
+     - +10.0 (flow)
+     - 
+     - 4
+     - 
+     - `release-2.0`_
+   * - 40
+     - palatka
+     - as 39, north partitions one M4 track lower
+     - GDS, sign-off FAIL: rst_n to the north partitions
+     - -82.9
+     - -164.4
+     - 
+     - 
+     - 0
+     - 5,007
+     - `release-2.0`_
+   * - 41
+     - palatka
+     - as 40, resets bounded by 1 ns from the ideal edge in the flow SDC
+     - GDS, sign-off FAIL: 96 end-of-line markers at partition pins
+     - +66.4
+     - 0
+     - +8.6
+     - 
+     - 0
+     - 
+     - `release-2.0`_
+   * - 42
+     - palatka
+     - as 41, partition LEF merged from ten spacings again
+     - GDS, sign-off PASS
+     - +40.8
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 5,091
+     - `release-2.0`_
+   * - 43
+     - dematch
+     - ``make signoff`` from a clean clone of ``07a80c1``, stopped in the own checks
+     - GDS, sign-off PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release-2.0`_
+   * - 44
+     - palatka
+     - ``make signoff`` from a clean clone of ``07a80c1``, stopped in the own checks
+     - GDS, sign-off PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release-2.0`_
+   * - 45
+     - dematch
+     - release 2.0, ``make signoff`` from a clean clone of ``c9d4f7b``
+     - GDS, sign-off PASS
+     - +60.7
+     - 0
+     - +5.1
+     - 
+     - 0
+     - 3,629
+     - `release-2.0`_
+   * - 46
+     - palatka
+     - release 2.0, ``make signoff`` from a clean clone of ``c9d4f7b``
+     - GDS, sign-off PASS
+     - +40.8
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 5,091
+     - `release-2.0`_
 
 For the placed runs, WNS and TNS are those of ``core_clk`` and the hold column is the worst
 ``core_clk`` hold endpoint, a port register with zero input delay and an
@@ -440,3 +562,4 @@ fixes removed them from run 7 on.
 .. _release-1.0: release-1.0.rst
 .. _area-power-1.1: area-power-1.1.rst
 .. _release-1.1: release-1.1.rst
+.. _release-2.0: release-2.0.rst
