@@ -23,7 +23,10 @@ outline derived again for that netlist. The partition `dematch` and the
 top `palatka` give SIGNOFF PASS on commit `c9d4f7b` in one `make signoff`
 from a clean clone with the locked files beside it, so that the lock check
 applied (runs 45 and 46, [runs/release-2.0.rst](runs/release-2.0.rst)),
-with no pending row. The same layouts signed off before in runs 36 and 42.
+with no pending row. The same layouts signed off before in runs 36 and 42. The commits
+after `c9d4f7b` change documents and let CI run the long-net check's bad
+inputs before the partition's views exist; none touches an input of the
+layout.
 Every timing and power figure rests on the typical-only SRAM views, and
 at the top on the partition's Liberty view, so it is an estimate.
 
