@@ -8,7 +8,9 @@ LAYPNR ?= laypnr
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
 # The sink slew aim (ps) stays under the 60 ps that a clock pin may see at
 # TT, and the skew bound under the 30 ps allowed at the port registers.
-CLOCK_TREE_OPTIONS ?= -max_skew 25 -max_sink_slew 50
+# Without a bound on the way between two tree cells it ran 173 um from the
+# top's scan_clk0 root to a BUFx4, which saw 0.49 ns of slew at SS.
+CLOCK_TREE_OPTIONS ?= -max_skew 25 -max_sink_slew 50 -distance_between_buffers 100
 
 # laypnr's own settings, sourced by every stage after the wire values
 # (flow/setup.tcl), and read into each stage's hash
