@@ -13,12 +13,14 @@ holds it and by the name that the stage gave it:
   global-route repair   added at global routing, holds apart
   hold cells            hold buffers, at any stage
   ECO                   added by the ECO stage, holds apart
+  spares                the spare-cell clusters and their tie cells, by
+                        name (spareNN_*), whatever stage resized them
   ties and taps         tie cells, tap cells and end caps
   fill                  filler cells (not logic)
   macros                SRAMs and partitions (not logic)
 
 Placed logic cells are all but taps, end caps, fill and macros, as the
-specification counts them. Power per class comes from the sign-off run's
+specification counts them, and are given with and without the spares. Power per class comes from the sign-off run's
 per-instance power table (internal, switching and leakage, in watts), and
 the level's sign-off figures (report.json) give the total and macro power
 and the power of its clock, sequential and combinational groups.
@@ -41,15 +43,16 @@ import re
 import sys
 from collections import OrderedDict
 
-STAGES = ["floorplan", "scan_swap", "tap", "pdn", "place", "scan_stitch", "repair", "cts",
+STAGES = ["floorplan", "scan_swap", "tap", "pdn", "place", "spares", "scan_stitch", "repair", "cts",
           "global_route", "route", "eco", "fill", "final"]
 
 CLASSES = ["synthesized logic", "clock-tree buffers and gates", "port buffers", "placement repair",
-           "global-route repair", "hold cells", "ECO", "ties and taps", "fill", "macros"]
+           "global-route repair", "hold cells", "ECO", "spares", "ties and taps", "fill", "macros"]
 NOT_LOGIC = {"fill", "macros"}
 # sign-off's power groups of a level's own cells
 POWER_GROUPS = ("clock_power_mw", "sequential_power_mw", "combinational_power_mw")
 TAPS = re.compile(r"^(TAPCELL|TAP_|PHY_EDGE_ROW|ENDCAP)")
+SPARES = re.compile(r"^spare\d+_")
 
 
 class BreakdownError(Exception):
@@ -118,6 +121,10 @@ def classify(name, master, stage, is_macro):
         return "fill"
     if TAPS.match(name) or master.startswith("TAPCELL"):
         return "ties and taps"
+    if SPARES.match(name):
+        return "spares"
+    if stage == "spares":
+        raise BreakdownError(f"{name}: added with the spares but not named as a spare")
     if master.startswith("TIE"):
         return "ties and taps"
     if name.startswith("hold"):
@@ -238,6 +245,7 @@ def count_taps(result, args):
     taps = sum(1 for name, master in components.items() if TAPS.match(name) or master.startswith("TAPCELL"))
     result["classes"]["ties and taps"]["taps"] = taps
     result["logic_cells"] = logic_cells(result["classes"])
+    result["logic_cells_without_spares"] = result["logic_cells"] - result["classes"]["spares"]["cells"]
 
 
 def report_level(result):
@@ -249,6 +257,7 @@ def report_level(result):
         print(f"{cls:30s} {row['cells']:8d} {row['area_um2']:10.1f} {row['internal_mw']:8.3f} "
               f"{row['switching_mw']:8.3f} {row['leakage_mw']:8.3f} {power:8.3f}")
     print(f"placed logic cells (taps, end caps, fill and macros apart): {result['logic_cells']}")
+    print(f"placed logic cells without spares and their tie cells: {result['logic_cells_without_spares']}")
     if "power_mw" in result:
         print(f"sign-off power {result['power_mw']:.2f} mW, macros {result['macro_power_mw']:.2f} mW, "
               f"cells {result['cell_power_mw']:.2f} mW")
@@ -276,6 +285,8 @@ def block(paths):
         print(f"{cls:30s} {cells:8d} {area:10.1f} {power:8.3f}")
     logic = partition["logic_cells"] * copies + top["logic_cells"]
     print(f"placed logic cells of the block: {logic}")
+    logic = partition["logic_cells_without_spares"] * copies + top["logic_cells_without_spares"]
+    print(f"placed logic cells of the block without spares and their tie cells: {logic}")
     if "cell_power_mw" in partition and "cell_power_mw" in top:
         cell_power = partition["cell_power_mw"] * copies + top["cell_power_mw"]
         print(f"cell power of the block (sign-off power less macro power): {cell_power:.2f} mW")

@@ -20,6 +20,12 @@ check-routed-$(1): build/$(1)/$(CHECK_STAGE).def $(if $(filter palatka,$(1)),bui
 	$$(call run_check,scripts/check_floorplan.tcl,$(CHECKS_BUILD)/routed-$(1).log,LEVEL=$(1) DEF=$$< LEGAL=1 \
 	    PARTITION_DEF=build/dematch/$(CHECK_STAGE).def)
 
+# Spare clusters: mix, ties and spread. The DEF is read as it stands and
+# not rebuilt, so that the check can run beside a layout run.
+SPARES_DEF_$(1) ?= build/$(1)/$(CHECK_STAGE).def
+spares-$(1):
+	$$(call run_check,scripts/check_spares.tcl,$(CHECKS_BUILD)/spares-$(1).log,LEVEL=$(1) DEF=$$(SPARES_DEF_$(1)))
+
 checks-$(1): cells-$(1) check-routed-$(1)
 endef
 
@@ -41,7 +47,10 @@ test-check-channels:
 	$(call expect_failure,scripts/check_floorplan.tcl,check_floorplan/channels,LEVEL=palatka \
 	    DEF=tests/cases/check_floorplan/channels/bad.def MACRO_LEFS=tests/cases/check_floorplan/channels/partition.lef)
 
-test-checks: test-check-cells test-check-channels
+test-spares:
+	$(call expect_failure,scripts/check_spares.tcl,spares,LEVEL=dematch DEF=tests/cases/spares/bad.def)
 
-.PHONY: test-checks test-check-cells test-check-channels \
-    $(foreach level,$(LEVELS),cells-$(level) check-routed-$(level) checks-$(level))
+test-checks: test-check-cells test-check-channels test-spares
+
+.PHONY: test-checks test-check-cells test-check-channels test-spares \
+    $(foreach level,$(LEVELS),cells-$(level) check-routed-$(level) checks-$(level) spares-$(level))

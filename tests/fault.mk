@@ -62,10 +62,15 @@ fault_case = $(fault_common) --level case --top case_top --netlist $(FAULT_CASES
 fault_modules_case = $(fault_common) --level modules --top modules_top --chains $(FAULT_CASES)/modules_chains.txt \
     --capture-sdc $(FAULT_CASES)/capture.sdc --shift-sdc $(FAULT_CASES)/shift.sdc --capture-hold scan_en=0
 
+fault_spares_case = $(fault_common) --level spare_case --top spares_top --netlist $(FAULT_CASES)/spares.v \
+    --chains $(FAULT_CASES)/spares_chains.txt --capture-sdc $(FAULT_CASES)/capture.sdc \
+    --shift-sdc $(FAULT_CASES)/shift.sdc --capture-hold scan_en=0
+
 # The case must match its expected list, and a changed list must be reported
 # as a mismatch (exit 1), not pass and not crash. The cells of the modules case
 # must land in their expected modules, and a name that gives no module must
-# fail the run and be listed.
+# fail the run and be listed. The spares case must give the figures of
+# spares_report.txt, with the unused spares' faults out of the coverage.
 test-fault: $(FAULT_BIN)
 	@mkdir -p $(FAULT_BUILD)/case $(FAULT_BUILD)/case-changed
 	@$(fault_case) --out $(FAULT_BUILD)/case --expect $(FAULT_CASES)/expected.txt > $(FAULT_BUILD)/case/run.log 2>&1 \
@@ -93,5 +98,12 @@ test-fault: $(FAULT_BIN)
 	    grep -qx '  u_pack..out' $(FAULT_BUILD)/modules-unparsed/report.txt \
 	    || { echo "modules case with a bad name: the name is not listed"; exit 1; }; \
 	    echo "test-fault: the name that gives no module fails the run and is listed"
+	@mkdir -p $(FAULT_BUILD)/spares
+	@$(fault_spares_case) --out $(FAULT_BUILD)/spares > $(FAULT_BUILD)/spares/run.log 2>&1 \
+	    || { tail -5 $(FAULT_BUILD)/spares/run.log; exit 1; }
+	@while read -r pattern; do \
+	    grep -Eq "$$pattern" $(FAULT_BUILD)/spares/report.txt || { echo "spares case: no line '$$pattern'"; exit 1; }; \
+	    done < $(FAULT_CASES)/spares_report.txt
+	@echo "test-fault: the spares' 24 faults stay out of the coverage and are counted in their own group"
 
 .PHONY: test-fault $(addprefix fault-,$(LEVELS))

@@ -433,7 +433,7 @@ void write_modules(std::ostream &out, const Circuit &circuit, const std::vector<
   out << "cells placed by their own name " << bases[Basis::Name] << ", by a net name " << bases[Basis::NetName]
       << ", by their readers " << bases[Basis::FanOut] << ", by their drivers " << bases[Basis::FanIn]
       << ", in the level for want of either " << bases[Basis::Level] << ", layout " << bases[Basis::Layout]
-      << ", unparsed " << bases[Basis::Unparsed] << "\n";
+      << ", spares " << bases[Basis::Spare] << ", unparsed " << bases[Basis::Unparsed] << "\n";
   char text[256];
   std::snprintf(text, sizeof text, "%-44s%8s%10s%12s", "module", "cells", "faults", "untestable");
   out << text;
@@ -468,7 +468,7 @@ void write_modules(std::ostream &out, const Circuit &circuit, const std::vector<
     totals[0] += cells[g];
     totals[1] += fault_count[g];
     totals[2] += proved[g];
-    if (any == 0 && attribution.groups[g] != "unparsed") {
+    if (any == 0 && attribution.groups[g] != "unparsed" && attribution.groups[g] != "spares") {
       clean_modules++;
       clean_cells += cells[g];
       clean_faults += fault_count[g];
@@ -510,6 +510,10 @@ void write_modules(std::ostream &out, const Circuit &circuit, const std::vector<
   }
   line("enable logic in all", all_cells, all_faults, all_proved, all);
 
+  if (!attribution.used_spares.empty()) {
+    out << "\nspare cells used by a fix, graded as logic (" << attribution.used_spares.size() << ")\n";
+    for (const auto &name : attribution.used_spares) out << "  " << name << "\n";
+  }
   if (!attribution.unparsed.empty()) {
     out << "\nunparsed cell names (" << attribution.unparsed.size() << ")\n";
     for (const auto &name : attribution.unparsed) out << "  " << name << "\n";
@@ -525,9 +529,14 @@ void write_report(std::ostream &out, const Options &options, const Circuit &circ
                   const Attribution &attribution) {
   size_t pins = 0;
   for (const auto &cell : circuit.cells) pins += cell.pins.size();
+  // The spares are graded apart and stay out of every coverage figure.
+  std::vector<uint8_t> spare(faults.size());
+  size_t spare_faults = 0;
+  for (size_t i = 0; i < faults.size(); i++) spare_faults += spare[i] = attribution.spare[faults[i].cell];
+  size_t graded = faults.size() - spare_faults;
   out << "level " << options.level << "\n";
   out << "cells with faults " << circuit.cells.size() << ", pins " << pins << ", stuck-at faults " << faults.size()
-      << " (uncollapsed)\n";
+      << " (uncollapsed), " << spare_faults << " of them on spare cells and their ties, graded apart\n";
   out << "flat gates " << circuit.gates.size() << ", levels " << circuit.levels << ", scan flops " << scan_flops
       << ", flops outside the chains " << other_flops << ", SRAM macros " << circuit.black_boxes
       << ", physical-only cells " << circuit.ignored_cells << "\n";
@@ -546,9 +555,10 @@ void write_report(std::ostream &out, const Options &options, const Circuit &circ
   row("", [](const Variant &variant) { return variant.name; });
   auto count = [&](const Variant &variant, auto test) {
     size_t n = 0;
-    for (const auto &record : variant.records) n += test(record);
+    for (size_t i = 0; i < faults.size(); i++) n += !spare[i] && test(variant.records[i]);
     return n;
   };
+  row("faults, spares apart", [&](const Variant &) { return std::to_string(graded); });
   row("detected in capture", [&](const Variant &v) {
     return std::to_string(count(v, [](const Record &r) { return r.block >= 0; }));
   });
@@ -556,16 +566,21 @@ void write_report(std::ostream &out, const Options &options, const Circuit &circ
     return std::to_string(count(v, [](const Record &r) { return r.chain; }));
   });
   row("fault coverage", [&](const Variant &v) {
-    return percent(count(v, [](const Record &r) { return r.block >= 0 || r.chain; }), faults.size());
+    return percent(count(v, [](const Record &r) { return r.block >= 0 || r.chain; }), graded);
   });
   for (size_t blocks = 1; blocks < variants[0].blocks; blocks *= 4) {
     row("  capture coverage at " + std::to_string(blocks * 64) + " patterns", [&](const Variant &v) {
       return percent(count(v, [&](const Record &r) { return r.block >= 0 && r.block < static_cast<int>(blocks); }),
-                     faults.size());
+                     graded);
     });
   }
   row("  capture coverage at " + std::to_string(options.patterns) + " patterns", [&](const Variant &v) {
-    return percent(count(v, [](const Record &r) { return r.block >= 0; }), faults.size());
+    return percent(count(v, [](const Record &r) { return r.block >= 0; }), graded);
+  });
+  row("spare-cell faults detected", [&](const Variant &v) {
+    size_t found = 0;
+    for (size_t i = 0; i < faults.size(); i++) found += spare[i] && detected(v.records[i]);
+    return std::to_string(found) + " of " + std::to_string(spare_faults);
   });
   row("unknown captured bits per pattern", [&](const Variant &v) {
     char text[32];
@@ -585,7 +600,7 @@ void write_report(std::ostream &out, const Options &options, const Circuit &circ
     std::snprintf(text, sizeof text, "%.1f", v.seconds);
     return std::string(text);
   });
-  out << "\nundetected faults by class\n";
+  out << "\nundetected faults by class, spares apart\n";
   for (const auto &[name, reason] : class_reasons)
     row("  " + name, [&](const Variant &v) {
       return std::to_string(count(v, [&](const Record &r) { return r.status == name; }));
@@ -599,13 +614,14 @@ void write_report(std::ostream &out, const Options &options, const Circuit &circ
     size_t untestable = count(v, [](const Record &r) {
       return r.status == "redundant" || r.status == "sram-pins-only" || r.status == "tie" || r.status == "test-mode";
     });
-    return percent(count(v, [](const Record &r) { return r.block >= 0 || r.chain; }), faults.size() - untestable);
+    return percent(count(v, [](const Record &r) { return r.block >= 0 || r.chain; }), graded - untestable);
   });
 
   if (variants.size() > 1) {
     size_t before = 0;
     size_t lost = 0;
     for (size_t i = 0; i < faults.size(); i++) {
+      if (spare[i]) continue;
       bool first = variants[0].records[i].block >= 0 || variants[0].records[i].chain;
       bool second = variants[1].records[i].block >= 0 || variants[1].records[i].chain;
       before += first;
@@ -621,11 +637,11 @@ void write_report(std::ostream &out, const Options &options, const Circuit &circ
   for (const auto &[name, reason] : class_reasons) out << "  " << name << ": " << reason << "\n";
 
   for (const auto &variant : variants) {
-    out << "\ncommonest cell pins among the undetected faults, " << variant.name << "\n";
+    out << "\ncommonest cell pins among the undetected faults, spares apart, " << variant.name << "\n";
     for (const auto &[name, reason] : class_reasons) {
       std::map<std::string, size_t> groups;
       for (size_t i = 0; i < faults.size(); i++)
-        if (variant.records[i].status == name) groups[pin_kind(circuit, faults[i])]++;
+        if (!spare[i] && variant.records[i].status == name) groups[pin_kind(circuit, faults[i])]++;
       if (groups.empty()) continue;
       std::vector<std::pair<size_t, std::string>> sorted;
       for (const auto &[group, n] : groups) sorted.emplace_back(n, group);

@@ -15,6 +15,8 @@ const std::regex layout_name(
     R"(|clk(buf|inv|gate)_\w+|clkload\d+|ANTENNA_\w+)");
 const std::regex scope_name(R"([A-Za-z_][A-Za-z0-9_]*(\[\d+\])*)");
 const std::regex leaf_name(R"([A-Za-z0-9_$]+(\[\d+\])*(\$[A-Za-z0-9_$]*)?)");
+const std::regex spare_name(R"(spare\d+_\w+)");
+const std::regex spare_tie_name(R"(spare\d+_tie\d+)");
 
 enum class Kind { Anonymous, Layout, Named, Bad };
 
@@ -70,6 +72,7 @@ const char *basis_name(Basis basis) {
     case Basis::FanIn: return "fan-in";
     case Basis::Level: return "level";
     case Basis::Layout: return "layout";
+    case Basis::Spare: return "spare";
     case Basis::Unparsed: return "unparsed";
   }
   return "";
@@ -195,11 +198,47 @@ Attribution attribute(const Circuit &circuit, const Module &top, const std::unor
     return pick(votes);
   };
 
+  // Spare cells of the layout keep their names after a metal-only fix, so a
+  // spare counts as logic once it is used: a combinational spare whose output
+  // has a reader, a spare flop whose D is not driven by a spare tie, or a
+  // spare tie that feeds other logic. The rest is graded apart.
+  std::vector<uint8_t> spare_node(nodes.size(), 0);
+  auto spare_driver = [&](uint32_t net) {
+    return driver[net] >= 0 && std::regex_match(nodes[driver[net]].name, spare_tie_name);
+  };
+  for (uint32_t n = 0; n < nodes.size(); n++) {
+    const Node &node = nodes[n];
+    if (!node.model || !std::regex_match(node.name, spare_name) || std::regex_match(node.name, spare_tie_name)) continue;
+    bool used = false;
+    if (node.model->kind == CellKind::Flop) {
+      for (size_t i = 0; i < node.inputs.size(); i++)
+        if (node.input_pins[i] == "D" && !spare_driver(node.inputs[i])) used = true;
+    } else {
+      for (uint32_t net : node.outputs)
+        if (output_port[net] || !readers[net].empty()) used = true;
+    }
+    if (used) result.used_spares.push_back(node.name);
+    else spare_node[n] = 1;
+  }
+  for (uint32_t n = 0; n < nodes.size(); n++) {
+    const Node &node = nodes[n];
+    if (!node.model || !std::regex_match(node.name, spare_tie_name)) continue;
+    bool feeds_logic = false;
+    for (uint32_t net : node.outputs) {
+      if (output_port[net]) feeds_logic = true;
+      for (const auto &reader : readers[net])
+        if (!spare_node[reader.node]) feeds_logic = true;
+    }
+    if (feeds_logic) result.used_spares.push_back(node.name);
+    else spare_node[n] = 1;
+  }
+
   // cells with faults
   size_t count = circuit.cells.size();
   result.group.assign(count, level_group);
   result.basis.assign(count, Basis::Level);
   result.enable.assign(count, 0);
+  result.spare.assign(count, 0);
   result.enable_pins.resize(count);
   std::vector<int> cell_of_node(nodes.size(), -1);
   for (uint32_t c = 0; c < count; c++) {
@@ -210,7 +249,11 @@ Attribution attribute(const Circuit &circuit, const Module &top, const std::unor
     uint32_t n = found->second;
     cell_of_node[n] = static_cast<int>(c);
     const Node &node = nodes[n];
-    if (node.parsed.kind == Kind::Named) {
+    if (spare_node[n]) {
+      result.group[c] = group_of("spares");
+      result.basis[c] = Basis::Spare;
+      result.spare[c] = 1;
+    } else if (node.parsed.kind == Kind::Named) {
       result.group[c] = static_cast<uint32_t>(node.fixed);
       result.basis[c] = Basis::Name;
     } else if (node.parsed.kind == Kind::Bad) {

@@ -1,4 +1,4 @@
-# Sizes of the five cells of the small case (a test input, not the kit's views)
+# Sizes of the six cells of the small case (a test input, not the kit's views)
 MACRO NAND2xp33_ASAP7_75t_R
   SIZE 0.216 BY 0.27 ;
 END NAND2xp33_ASAP7_75t_R
@@ -14,3 +14,6 @@ END HB1xp67_ASAP7_75t_R
 MACRO FILLER_ASAP7_75t_R
   SIZE 0.054 BY 0.27 ;
 END FILLER_ASAP7_75t_R
+MACRO TIELOx1_ASAP7_75t_R
+  SIZE 0.162 BY 0.27 ;
+END TIELOx1_ASAP7_75t_R
