@@ -57,7 +57,8 @@ $(eval $(call stage_rules,$(1),scan_swap,build/$(1)/floorplan.odb))
 $(eval $(call stage_rules,$(1),tap,build/$(1)/scan_swap.odb))
 $(eval $(call stage_rules,$(1),pdn,build/$(1)/tap.odb))
 $(eval $(call stage_rules,$(1),place,build/$(1)/pdn.odb))
-$(eval $(call stage_rules,$(1),scan_stitch,build/$(1)/place.odb))
+$(eval $(call stage_rules,$(1),spares,build/$(1)/place.odb))
+$(eval $(call stage_rules,$(1),scan_stitch,build/$(1)/spares.odb))
 $(eval $(call stage_rules,$(1),repair,build/$(1)/scan_stitch.odb))
 $(eval $(call stage_rules,$(1),cts,build/$(1)/repair.odb tools/layout.mk))
 $(eval $(call stage_rules,$(1),global_route,build/$(1)/cts.odb))
@@ -176,7 +177,7 @@ ir-palatka: build/palatka/repair.odb build/dematch/reports/power.txt flow/ir.tcl
 IR_SHIFT_STAGE_dematch ?= final
 IR_SHIFT_STAGE_palatka ?= final
 ir_shift_inputs = build/$(1)/$(IR_SHIFT_STAGE_$(1)).odb $(if $(filter final,$(IR_SHIFT_STAGE_$(1))),build/$(1)/final.spef) \
-    constraints/$(1)/shift.sdc signoff/$(1).toml signoff/$(1).limits.toml flow/ir_shift.tcl $(SRAM_VIEWS)
+    constraints/$(1)/shift.sdc signoff/$(1)-setup.toml signoff/$(1).limits.toml flow/ir_shift.tcl $(SRAM_VIEWS)
 
 # ir_shift LEVEL OUT [VARIABLES]
 ir_shift = mkdir -p $(2); \
@@ -197,7 +198,7 @@ test-ir-shift: $(call ir_shift_inputs,dematch)
 
 # Cells, cell area and power of each routed level by class (where each cell
 # came from), from every stage's database and the level's sign-off run
-BREAKDOWN_STAGES = floorplan scan_swap tap pdn place scan_stitch repair cts global_route route eco fill
+BREAKDOWN_STAGES = floorplan scan_swap tap pdn place spares scan_stitch repair cts global_route route eco fill
 BREAKDOWN_SIGNOFF ?= build/signoff
 KIT_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 breakdown_lefs = $(KIT_LEFS) $(foreach cell,$(SRAM_CELLS),$(FLOW_HOME)/platforms/asap7/lef/$(cell).lef) \
@@ -213,36 +214,45 @@ build/breakdown/%.json: $(foreach stage,$(BREAKDOWN_STAGES),build/%/$(stage).def
 breakdown: build/breakdown/dematch.json build/breakdown/palatka.json
 	python3 scripts/cell_breakdown.py --block $^ | tee build/breakdown/block.txt
 
-# The breakdown must refuse a power table that names a cell of no stage
+# The spare and its tie cell of the small case must be counted apart, and
+# the breakdown must refuse a power table that names a cell of no stage.
+BREAKDOWN_TEST ?= build/breakdown/test
 test-breakdown:
-	rm -rf build/breakdown/test && mkdir -p build/breakdown/test
-	for stage in $(BREAKDOWN_STAGES); do cp tests/cases/cell_breakdown/stage.def build/breakdown/test/$$stage.def; done
-	cp tests/cases/cell_breakdown/final.def build/breakdown/test/final.def
-	python3 scripts/cell_breakdown.py --level tiny --stages build/breakdown/test --lef tests/cases/cell_breakdown/cells.lef \
+	rm -rf $(BREAKDOWN_TEST) && mkdir -p $(BREAKDOWN_TEST)
+	for stage in $(BREAKDOWN_STAGES); do cp tests/cases/cell_breakdown/stage.def $(BREAKDOWN_TEST)/$$stage.def; done
+	cp tests/cases/cell_breakdown/spares.def $(BREAKDOWN_TEST)/spares.def
+	cp tests/cases/cell_breakdown/final.def $(BREAKDOWN_TEST)/final.def
+	python3 scripts/cell_breakdown.py --level tiny --stages $(BREAKDOWN_TEST) --lef tests/cases/cell_breakdown/cells.lef \
 	    --power tests/cases/cell_breakdown/power.tsv --report tests/cases/cell_breakdown/report.json \
-	    --json build/breakdown/test/good.json > build/breakdown/test/good.txt
-	grep -F 'placed logic cells (taps, end caps, fill and macros apart): 3' build/breakdown/test/good.txt
-	grep -E '^hold cells +1 ' build/breakdown/test/good.txt
-	python3 scripts/cell_breakdown.py --level tiny --stages build/breakdown/test --lef tests/cases/cell_breakdown/cells.lef \
+	    --json $(BREAKDOWN_TEST)/good.json > $(BREAKDOWN_TEST)/good.txt
+	grep -F 'placed logic cells (taps, end caps, fill and macros apart): 5' $(BREAKDOWN_TEST)/good.txt
+	grep -F 'placed logic cells without spares and their tie cells: 3' $(BREAKDOWN_TEST)/good.txt
+	grep -E '^hold cells +1 ' $(BREAKDOWN_TEST)/good.txt
+	grep -E '^spares +2 +0\.1 ' $(BREAKDOWN_TEST)/good.txt
+	grep -E '^ties and taps +1 ' $(BREAKDOWN_TEST)/good.txt
+	python3 scripts/cell_breakdown.py --level tiny --stages $(BREAKDOWN_TEST) --lef tests/cases/cell_breakdown/cells.lef \
 	    --power tests/cases/cell_breakdown/power_unknown.tsv --report tests/cases/cell_breakdown/report.json \
-	    --json build/breakdown/test/bad.json > build/breakdown/test/bad.log 2>&1; test $$? -eq 1
-	grep -F 'hold9 is in no stage' build/breakdown/test/bad.log
+	    --json $(BREAKDOWN_TEST)/bad.json > $(BREAKDOWN_TEST)/bad.log 2>&1; test $$? -eq 1
+	grep -F 'hold9 is in no stage' $(BREAKDOWN_TEST)/bad.log
+
+# The project's own checks, each with its bad input, and the hand-off. They
+# run on past a failure, so that one miss hides no other, and the target
+# still fails.
+OWN_CHECKS = units bench-random-start checks-dematch checks-palatka spares-dematch spares-palatka \
+    scan scan-sdf ir-shift-palatka flat-timing clocked-registers fault-dematch fault-palatka reset-release \
+    test-checks test-scan-bad test-ir-shift test-flat-timing test-clocked-registers test-fault \
+    test-bench-random-start test-reset-bad test-breakdown test-clock-gate-test-enable test-check-block-srams test-long-nets \
+    handoff test-handoff-check breakdown
 
 # Sign-off of every level from the committed files: both levels to GDS, the
 # sign-off command on the partition and then on the top, whose levels check
-# and power read the partition's run, then the project's own checks, each
-# with its bad input, and the hand-off. One whole sign-off runs at a time.
-# The own checks run on past a failure, so that one miss hides no other,
-# and the target still fails.
+# and power read the partition's run, then the own checks. One whole
+# sign-off runs at a time.
 SIGNOFF_JOBS ?= 8
 signoff: final-dematch final-palatka
 	signoff run signoff/dematch.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/dematch
 	signoff run signoff/palatka.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/palatka
-	$(MAKE) -k units bench-random-start checks-dematch checks-palatka scan scan-sdf ir-shift-palatka \
-	    flat-timing clocked-registers fault-dematch fault-palatka reset-release \
-	    test-checks test-scan-bad test-ir-shift test-flat-timing test-clocked-registers test-fault \
-	    test-bench-random-start test-reset-bad test-breakdown test-clock-gate-test-enable test-check-block-srams test-long-nets \
-	    handoff test-handoff-check breakdown
+	$(MAKE) -k $(OWN_CHECKS)
 	$(MAKE) long-nets LONG_NET_SLEWS=1
 
 # Test cases from the reference model

@@ -862,6 +862,99 @@ placement-blocked access gap in front of that face (finding B7). Each
 middle walker sits between its table and the lanes, and the packer sits
 by the word pins.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 both levels carry spare cells in their base layers, so
+that a late logic fix can be made by metal and via masks alone. A
+cluster holds thirteen cells of the general mix, each the kit's smallest
+size of its function, and two tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - count
+   * - inverter
+     - ``INVx1``
+     - 2
+   * - buffer, for a fix that must drive a fan-out
+     - ``BUFx4``
+     - 1
+   * - NAND2, NOR2
+     - ``NAND2xp33``, ``NOR2xp33``
+     - 2 each
+   * - NAND4, NOR4
+     - ``NAND4xp25``, ``NOR4xp25``
+     - 1 each
+   * - AOI22, OAI22
+     - ``AOI22xp33``, ``OAI22xp33``
+     - 1 each
+   * - XOR2
+     - ``XOR2xp5``
+     - 1
+   * - scan flop
+     - ``SDFHx1``
+     - 1
+   * - tie-low, for the inputs
+     - ``TIELOx1``
+     - 2
+
+The spares stage runs after global placement. It puts a cluster at the
+fine pitch of 10 um over the registers of the control units, where fixes
+are likeliest (the register block, the packer and the walk control in a
+partition, and the dealer, merger, ring node and register block at the
+top), leaving out the packer's word store and the ring node's data line,
+which are storage. It then covers the rest at a 20 um pitch, first where
+placed cells lie and last anywhere in the standard-cell rows, wherever a
+point is more than 13 um (12 um at the top, whose port buffers stand at
+the die edge) from every cluster, so that buffers and hold
+cells that later stages place by the SRAM access gaps and in the
+channels also have spares in reach. A cluster goes to the cell or row
+point nearest the centroid of those that it serves, and legalization
+puts its cells into rows.
+
+The combinational spares are ``dont_touch``, with their inputs on the
+cluster's two tie cells and their outputs open. The spare flop's D is
+tied low, and its clock pin joins the level's core clock net behind the
+test clock multiplexer before the tree is built, because the tree builder
+connects no open pin. It is freed of ``dont_touch`` while the tree is
+built, because the tree builder skips a ``dont_touch`` sink. Stitching
+puts it into the chain of its strip like any other flop, but never at a
+chain's end, where its smallest cell would have to drive the scan port's
+wire.
+
+The spare counts come from this rule, on the base layouts of release
+2.1. The spares are 3.8% of a partition's 20,300 placed cells and 3.6%
+of the top's. They are above the plan's
+estimate of 25 to 30 clusters in a partition and 50 at the top, because
+the packer's control registers spread over about 35 squares of 10 um,
+and because the top's band and channels are narrow strips, each of
+which needs its own row of clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells (with tie cells)
+     - largest and 95th-percentile distance to a cluster
+   * - ``dematch``
+     - 60
+     - 780 (900)
+     - 13.5 um and 9.0 um over 19,986 cells
+   * - ``palatka``
+     - 91
+     - 1,183 (1,365)
+     - 13.5 um and 9.0 um over 32,496 cells
+
+``make spares-dematch spares-palatka`` measures the spread on the routed
+layout, from every placed logic cell to the centroid of the nearest
+cluster, and fails above 15 um. It also checks the mix, the ties and
+the spare flops' clocks. The cell breakdown and the stuck-at coverage
+count the spares apart.
+
 Pins
 ~~~~
 

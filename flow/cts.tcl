@@ -46,7 +46,17 @@ set tree_options {}
 if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
   set tree_options $::env(CLOCK_TREE_OPTIONS)
 }
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare*_flop [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
 clock_tree_synthesis {*}$tree_options
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 
 # Leaf nets of a tree: nets below the root that reach register clock pins
 # through the tree's buffers and inverters only

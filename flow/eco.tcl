@@ -60,35 +60,34 @@ proc extracted_timing {label} {
   list $setup $hold $electrical
 }
 
-# Round 1: wires that the router left with a fault are torn up and routed again
+# Wires that the router left with a fault are torn up and routed again, and
+# misses on extracted wires are repaired in place, round by round until none
+# is left or three rounds have run. A repair's new wires can detour round
+# the partitions like the old ones: at the top of release 2.1 one round left
+# 12 slew misses on long feedthroughs where it had found 5.
 lassign [router_faults $reports/route_drc.rpt] count faulty
 puts "eco: $count router faults on [llength $faulty] nets: $faulty"
-
-# Round 2: misses on extracted wires, repaired in place
 lassign [extracted_timing before] setup hold electrical
-set changed {}
-if {$setup < 0 || $hold < 0 || $electrical > 0} {
+set round 0
+while {$round < 3 && ($count > 0 || $setup < 0 || $hold < 0 || $electrical > 0)} {
+  incr round
   set before [net_pins]
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0
-  repair_hold 0
-  detailed_placement
-  set after [net_pins]
-  dict for {name ends} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $ends} {
-      lappend changed $name
+  set changed {}
+  if {$setup < 0 || $hold < 0 || $electrical > 0} {
+    repair_design -slew_margin 20
+    repair_timing -setup -setup_margin 0
+    repair_hold 0
+    detailed_placement
+    set after [net_pins]
+    dict for {name ends} $after {
+      if {![dict exists $before $name] || [dict get $before $name] ne $ends} {
+        lappend changed $name
+      }
     }
+    puts "eco round $round: repair changed [llength $changed] nets"
   }
-  puts "eco: repair changed [llength $changed] nets"
-}
-
-set reroute [lsort -unique [concat $faulty $changed]]
-if {$count > 0 || [llength $reroute] > 0} {
-  if {[llength $changed] == 0} {
-    global_route -start_incremental
-  }
-  foreach name $reroute {
+  foreach name [lsort -unique [concat $faulty $changed]] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -98,8 +97,10 @@ if {$count > 0 || [llength $reroute] > 0} {
   detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -or_seed 1 -output_drc $reports/eco_drc.rpt -verbose 1
   check_antennas
-  extracted_timing after
-} else {
+  lassign [router_faults $reports/eco_drc.rpt] count faulty
+  lassign [extracted_timing "round $round"] setup hold electrical
+}
+if {$round == 0} {
   # The route report names no fault and the timing holds, so the
   # database passes through unchanged.
   file delete -force $reports/eco_drc.rpt

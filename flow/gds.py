@@ -30,12 +30,14 @@ macro_lefs = [path for path in glob.glob(os.path.join(platform, "lef", "fake*.le
               if os.path.basename(path)[:-4] in masters]
 lef_files += sorted(macro_lefs)
 
-# Hardened partitions: their abstract for the DEF, their own GDS for the merge
-partition_gds = {"dematch": "build/dematch/final.gds"}
+# Hardened partitions: their abstract for the DEF, their own GDS for the
+# merge. PARTITION_BUILD names another build of the partition (the ECO's).
+partition_build = os.environ.get("PARTITION_BUILD", "build/dematch")
+partition_gds = {"dematch": os.path.join(partition_build, "final.gds")}
 partitions = sorted(name for name in partition_gds if name in masters)
 # LEF paths count from the DEF's folder, so these are made absolute. A
 # partition whose LEF is not found is placed by its origin, not its outline.
-lef_files += [os.path.abspath(f"build/{name}/views/{name}.lef") for name in partitions]
+lef_files += [os.path.abspath(os.path.join(partition_build, "views", f"{name}.lef")) for name in partitions]
 
 config = pya.LEFDEFReaderConfiguration()
 config.layer_map = layer_map

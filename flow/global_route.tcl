@@ -16,9 +16,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# repair on the global routes
+# repair on the global routes. The slew margin covers the extracted wires of
+# the long nets along the die's south edge, whose slew the routes' estimate
+# put up to a third under the extracted figure.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

@@ -114,7 +114,7 @@ puts [format "ir_shift: power %.3f mW (cells and SRAM views %.3f, SRAM tenths %.
 # its block pins on their highest layer, as the parent would feed it.
 # SOURCES names another configuration, for test cases.
 set supply 0.7
-set config [expr {[info exists ::env(SOURCES)] ? $::env(SOURCES) : "signoff/$level.toml"}]
+set config [expr {[info exists ::env(SOURCES)] ? $::env(SOURCES) : "signoff/$level-setup.toml"}]
 set file [open $config]
 set text [read $file]
 close $file

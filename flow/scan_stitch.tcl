@@ -1,6 +1,6 @@
 # Scan chains stitched by placement
 source flow/setup.tcl
-load_stage place
+load_stage spares
 
 set block [ord::get_db_block]
 
@@ -9,12 +9,18 @@ proc port_x {bterm} {
   expr {([$box xMin] + [$box xMax]) / 2}
 }
 
-# ring_clk registers, which must not end a chain: scan_out is timed on
-# core_clk in func, so a ring register there is an unlisted crossing. No
+# Flops that must not end a chain. A ring_clk register there would be an
+# unlisted crossing, because scan_out is timed on core_clk in func. A spare
+# flop keeps its smallest cell, so it could not drive the port's wire. No
 # chain can start on a synchronizer, whose stages are never scan flops.
-set ring_registers [dict create]
+set chain_end_barred [dict create]
 foreach register [get_cells [all_registers -clock ring_clk]] {
-  dict set ring_registers [[sta::sta_to_db_inst $register] getName] 1
+  dict set chain_end_barred [[sta::sta_to_db_inst $register] getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[string match spare*_flop [$inst getName]]} {
+    dict set chain_end_barred [$inst getName] 1
+  }
 }
 
 # scan flops
@@ -76,12 +82,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # The core register nearest the end of the order moves to the end.
   set last [llength $order]
   while {[incr last -1] >= 0} {
-    if {![dict exists $ring_registers [[lindex $order $last 0] getName]]} {
+    if {![dict exists $chain_end_barred [[lindex $order $last 0] getName]]} {
       break
     }
   }
   if {$last < 0} {
-    error "scan_stitch: chain $chain holds ring_clk registers only"
+    error "scan_stitch: chain $chain holds no register that may end it"
   }
   if {$last < [llength $order] - 1} {
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
@@ -130,6 +136,14 @@ foreach definition $definitions {
   }
 }
 close $file
-puts "scan_stitch: $chains chains, lengths [lsort -integer -unique $lengths], $moved ends moved off ring_clk registers"
+puts "scan_stitch: $chains chains, lengths [lsort -integer -unique $lengths], $moved ends moved off ring_clk registers and spares"
+
+# Spare flops keep their cell from here on. The clock tree stage frees them
+# while the tree is built, because the tree builder skips a dont_touch sink.
+foreach inst [$block getInsts] {
+  if {[string match spare*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 save_stage scan_stitch

@@ -2,6 +2,9 @@
 
 set level $::env(LEVEL)
 set build build/$level
+if {[info exists ::env(BUILD_DIR)]} {
+  set build $::env(BUILD_DIR)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 source flow/$level/settings.tcl

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Feed points for signoff/palatka.toml: the M9 straps under each bump
+# Feed points for signoff/palatka-setup.toml: the M9 straps under each bump
 import sys
 
 BUMP_PITCH = 50.0

@@ -96,6 +96,14 @@ set resets [get_ports {rst_n ring_rst_n}]
 set_input_delay -clock scan_clk0 -max 2500 $resets
 set_input_delay {*}$group0 -min 0 -add_delay $resets
 
+# In func a partition's ring_rst_n pin has a setup arc to its ring_clk pin (up
+# to 0.79 ns at SS), which the scan_clk0 delay does not reach. The same late
+# delay on ring_clk lets the bound below time that arc as func does, so the
+# hold cells on the wire stay within it. rst_n takes no such delay, because
+# it also reaches data pins through the test bypass, which core_clk's 1 ns
+# period would then time from 2.5 ns.
+set_input_delay -clock ring_clk -max 2500 -add_delay [get_ports ring_rst_n]
+
 # The router's timer infers a gating check where scan_clk0 meets the inverted scan_en
 # at each scan clock mux. Its setup stays. Hold is cut, because the tester moves
 # scan_en only while every scan clock is low (asserted in tests/scan/scan_tb.sv).
@@ -155,3 +163,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 1000
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Slew is repaired to 300 ps, 20 ps under the library's limit, which covers
+# the gap between the flow's extraction and sign-off's. Without it a pin of
+# the top read 0.3215 ns at sign-off where the flow read under 0.32.
+set_max_transition 300 [current_design]

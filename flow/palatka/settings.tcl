@@ -3,6 +3,9 @@
 # netlist
 set macro_cells {fakeregfile_128x64}
 set abstract build/dematch/views
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set abstract $::env(PARTITION_VIEWS)
+}
 
 proc macro_lefs {} {
   global platform abstract
@@ -107,6 +110,27 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set max_chain_length 320
 set non_scan_patterns {*stage_reg*}
+
+# spares: a cluster of the general mix (the kit's smallest size of each
+# function) within reach of every logic cell, and at the fine pitch over the
+# control units, which the registers' names mark
+set spare_mix {
+  inv0 INVx1_ASAP7_75t_R inv1 INVx1_ASAP7_75t_R buf BUFx4_ASAP7_75t_R
+  nand2_0 NAND2xp33_ASAP7_75t_R nand2_1 NAND2xp33_ASAP7_75t_R
+  nor2_0 NOR2xp33_ASAP7_75t_R nor2_1 NOR2xp33_ASAP7_75t_R
+  nand4 NAND4xp25_ASAP7_75t_R nor4 NOR4xp25_ASAP7_75t_R
+  aoi22 AOI22xp33_ASAP7_75t_R oai22 OAI22xp33_ASAP7_75t_R
+  xor2 XOR2xp5_ASAP7_75t_R flop SDFHx1_ASAP7_75t_R
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_pitch 20.0
+set spare_control_pitch 10.0
+set spare_reach 12.0
+set spare_min_cells 12
+# Storage inside a control unit (the ring node's data line) takes no fine-pitch spares.
+set spare_storage_patterns {u_ring_node.data_line*}
+set spare_clock_driver *u_core_clock_mux.u_clock_and_or
+set spare_control_patterns {u_dealer.* u_merge.* u_ring_node.* u_top_regs.*}
 
 # taps and grid: M7 dense over the partitions, a dense M8 mesh, and M9
 # through a 50 um bump array, VDD and VSS by alternate columns. A 16 um bump
