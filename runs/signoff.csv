@@ -2,32 +2,32 @@ name,figure,value
 dematch,bench_amplitudes_per_cycle,16
 dematch,bench_frame_latency_cycles,183
 dematch,bench_symbols_per_cycle,4
-dematch,cell_area_um2,3628.63
+dematch,cell_area_um2,3705.22
 dematch,core_area_um2,10710.7
 dematch,die_area_um2,10936.9
-dematch,excepted_endpoints,980
+dematch,excepted_endpoints,974
 dematch,exceptions,13
-dematch,hold_slack_ns,0.005053
+dematch,hold_slack_ns,0.006851
 dematch,max_delays_ns,3.5
 dematch,period_ns,1
-dematch,power_mw,18.661
-dematch,setup_slack_ns,0.060676
+dematch,power_mw,19.0108
+dematch,setup_slack_ns,0.085334
 dematch,synth_cells,15979
-dematch,timed_endpoints,43046
-dematch,wire_length_um,129088
+dematch,timed_endpoints,43280
+dematch,wire_length_um,131227
 palatka,bench_amplitudes_per_cycle,16
 palatka,bench_frame_latency_cycles,183
 palatka,bench_symbols_per_cycle,4
-palatka,cell_area_um2,5091
+palatka,cell_area_um2,5108.26
 palatka,core_area_um2,57794.5
 palatka,die_area_um2,57794.5
-palatka,excepted_endpoints,1348
+palatka,excepted_endpoints,1400
 palatka,exceptions,19
-palatka,hold_slack_ns,0.008752
+palatka,hold_slack_ns,0.008968
 palatka,max_delays_ns,3.5
 palatka,period_ns,1
-palatka,power_mw,101.938
-palatka,setup_slack_ns,0.04082
-palatka,synth_cells,26719
-palatka,timed_endpoints,43663
-palatka,wire_length_um,290457
+palatka,power_mw,103.341
+palatka,setup_slack_ns,0.043345
+palatka,synth_cells,26485
+palatka,timed_endpoints,44019
+palatka,wire_length_um,286249
