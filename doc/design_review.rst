@@ -616,3 +616,102 @@ the design or only the specification's text was at fault.
        and shows that it equals the partition's 180 plus 3.
      - ``+test=workload`` at two lanes (``runs/bench-2-lanes.rst``) and
        ``bench_frame_latency_cycles`` of sign-off run 36, both 183
+
+Release 2.1 findings
+--------------------
+
+The plan of release 2.1 (spare cells in the base layers, then a
+metal-only change that makes the error counters saturate) was reviewed
+against the requirements and the design in the same way, by working
+through the dealer's and the register block's counters, the bump
+array's history, the scan flop, the dealer's worst paths, the frame
+slot and the sign-off command's frozen and equivalence checks. The
+review found five serious faults and two minor ones, all fixed in the
+plan before work started. Row S8 came out of the change itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Centring the bump columns (x = 22 + 50 i um) puts the west band's
+       nearest VSS column 72 um from its north end, where the array that
+       started at 25 um read 2.88% on VSS against the top's 2.0%.
+     - serious
+     - The columns keep x = 2 + 50 i um, and the sources of
+       ``signoff/palatka-setup.toml`` are those of 2.0.
+     - Sign-off ``ir`` of the top's base and change (runs 48 and 50)
+   * - S2
+     - With three NOR-type gates a cluster on a 20 um pitch, only about
+       two clusters lie within 15 um of the channel crossing, against
+       about ten NOR-type gates a counter with two-input spares.
+     - serious
+     - The mix gains a NAND4, a NOR4, an AOI22, an OAI22 and a BUFx4,
+       and the clusters are at 10 um over the control units' registers.
+     - ``make spares-palatka`` (91 clusters, 13.5 um at most from every
+       logic cell) and the record's spares used (24 at the top, at most
+       24.7 um from their counter's centre)
+   * - S3
+     - ``deal`` arrives late through the credit and enable logic, so a
+       blocking gate on ``new_frame && !deal`` after ``deal`` puts an
+       x1 spare on a late path that metal cannot repair.
+     - serious
+     - Open joins ``new_frame`` before it meets ``deal``. The base's SS
+       slack at the counters' D pins is read before mapping, and the
+       mapped change is timed before routing.
+     - ``flow/spare_eco.tcl``'s base, estimated, mapped and routed
+       figures; row S8
+   * - S4
+     - ``frames_aborted`` and ``frames_bad`` need 2 to 8 million cycles
+       of the bench to reach 0xFFFF, so their saturation mutants would
+       survive.
+     - serious
+     - Unit benches of the dealer and of the register block drive one
+       event a cycle, and the ECO's sign-off runs them as extra benches.
+     - ``make eco-units``; the ECO's ``coverage`` and ``mutants``
+       (runs 49 and 50), and the own mutant probe of ``runs/eco-2.1.rst``
+       (16 of 16 caught)
+   * - S5
+     - The rails and straps share M1, M2, M5 and M6 with signal wiring,
+       and every rewired spare pin needs new V1 and M2 shapes, so
+       freezing whole grid layers fails on the first rewire.
+     - serious
+     - ``[frozen]`` keeps base layers, placement, clock tree, pins,
+       outline and ports, and lists under ``layers`` only what the
+       change leaves as it was: M8, M9, V7 and V8 at the top, nothing in
+       a partition.
+     - Sign-off ``frozen`` (runs 49 and 50),
+       ``scripts/changed_layers.py``
+   * - S6
+     - A saturated counter reads 0xFFFF until a core reset, which also
+       clears the configuration and drops frames in flight.
+     - minor
+     - The interface reference states that a saturated error counter
+       reads "at least 65,535" until a core reset.
+     - ``+test=saturate``: the counters hold past the bound and clear on
+       reset
+   * - S7
+     - A spare flop left unclocked holds an unknown through a shift load
+       and fails the constraint check.
+     - minor
+     - Each spare flop's clock pin joins the core clock net behind the
+       test multiplexer before the tree is built.
+     - ``make scan`` (0 unknowns after one load), sign-off
+       ``constrained`` and ``clocks``
+   * - S8
+     - The dealer's counters are 16-bit ripple incrementers. Open enters
+       ahead of a 15-stage carry chain, and the smallest NOR4 and NAND4
+       take about 400 ps from the clock edge at SS to form it, against
+       180 to 258 ps of base slack at the counters' D pins.
+     - serious
+     - None in metal: three mappings missed, the best by 118 ps
+       (``beats_dropped``) and 355 ps (``frames_aborted``) on the routed
+       change. The top's change stays open, and the specification's
+       risks say what a base-layer change would need.
+     - ``runs/eco-2.1.rst``, sign-off ``slack`` of the top's change
+       (run 50)

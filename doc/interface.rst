@@ -428,8 +428,9 @@ Top registers (hop 0)
      - ``DEAL_COUNT``
      - RO
      - 0
-     - ``frames_dealt`` 15:0, ``frames_dropped`` 31:16,
-       ``beats_dropped`` 47:32, ``frames_aborted`` 63:48, each wrapping
+     - ``frames_dealt`` 15:0 (wraps), ``frames_dropped`` 31:16,
+       ``beats_dropped`` 47:32, ``frames_aborted`` 63:48 (these three
+       saturate in release 2.1), see `Event counters`_
    * - 0x007
      - ``DEAL_STATUS``
      - RO
@@ -461,7 +462,8 @@ Partition registers (hops 1 to 4)
      - ``STATUS``
      - RO
      - 1
-     - 0 ``idle``, 31:16 ``frames_done``, 47:32 ``frames_bad``
+     - 0 ``idle``, 31:16 ``frames_done`` (wraps), 47:32 ``frames_bad``
+       (saturates in release 2.1), see `Event counters`_
    * - 0x003
      - ``LANES``
      - RO
@@ -501,6 +503,70 @@ idle, and a write at 0x100 + i writes the tables of lanes 0 and 1.
 Table contents survive a core reset. A table access is performed only
 while the partition is idle: ``deal_enable`` is 0 and no frame is held
 anywhere in the partition.
+
+Event counters
+~~~~~~~~~~~~~~
+
+``DEAL_COUNT`` at the top and ``STATUS`` in each partition hold six
+16-bit event counters. Each counts by one per event, and only a core
+reset clears them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - register
+     - counts
+     - at 65,535 in release 2.1
+   * - ``frames_dealt``
+     - ``DEAL_COUNT``
+     - frames dealt to a partition
+     - wraps to 0
+   * - ``frames_dropped``
+     - ``DEAL_COUNT``
+     - frames dropped whole
+     - holds
+   * - ``beats_dropped``
+     - ``DEAL_COUNT``
+     - beats with no frame open
+     - holds
+   * - ``frames_aborted``
+     - ``DEAL_COUNT``
+     - dealt frames ended early
+     - holds
+   * - ``frames_done``
+     - ``STATUS``
+     - frames whose last word the partition has sent
+     - wraps to 0
+   * - ``frames_bad``
+     - ``STATUS``
+     - those of them sent with ``word_error`` (``out_error`` at the top)
+     - holds
+
+``frames_dealt`` and ``frames_done`` count progress. They wrap modulo
+65,536, so the difference of two reads, taken modulo 65,536, is the
+number of frames between them as long as software reads at least once
+per 65,536 frames. At full rate the top deals a frame every 64 cycles,
+so ``frames_dealt`` wraps every 4.2 ms and ``frames_done`` of one
+partition every 16.8 ms.
+
+The other four are error counters, and in release 2.1 they saturate.
+Once one of them reaches 65,535 (0xFFFF) it stays there until a core
+reset, and the reading then means "at least 65,535 errors since the
+last core reset". We made them saturate because an error counter that
+wraps under-reports. Software that reads less often than once per
+65,536 errors would see few errors after many, and one-beat frames
+with every enable off drop a frame each cycle, which would wrap
+``frames_dropped`` within 66 us. For example, after 70,000 dropped
+frames ``frames_dropped`` reads 65,535 in release 2.1, where a wrapping
+counter reads 4,464. The difference of two reads still gives the
+errors between them while the later read is below 65,535. Once a
+counter has saturated the difference means nothing, and only a core
+reset starts it again, which also clears the configuration and drops
+the frames in flight.
+
+Release 2.0 and the base layout of release 2.1, which adds only spare
+cells, wrap all six counters.
 
 Partition ports
 ---------------

@@ -1369,6 +1369,74 @@ included, against the specification's 8% (finding B4). We keep under
   (2,116 cells) and 4.50% at the top (2,862 cells), from 4.44% and 4.15%
   in release 1.0.
 
+Metal-only change of release 2.1
+--------------------------------
+
+Release 2.1 makes the four error counters saturate: ``DEAL_COUNT``'s
+``frames_dropped``, ``beats_dropped`` and ``frames_aborted`` at the top,
+and ``STATUS.frames_bad`` in each partition. Each holds at 0xFFFF until a
+core reset, because an error counter that wraps under-reports (interface
+reference, "Event counters"). ``frames_dealt`` and ``frames_done`` keep
+wrapping. No register is added, so the chains stay as they are.
+
+The change is made by metal alone on the routed base of 2.1. The base's
+RTL, bench and scripts stay as they signed off, and ``make`` rebuilds its
+databases from them. ``eco/`` holds the change: a patch of the RTL, a
+patch of the bench that only adds (its saturation run), a patch of the
+design files that lists that run, unit benches of the dealer and of the
+partition's register block, and the change's description per level.
+``make eco`` applies the patches to a copy of the repository, synthesizes
+the patched RTL as the reference of the change's equivalence, and runs
+``flow/spare_eco.tcl`` on each level's routed base. The script rewires
+spare cells only. No cell is added, moved or removed, and sign-off's
+``[frozen]`` check holds the base layers, placement, clock tree, pins,
+outline and ports against the base.
+
+The kit's scan flop has only ``QN``, so "all ones" is a NOR of the 16
+``QN`` pins. Four ``NOR4`` and a ``NAND4`` give "open" (not full). Open
+then blocks the increment at an early point of it, never at the late
+one: for ``frames_dropped`` the increment is ``new_frame && !deal``, and
+open joins ``new_frame`` before it meets ``deal``. A point that reads
+high at an event becomes ``INV(NAND2(point, open))``, and one that reads
+low (a ``QN``) becomes ``BUFx4(NAND2(INV(point), open))``, the buffer
+because the smallest ``NAND2`` cannot drive the loads' wire. The blocked
+net replaces the point only at loads whose outputs reach nothing but the
+counter, which the script proves by tracing. ``frames_aborted`` needs two
+points, because its increment reaches the lowest bit and the carry terms
+by different gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - early point
+     - spares
+   * - ``frames_bad``
+     - ``QN`` of the packer's ``frame_bad`` register
+     - 8
+   * - ``frames_dropped``
+     - ``new_frame``
+     - 7
+   * - ``beats_dropped``
+     - ``stray_beat``
+     - 7
+   * - ``frames_aborted``
+     - ``QN`` of ``frame_dealt``, and the AND of ``new_frame``,
+       ``frame_dealt`` and ``frame_open``
+     - 10
+
+Each of the dealer's counters is a 16-bit ripple incrementer, so open
+enters ahead of a carry chain of 15 stages, and the open term from the
+smallest ``NOR4`` and ``NAND4`` takes about 400 ps from the clock edge at
+SS. In a partition the counter's increment reaches every bit directly,
+and the change keeps 207 ps of setup at the counter. At the top
+``beats_dropped`` and ``frames_aborted`` miss setup by 118 ps and 355 ps
+on the routed change, and no mapping of the mix that we tried met timing
+(``runs/eco-2.1.rst``). The miss stays open. It is a finding of the
+base: a metal-only fix of a long counter needs either a faster carry in
+the RTL or stronger spare gates beside the counter, and neither can be
+added once the change is mapped.
+
 Risks
 -----
 

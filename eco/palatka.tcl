@@ -1,0 +1,11 @@
+# Counters that stop at all ones: the counter, then each early point of its
+# increment (a driver pin) and the level that point has at an event. The
+# points of frames_dropped and beats_dropped are new_frame and stray_beat.
+# frames_aborted needs two: frame_dealt's QN, which reaches the counter's
+# carry terms, and the AND4 of new_frame, frame_dealt and frame_open, which
+# reaches its lowest bit.
+set counters {
+  {u_dealer.frames_dropped {_29166_/Y high}}
+  {u_dealer.beats_dropped {_29171_/Y high}}
+  {u_dealer.frames_aborted {u_dealer.frame_dealt$_DFF_P_/QN low} {_29476_/Y high}}
+}

@@ -1,0 +1,317 @@
+# Metal-only change on the routed base: spare cells rewired so that the
+# error counters stop at all ones. No cell is added, moved or removed.
+source flow/setup.tcl
+set ::clock_tree_built 1
+set base $::env(BASE)
+read_db $base/final.odb
+read_sdc $::env(SDC)
+set_wire_values
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_clock_layer
+foreach corner $corners {
+  read_spef -corner $corner $base/final.spef
+}
+source $::env(ECO_CHANGES)
+
+# Counter registers in bit order
+proc counter_flops {counter} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^[string map {. {\.}} $counter]\\\\?\\\[(\\d+)\\\\?\\\]" [$inst getName] -> bit]} {
+      lappend flops [list $bit $inst]
+    }
+  }
+  if {[llength $flops] != 16} {
+    error "spare_eco: $counter has [llength $flops] registers, 16 expected"
+  }
+  lmap item [lsort -integer -index 0 $flops] {lindex $item 1}
+}
+
+proc sequential {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]}
+}
+
+# Combinational cells that reach the counter's D pins
+proc fanin_cone {flops} {
+  set cone [dict create]
+  set nets [lmap flop $flops {[$flop findITerm D] getNet}]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[sequential $inst] || [dict exists $cone [$inst getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# A cell whose outputs reach nothing but the counter's D pins, so that a
+# changed input alters no other logic
+proc exclusive {inst cone flops} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set next [$load getInst]
+      if {[lsearch -exact $flops $next] >= 0 && [[$load getMTerm] getName] eq "D"} {
+        continue
+      }
+      if {![dict exists $cone [$next getName]] || ![exclusive $next $cone $flops]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc centre {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+# The nearest spare of a function whose inputs are all still tied, with its
+# distance for the record
+set taken [dict create]
+proc free_spare {function point} {
+  global taken
+  lassign $point x y
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp "^spare\\d+_${function}(\\d|_\\d)?\$" [$inst getName]] || [dict exists $taken [$inst getName]]} {
+      continue
+    }
+    set free 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![string match spare*_low* [[$iterm getNet] getName]]} {
+        set free 0
+      }
+    }
+    set box [$inst getBBox]
+    set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2 - $x, ([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$free && ($best eq "" || $distance < $best_distance)} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "spare_eco: no free spare $function left"
+  }
+  dict set taken [$best getName] [microns $best_distance]
+  return $best
+}
+
+# Joins a spare's inputs, in pin order, and its output to nets
+set changed_nets [dict create]
+proc use_spare {inst inputs output} {
+  global changed_nets
+  $inst setDoNotTouch 0
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] != [llength $inputs]} {
+    error "spare_eco: [$inst getName] has [llength $pins] inputs, [llength $inputs] given"
+  }
+  foreach iterm $pins net $inputs {
+    set tie [$iterm getNet]
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $tie setDoNotTouch 1
+    $iterm connect $net
+    dict set changed_nets [$tie getName] 1
+    dict set changed_nets [$net getName] 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  dict set changed_nets [$output getName] 1
+  $inst setDoNotTouch 1
+}
+
+proc new_net {name} {
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+# "Open" (not all ones) from the QN pins by four NOR4 and a NAND4. Each
+# early point of the increment is then blocked with it at those of its loads
+# that reach nothing but the counter. A point that reads low at an event (a
+# QN) becomes NAND2(INV(net), open), and one that reads high becomes
+# INV(NAND2(net, open)).
+set report {}
+proc saturate {counter args} {
+  global block report
+  set flops [counter_flops $counter]
+  set point [centre $flops]
+  set cone [fanin_cone $flops]
+  set tag [lindex [split $counter .] end]
+
+  set ones {}
+  for {set group 0} {$group < 4} {incr group} {
+    set net [new_net eco_${tag}_ones$group]
+    set inputs [lmap flop [lrange $flops [expr {4 * $group}] [expr {4 * $group + 3}]] {[$flop findITerm QN] getNet}]
+    use_spare [free_spare nor4 $point] $inputs $net
+    lappend ones $net
+  }
+  set open [new_net eco_${tag}_open]
+  use_spare [free_spare nand4 $point] $ones $open
+
+  set index 0
+  foreach item $args {
+    lassign $item pin sense
+    lassign [split $pin /] name mterm
+    set early_net [[[$block findInst $name] findITerm $mterm] getNet]
+    set loads {}
+    set shared {}
+    foreach iterm [$early_net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![dict exists $cone [$inst getName]]} {
+        continue
+      }
+      if {[exclusive $inst $cone $flops]} {
+        lappend loads $iterm
+      } else {
+        lappend shared [$inst getName]
+      }
+    }
+    if {[llength $loads] == 0} {
+      error "spare_eco: $pin reaches no cell of $counter alone"
+    }
+
+    # The blocking gates stand by the loads. A NAND2 output is buffered,
+    # because the smallest NAND2 cannot drive the loads' wire.
+    set middle [new_net eco_${tag}_event$index]
+    set gated [new_net eco_${tag}_gated$index]
+    if {$sense eq "low"} {
+      set blocked [new_net eco_${tag}_blocked$index]
+      use_spare [free_spare inv $point] [list $early_net] $middle
+      use_spare [free_spare nand2 $point] [list $middle $open] $blocked
+      use_spare [free_spare buf $point] [list $blocked] $gated
+    } else {
+      use_spare [free_spare nand2 $point] [list $early_net $open] $middle
+      use_spare [free_spare inv $point] [list $middle] $gated
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    lappend report [list $counter $pin [llength $loads] $shared]
+    incr index
+  }
+}
+
+proc counter_slack {counter label} {
+  set setup 1e9
+  set hold 1e9
+  foreach flop [counter_flops $counter] {
+    set pin [get_pins "[$flop getName]/D"]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+  }
+  puts [format "spare_eco %s: %s D pins, setup %.1f ps, hold %.1f ps" $label $counter $setup $hold]
+}
+
+# base slack on its extracted wires
+foreach item $counters {
+  counter_slack [lindex $item 0] base
+}
+puts [format "spare_eco base: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# the change, with incremental global routes for the nets it touches. The
+# base is timed on those routes too, which shows how far they read from its
+# extracted wires.
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach item $counters {
+  counter_slack [lindex $item 0] estimated
+}
+puts [format "spare_eco estimated: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+foreach item $counters {
+  saturate {*}$item
+}
+dict for {name flag} $changed_nets {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_spare_eco.rpt
+
+# spares used and their distance from the counter's centre
+foreach item $report {
+  lassign $item counter pin loads shared
+  puts "spare_eco change: $counter, $loads loads of $pin moved, shared loads left: [join $shared]"
+}
+dict for {name distance} $taken {
+  puts [format "spare_eco spare: %s %s, %.1f um from its counter" $name \
+    [[[$block findInst $name] getMaster] getName] $distance]
+}
+puts "spare_eco: [dict size $taken] spares used, [dict size $changed_nets] nets rerouted"
+
+# mapped change timed on global routes before detailed routing
+estimate_parasitics -global_routing
+foreach item $counters {
+  counter_slack [lindex $item 0] mapped
+}
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "spare_eco mapped: setup %.1f ps, hold %.1f ps" $setup $hold]
+# A miss here is reported and the change still routed: the spares cannot be
+# resized, so the routed figure is the one that the record and sign-off need.
+if {$setup < 0 || $hold < 0} {
+  puts [format "spare_eco: the mapped change misses timing before routing, setup %.1f ps, hold %.1f ps" $setup $hold]
+}
+
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -or_seed 1 -output_drc $reports/spare_eco_drc.rpt -verbose 1
+check_antennas
+set file [open $reports/spare_eco_drc.rpt]
+set faults [regexp -all {violation type:} [read $file]]
+close $file
+if {$faults > 0} {
+  puts "spare_eco: $faults router faults left"
+  exit 1
+}
+
+save_stage final
+write_def $build/final.def
+write_verilog $build/final.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/final.spef
+}
+foreach item $counters {
+  counter_slack [lindex $item 0] routed
+}
+puts [format "spare_eco routed: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
