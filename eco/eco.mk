@@ -101,6 +101,7 @@ eco-links: eco-tree
 	ln -sfn $(BUILD_ROOT)/views $(ECO_TREE)/build/views
 
 eco-checks: eco-links
+	$(MAKE) -k eco-units test-eco-bench
 	$(MAKE) -C $(ECO_TREE) -k $(ECO_KEEP) $(OWN_CHECKS)
 	$(MAKE) -C $(ECO_TREE) $(ECO_KEEP) long-nets LONG_NET_SLEWS=1
 
