@@ -49,7 +49,9 @@ $(ECO_BUILD)/$(1)/final.odb: $(ECO_BUILD)/$(1)/eco.sha256
 	$$(call run_layout,$(1),flow/spare_eco.tcl,$(ECO_BUILD)/$(1)/spare_eco.log,BASE=build/$(1) \
 	    BUILD_DIR=$(ECO_BUILD)/$(1) ECO_CHANGES=eco/$(1).tcl $(if $(filter palatka,$(1)),PARTITION_VIEWS=$(ECO_BUILD)/dematch/views))
 	grep -E '^spare_eco' $(ECO_BUILD)/$(1)/spare_eco.log
-	cp build/$(1)/chains.txt $(ECO_BUILD)/$(1)/chains.txt
+	# the base's chains, which the change keeps, with their date: the scan
+	# check takes chains newer than the netlist as stitched after it
+	cp -p build/$(1)/chains.txt $(ECO_BUILD)/$(1)/chains.txt
 
 $(ECO_BUILD)/$(1)/final.def $(ECO_BUILD)/$(1)/final.v $(ECO_BUILD)/$(1)/final.spef $(ECO_BUILD)/$(1)/chains.txt: \
     $(ECO_BUILD)/$(1)/final.odb ;
@@ -68,6 +70,12 @@ $(ECO_BUILD)/$(1)/stages: $(foreach stage,$(ECO_BASE_STAGES),build/$(1)/$(stage)
 	@mkdir -p $(ECO_BUILD)/$(1)
 	for stage in $(ECO_BASE_STAGES); do ln -sfn $(BUILD_ROOT)/$(1)/$$$$stage.def $(ECO_BUILD)/$(1)/$$$$stage.def; done
 	touch $$@
+
+# the metal and via layers whose shapes the change alters, each a new mask
+$(ECO_BUILD)/$(1)/layers.txt: build/$(1)/final.def $(ECO_BUILD)/$(1)/final.def scripts/changed_layers.py
+	python3 scripts/changed_layers.py --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    build/$(1)/final.def $(ECO_BUILD)/$(1)/final.def > $$@.tmp && mv $$@.tmp $$@
+	cat $$@
 
 eco-$(1): $(ECO_BUILD)/$(1)/final.gds $(ECO_BUILD)/$(1)/$(1)-final.png $(ECO_BUILD)/$(1)/synth/$(1).v \
     $(ECO_BUILD)/$(1)/stages
@@ -100,9 +108,11 @@ eco-links: eco-tree
 	done
 	ln -sfn $(BUILD_ROOT)/views $(ECO_TREE)/build/views
 
+eco-layers: $(foreach level,$(LEVELS),$(ECO_BUILD)/$(level)/layers.txt)
+
 eco-checks: eco-links
-	$(MAKE) -k eco-units test-eco-bench
+	$(MAKE) -k eco-units test-eco-bench eco-layers
 	$(MAKE) -C $(ECO_TREE) -k $(ECO_KEEP) $(OWN_CHECKS)
 	$(MAKE) -C $(ECO_TREE) $(ECO_KEEP) long-nets LONG_NET_SLEWS=1
 
-.PHONY: eco eco-tree eco-links eco-checks $(foreach level,$(LEVELS),eco-$(level))
+.PHONY: eco eco-tree eco-links eco-layers eco-checks $(foreach level,$(LEVELS),eco-$(level))
