@@ -9,3 +9,9 @@ set counters {
   {u_dealer.beats_dropped {_29171_/Y high}}
   {u_dealer.frames_aborted {u_dealer.frame_dealt$_DFF_P_/QN low} {_29476_/Y high}}
 }
+
+# Each cluster has one NOR4, so the counters taken last get NOR4 gates from
+# clusters 16 to 25 um away, whose smallest stacks left 0.52 ns edges on
+# those wires at SS, over the 0.32 ns limit. A gate farther than this from
+# its counter drives its wire through a BUFx4.
+set buffer_reach 8.0

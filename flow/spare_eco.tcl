@@ -163,6 +163,31 @@ proc new_net {name} {
   odb::dbNet_create [ord::get_db_block] $name
 }
 
+proc inst_point {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A gate of the smallest stacks that stands farther than buffer_reach (um,
+# set by the level's description; none by default) from its counter drives
+# its long wire through the nearest free BUFx4, its own cluster's where that
+# is free, and only that buffer's input stays beside the gate. The record
+# gives the buffer's distance from the counter, like every other spare's.
+proc drive {inst inputs output tag point} {
+  global taken
+  if {![info exists ::buffer_reach] || [dict get $taken [$inst getName]] <= $::buffer_reach} {
+    use_spare $inst $inputs $output
+    return
+  }
+  set local [new_net ${tag}_local]
+  use_spare $inst $inputs $local
+  set buffer [free_spare buf [inst_point $inst]]
+  lassign [inst_point $buffer] x y
+  lassign $point cx cy
+  dict set taken [$buffer getName] [microns [expr {hypot($x - $cx, $y - $cy)}]]
+  use_spare $buffer [list $local] $output
+}
+
 # "Open" (not all ones) from the QN pins by four NOR4 and a NAND4. Each
 # early point of the increment is then blocked with it at those of its loads
 # that reach nothing but the counter. A point that reads low at an event (a
@@ -180,11 +205,11 @@ proc saturate {counter args} {
   for {set group 0} {$group < 4} {incr group} {
     set net [new_net eco_${tag}_ones$group]
     set inputs [lmap flop [lrange $flops [expr {4 * $group}] [expr {4 * $group + 3}]] {[$flop findITerm QN] getNet}]
-    use_spare [free_spare nor4 $point] $inputs $net
+    drive [free_spare nor4 $point] $inputs $net eco_${tag}_ones$group $point
     lappend ones $net
   }
   set open [new_net eco_${tag}_open]
-  use_spare [free_spare nand4 $point] $ones $open
+  drive [free_spare nand4 $point] $ones $open eco_${tag}_open $point
 
   set index 0
   foreach item $args {
