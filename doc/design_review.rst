@@ -645,7 +645,7 @@ plan before work started. Row S8 came out of the change itself.
      - serious
      - The columns keep x = 2 + 50 i um, and the sources of
        ``signoff/palatka-setup.toml`` are those of 2.0.
-     - Sign-off ``ir`` of the top's base and change (runs 48 and 50)
+     - Sign-off ``ir`` of the top's base and change (runs 48 and 51)
    * - S2
      - With three NOR-type gates a cluster on a 20 um pitch, only about
        two clusters lie within 15 um of the channel crossing, against
@@ -654,7 +654,7 @@ plan before work started. Row S8 came out of the change itself.
      - The mix gains a NAND4, a NOR4, an AOI22, an OAI22 and a BUFx4,
        and the clusters are at 10 um over the control units' registers.
      - ``make spares-palatka`` (91 clusters, 13.5 um at most from every
-       logic cell) and the record's spares used (24 at the top, at most
+       logic cell) and the record's spares used (31 at the top, at most
        24.7 um from their counter's centre)
    * - S3
      - ``deal`` arrives late through the credit and enable logic, so a
@@ -674,7 +674,7 @@ plan before work started. Row S8 came out of the change itself.
      - Unit benches of the dealer and of the register block drive one
        event a cycle, and the ECO's sign-off runs them as extra benches.
      - ``make eco-units``; the ECO's ``coverage`` and ``mutants``
-       (runs 49 and 50), and the own mutant probe of ``runs/eco-2.1.rst``
+       (runs 49 and 51), and the own mutant probe of ``runs/eco-2.1.rst``
        (16 of 16 caught)
    * - S5
      - The rails and straps share M1, M2, M5 and M6 with signal wiring,
@@ -685,7 +685,7 @@ plan before work started. Row S8 came out of the change itself.
        outline and ports, and lists under ``layers`` only what the
        change leaves as it was: M8, M9, V7 and V8 at the top, nothing in
        a partition.
-     - Sign-off ``frozen`` (runs 49 and 50),
+     - Sign-off ``frozen`` (runs 49 and 51),
        ``scripts/changed_layers.py``
    * - S6
      - A saturated counter reads 0xFFFF until a core reset, which also
@@ -709,9 +709,11 @@ plan before work started. Row S8 came out of the change itself.
        take about 400 ps from the clock edge at SS to form it, against
        180 to 258 ps of base slack at the counters' D pins.
      - serious
-     - None in metal: three mappings missed, the best by 118 ps
-       (``beats_dropped``) and 355 ps (``frames_aborted``) on the routed
-       change. The top's change stays open, and the specification's
-       risks say what a base-layer change would need.
-     - ``runs/eco-2.1.rst``, sign-off ``slack`` of the top's change
-       (run 50)
+     - None in metal. The far ``NOR4`` and ``NAND4`` gates drive
+       their wires through their clusters' ``BUFx4``, which met the slew
+       limit and took the miss from 311 ps to 48.1 ps in sign-off; five
+       mappings were tried and none met timing. The top's change stays
+       open in ``signoff/pending``, and the specification's risks say
+       what a base-layer change would need.
+     - ``runs/eco-2.1.rst``, sign-off ``slack`` and ``electrical`` of
+       the top's change (runs 50 and 51)

@@ -14,10 +14,11 @@ ring and the resets are described in the integration notes
 (``doc/integration.rst``).
 
 Every figure on this page is in the table under "Figures", with the run it
-comes from. They are those of release 2.0, whose layouts were built by
-the flow of commit ``bcb2c72`` and signed off in runs 36 and 42 (the same
-layouts as release runs 45 and 46, on commit ``c9d4f7b``). They are
-refreshed in that table alone when the layout changes. Release 1.1's
+comes from. They are those of release 2.1's changed layouts (the
+metal-only change on the base of commit ``73e905d``), judged in runs 49
+and 51 and again in the release runs 52 and 53 of commit ``76ca78c``.
+They are refreshed in that table alone when the layout changes. Release
+2.0's figures (runs 36 and 42) are kept in ``runs/release-2.0.rst``. Release 1.1's
 figures (runs 32 and 33 at ``1479abc``) are kept in
 ``runs/release-1.1.rst``.
 
@@ -292,7 +293,7 @@ shift rate with all clock gates open, and the SRAMs at a tenth of their
 figures. In shift the top's partitions draw the partition's measured
 shift power. In the functional workload the top's sign-off run counts
 each partition with the power of the partition's own sign-off run on the
-same GDS (18.66 mW in run 36), so the top's IR covers the whole block.
+same GDS (19.01 mW in run 49), so the top's IR covers the whole block.
 
 Every power and IR figure rests on the SRAMs' typical-only views, so it is
 an estimate. The figures are in the table below, and each level's
@@ -323,24 +324,30 @@ own chains, with no fault inside them.
    * - figure
      - ``dematch``
      - ``palatka``
-   * - stuck-at faults, uncollapsed
-     - 169,160
-     - 269,518
+   * - stuck-at faults, uncollapsed, spare cells apart
+     - 167,974 (and 5,696 on spares)
+     - 263,804 (and 8,514 on spares)
    * - fault coverage, SRAM bypass as built
-     - 91.83%
-     - 91.95%
+     - 91.90%
+     - 92.48%
    * - fault coverage, bypass read data unknown
-     - 88.68%
-     - 90.77%
+     - 88.75%
+     - 91.29%
    * - test coverage, untestable classes left out
-     - 98.52%
+     - 98.39%
      - 97.70%
+   * - spare cells' own faults detected
+     - 600 of 5,696
+     - 910 of 8,514
 
-These are the figures of release 2.0, on the layouts of runs 36 and 42.
+These are the figures of release 2.1, on the changed layouts of runs 49
+and 51. The spare cells' faults are graded apart: most lie on tied inputs
+and open outputs, which no pattern can reach, and the spares that the
+change uses count as logic.
 Each run's report (``build/fault/<level>/report.txt``) now lists the
 undetected faults by class and by module. Most of them are untestable by
-structure (11,497 of the partition's 13,827 and 15,855 of the top's
-21,693), and the largest class is that of redundant pins on complex
+structure (11,138 of the partition's 13,609 and 14,190 of the top's
+19,847, spares apart), and the largest class is that of redundant pins on complex
 cells. The largest groups by module are these.
 
 .. list-table::
@@ -353,19 +360,19 @@ cells. The largest groups by module are these.
      - undetected, bypass unknown
    * - ``dematch``
      - ``u_packer``
-     - 6,373
+     - 6,443
      - 5,280
-     - 6,373
+     - 6,443
    * - ``dematch``
      - cells added by the layout
-     - 1,529
-     - 1,494
-     - 1,559
+     - 1,108
+     - 1,078
+     - 1,142
    * - ``dematch``
      - ``u_regs`` (ring registers)
-     - 1,400
+     - 1,442
      - 1,123
-     - 3,298
+     - 3,315
    * - ``dematch``
      - ``u_seq_store``
      - 1,020
@@ -373,27 +380,27 @@ cells. The largest groups by module are these.
      - 1,020
    * - ``palatka``
      - ``u_demap.g_slice[*]`` (16 slices)
-     - 13,406
-     - 10,156
-     - 13,406
+     - 11,935
+     - 8,852
+     - 11,935
    * - ``palatka``
      - cells added by the layout
-     - 2,502
-     - 2,182
-     - 2,562
+     - 1,849
+     - 1,652
+     - 1,869
    * - ``palatka``
      - ``u_top_regs``
-     - 1,987
-     - 232
-     - 1,987
+     - 1,823
+     - 172
+     - 1,823
    * - ``palatka``
      - ``u_deint``
-     - 1,771
-     - 1,765
-     - 4,891
+     - 1,758
+     - 1,667
+     - 4,878
 
 In the partition, the enable logic of the 157 clock gates that synthesis
-inferred holds 196 undetected faults. Every one of them is in a cell that
+inferred holds 209 undetected faults. Every one of them is in a cell that
 also feeds data, and none is on an enable pin. The top has no inferred
 clock gates. The classes are defined at the end of each report, and
 ``runs/palatka-closure.rst`` gives the reasons behind them for release
@@ -402,13 +409,14 @@ clock gates. The classes are defined at the end of each report, and
 Figures
 -------
 
-Runs 36 and 42 are the sign-off runs of the partition and the top in
-``runs/runs.rst``, both SIGNOFF PASS (record in ``runs/release-2.0.rst``).
-Their layouts were built by the flow of commit ``bcb2c72``, and the
-release runs 45 and 46 of commit ``c9d4f7b`` judge the same DEF and GDS
-byte for byte. The shift figures come from ``make ir-shift-palatka`` on
-the same layouts. Figures marked "estimate" rest on the SRAMs'
-typical-only views.
+Release 2.1's views come from the changed layouts of the metal-only
+change (``make eco``), judged by runs 49 (partition, SIGNOFF PASS) and 51
+(top, setup open) in ``runs/runs.rst``, and by the release runs 52 and
+53 of commit ``76ca78c`` on the same DEF and GDS byte for byte (record in
+``runs/eco-2.1.rst``). ``make eco-checks`` builds the hand-off of the
+changed layouts with its manifest. The shift figures come from ``make
+ir-shift-palatka`` on the same layouts. Figures marked "estimate" rest on
+the SRAMs' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +430,7 @@ typical-only views.
      - 117.072 x 93.420 (10,937 um2)
      - 294.030 x 196.560 (57,794 um2)
      - 11,250 and 59,500 um2
-     - runs 36, 42
+     - runs 49, 51
    * - placement pitch in the chip (um)
      -
      - 300 x 200, channels 6.0 and 3.4
@@ -434,43 +442,43 @@ typical-only views.
      -
      - from the pitch
    * - setup WNS at SS, func / shift / capture (ps)
-     - +60.7 / +1,386.0 / +857.3
-     - +67.7 / +40.8 / +244.0
+     - +85.2 / +1,544.5 / +1,238.0
+     - -48.1 / +127.9 / +442.4 (func open at the dealer's counters)
      - 0
-     - runs 36, 42 (estimate)
+     - runs 49, 51 (estimate)
    * - hold WNS at FF, every mode (ps)
-     - +5.1
-     - +8.8
+     - +6.9
+     - +9.0
      - 0
-     - runs 36, 42 (estimate)
+     - runs 49, 51 (estimate)
    * - flat timing of the top with its partitions, worst setup / hold (ps)
      -
-     - +50.2 / +8.3
+     - -48.1 / +6.9 (func at SS open at the dealer's counters)
      - 0
-     - ``make flat-timing`` on runs 36, 42 (estimate)
+     - ``make flat-timing`` on runs 49, 51 (estimate)
    * - mean ``core_clk`` arrival at the port registers, SS / TT / FF (ps)
      -
-     - 459.8 / 335.2 / 263.4
+     - 485.3 / 348.4 / 270.0
      -
-     - run 42
+     - run 51
    * - functional power at TT (mW)
-     - 18.66
-     - 101.94 with the four partitions, 3.26 W for 32 copies
+     - 19.01
+     - 103.34 with the four partitions, 3.31 W for 32 copies
      -
-     - runs 36, 42 (estimate)
+     - runs 49, 51 (estimate)
    * - shift power (mW)
-     - 7.23
-     - 39.4 with the four partitions, 1.26 W for 32 copies
+     - 7.32
+     - 39.6 with the four partitions, 1.27 W for 32 copies
      -
      - ``make ir-shift-palatka`` (estimate)
    * - functional IR, VDD / VSS
-     - 0.201% / 0.191%
-     - 1.82% / 1.57%
+     - 0.197% / 0.233%
+     - 1.856% / 1.471%
      - 0.4% and 2.0%
-     - runs 36, 42 (estimate)
+     - runs 49, 51 (estimate)
    * - shift IR, VDD / VSS
-     - 0.056% / 0.055%
-     - 0.531% / 0.252%
+     - 0.058% / 0.054%
+     - 0.538% / 0.246%
      - 0.4% and 2.0%
      - ``make ir-shift-palatka`` (estimate)
 
@@ -481,7 +489,10 @@ Known limits
   in the hand-off, and every timing, power and IR figure, is therefore an
   estimate for the paths and currents through them. The timing carries a
   10% derate on the macros instead.
-- Both levels sign off with no pending row. The capture SDC has no cut at
+- Release 2.1's change at the top misses setup at SS in func by 48.1 ps
+  at the dealer's error counters, which ``signoff/pending`` lists; the
+  top's views carry that path as it is. The partition signs off with no
+  pending row. The capture SDC has no cut at
   the scan clock muxes, where OpenSTA infers no gating check, and the
   flow SDC's cut there rests on the tester rule that ``scan_en`` moves
   only while every scan clock is low, which the scan testbench asserts
@@ -497,8 +508,8 @@ Known limits
   its run, was judged only through the DEF that it was merged from.
 - The shift IR is vectorless.
 - The staggered capture was compared with an aligned capture over eight
-  loads without delays (236,528 bits), and over two loads with the routed
-  delays (59,132 bits at SS and again at FF). No bit differed. Flat timing
+  loads without delays (239,176 bits), and over two loads with the routed
+  delays (59,794 bits at SS and again at FF). No bit differed. Flat timing
   of the top with its partitions (``make flat-timing``) is the check
   across the partition boundary.
 - Timing is signed off without crosstalk analysis, so no slack on this

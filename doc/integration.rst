@@ -81,10 +81,11 @@ to the chip.
 
 At two lanes the SRAMs take 70 mW at full access: 14.5 mW in each
 partition and 3.0 mW in each deinterleaver file. In the functional
-workload at TT a copy draws 101.94 mW in all (sign-off run 42; 119.99 mW at four
-lanes in release 1.1). Its static IR drop from bump to cell in that
-workload is at most 1.82% on VDD and 1.57% on VSS from bump to
-partition pin (run 42), plus at most 0.20% inside a partition (run 36),
+workload at TT a copy draws 103.34 mW in all (sign-off run 51 of release
+2.1; 101.94 mW in release 2.0, 119.99 mW at four lanes in release 1.1).
+Its static IR drop from bump to cell in that workload is at most 1.856%
+on VDD and 1.471% on VSS from bump to partition pin (run 51), plus at
+most 0.23% inside a partition (run 49),
 against the 2.4% that the budget leaves at the measured power. These figures rest on typical-only SRAM views, so they
 are estimates. In shift the SRAMs take a tenth of their figure, but all
 flops toggle at 200 MHz, so shift power must be checked separately
@@ -138,8 +139,11 @@ cycle outside it, measured from the clock edge at the pin.
    * - every port in shift and capture
      - 2.5 ns
 
-The worst setup slack of the routed block at SS, over every mode and
-with these budgets, is +40.8 ps (shift, sign-off run 42).
+With these budgets the worst setup slack of the routed block at SS is
++127.9 ps in shift and +442.4 ps in capture (sign-off run 51). In func it
+is -48.1 ps, inside the block at the dealer's error counters, where
+release 2.1's metal-only change misses (release 2.0's worst over every
+mode was +40.8 ps, in shift).
 
 No interface has backpressure. The FEC decoder must take an LLR beat
 in each cycle where ``llr_valid`` is 1, and the framer a word in each
@@ -377,8 +381,9 @@ Group 0 is the top on ``scan_clk0`` and group ``k + 1`` is
 ``scan_in`` and ``scan_out`` are group 0's chains, and each following
 slice of ``DEMATCH_CHAINS`` bits belongs to the next partition. With
 19 top chains and 19 per partition, ``scan_in`` and ``scan_out`` are 95
-bits wide. No chain crosses a group. The partitions' chains hold 311 to
-312 flops and the top's are given in the scan test protocol, and a load
+bits wide. No chain crosses a group. From release 2.1 the partitions'
+chains hold 314 to 315 flops and the top's 313 to 314, the spare flops
+among them (section "Spare cells and metal-only changes"), and a load
 takes as many shift cycles as the longest chain holds flops. The chain
 definitions in the hand-off give each chain's ports, length and flop
 order. ``clk`` and ``ring_clk`` are not used in test
@@ -429,6 +434,33 @@ edge, which is the budget that the capture constraints give it. A
 pattern adds two pause cycles to the load, so its cost is small. The
 design is built so that no scan output is unknown after one load, and
 no bit should need masking.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 2.1 both levels carry spare cells in their base layers, so
+that a late logic fix can be made in metal and vias alone: 60 clusters
+(780 spare cells) in each partition and 91 clusters (1,183) at the top,
+every placed logic cell within 13.5 um of a cluster. A cluster holds two
+``INVx1``, a ``BUFx4``, two ``NAND2xp33``, two ``NOR2xp33``, a
+``NAND4xp25``, a ``NOR4xp25``, an ``AOI22xp33``, an ``OAI22xp33``, an
+``XOR2xp5``, a scan flop ``SDFHx1`` and two tie-low cells. The cells
+are named ``spare<n>_<function>`` and are ``dont_touch``; an unused
+combinational spare has its inputs tied low and its output open.
+
+The spare flops are clocked by the level's core clock behind the test
+multiplexer and lie in the scan chains like any other flop, with their D
+tied low, so a load shifts through them and a capture loads 0 into an
+unused one. The chain definitions in the hand-off list them in order.
+The stuck-at coverage counts their faults apart.
+
+Release 2.1's own change (the error counters saturate) uses 8 spares
+in each partition and 24 at the top. It changes the shapes of M1 to M7
+and V1 to V6 and leaves M8, M9, V7 and V8 and every base layer as they
+were, so 13 masks are new against the base. A chip that took the base's
+GDS takes the change's GDS, LEF (unchanged outline and pins), netlist,
+SPEF and Liberty views from the hand-off of 2.1. The change's timing at
+the top is open (``runs/eco-2.1.rst``).
 
 Hand-off views
 --------------

@@ -513,22 +513,25 @@ or under 320 flops.
      - flops per chain
      - source
    * - ``dematch``
-     - 5,923
+     - 5,983
      - ``DEMATCH_CHAINS`` = 19
-     - 311 to 312
-     - the partition's scan stitching at two lanes (6,061 flops in
-       chains of 319 at four lanes)
+     - 314 to 315
+     - the partition's scan stitching at two lanes in release 2.1, with
+       its 60 spare flops (5,923 in chains of 311 to 312 in release 2.0,
+       6,061 in chains of 319 at four lanes)
    * - ``palatka``
-     - 5,874
+     - 5,965
      - ``TOP_CHAINS`` = 19
-     - 309 to 310
-     - the top's scan stitching, the same as in release 1.1
+     - 313 to 314
+     - the top's scan stitching in release 2.1, with its 91 spare flops
+       (5,874 in chains of 309 to 310 in releases 1.1 and 2.0)
 
 The top's scan ports are therefore ``TOP_SCAN_PORTS`` = 19 + 4 x 19 = 95
 bits wide, 95 ``scan_in`` and 95 ``scan_out`` pins. The chain counts do
-not depend on the lane count. At two lanes a partition chain holds at
-most 312 flops, so 19 chains have room for 19 x 320 - 5,923 = 157 more
-registers before a partition needs a twentieth chain. Pins do not set
+not depend on the lane count. At two lanes, with the spare flops of
+release 2.1, a partition chain holds at most 315 flops, so 19 chains have
+room for 19 x 320 - 5,983 = 97 more registers before a partition needs a
+twentieth chain. Pins do not set
 that limit. The vertical channel's south mouth has about 219 usable M3
 tracks for its 155 pins, so at one track it can take eight more chains
 per partition (see "Pins").
@@ -620,9 +623,9 @@ scan flop (``request_line`` and ``ack``) instead. Their last stage
 holds a loaded bit only if that flop held loaded bits two shift cycles
 before the load ends, so neither flop may be among the last two of a
 chain as long as the load. Scan stitching does not place them by rule.
-In the partition's chains of release 2.0 they stand at positions 287
-and 52 of a 312-flop chain, and at the top at positions 223 and 99 of
-309-flop chains. All other flops are in chains. A scan simulation from
+In the partition's chains of release 2.1 they stand at positions 290
+and 49 of a 315-flop chain, and at the top at positions 222 and 110 of a
+313-flop chain. All other flops are in chains. A scan simulation from
 an all-unknown start checks this rule on each level's routed netlist
 (``make xscan-dematch xscan-palatka``), so a stitch that moved either
 flop to the end of a chain would fail there. A
@@ -926,8 +929,9 @@ chain's end, where its smallest cell would have to drive the scan port's
 wire.
 
 The spare counts come from this rule, on the base layouts of release
-2.1. The spares are 3.8% of a partition's 20,300 placed cells and 3.6%
-of the top's. They are above the plan's
+2.1. The 780 spare cells of a partition are 3.7% of its 20,886 placed
+logic cells (4.3% with their tie cells), and the top's 1,183 are 3.5% of
+its 33,861 (4.0%) (``make breakdown``). They are above the plan's
 estimate of 25 to 30 clusters in a partition and 50 at the top, because
 the packer's control registers spread over about 35 squares of 10 um,
 and because the top's band and channels are narrow strips, each of
@@ -1403,7 +1407,11 @@ because the smallest ``NAND2`` cannot drive the loads' wire. The blocked
 net replaces the point only at loads whose outputs reach nothing but the
 counter, which the script proves by tracing. ``frames_aborted`` needs two
 points, because its increment reaches the lowest bit and the carry terms
-by different gates.
+by different gates. Each cluster has one ``NOR4``, so the counters mapped
+last take theirs from clusters 16 to 25 um away. At the top a ``NOR4`` or
+``NAND4`` farther than 8 um from its counter drives its wire through the
+``BUFx4`` of its own cluster, because the smallest four-high stacks left
+0.52 ns edges on those wires at SS, over the 0.32 ns limit.
 
 .. list-table::
    :header-rows: 1
@@ -1419,23 +1427,25 @@ by different gates.
      - 7
    * - ``beats_dropped``
      - ``stray_beat``
-     - 7
+     - 9, two of them buffers
    * - ``frames_aborted``
      - ``QN`` of ``frame_dealt``, and the AND of ``new_frame``,
        ``frame_dealt`` and ``frame_open``
-     - 10
+     - 15, five of them buffers
 
 Each of the dealer's counters is a 16-bit ripple incrementer, so open
-enters ahead of a carry chain of 15 stages, and the open term from the
-smallest ``NOR4`` and ``NAND4`` takes about 400 ps from the clock edge at
-SS. In a partition the counter's increment reaches every bit directly,
-and the change keeps 207 ps of setup at the counter. At the top
-``beats_dropped`` and ``frames_aborted`` miss setup by 118 ps and 355 ps
-on the routed change, and no mapping of the mix that we tried met timing
-(``runs/eco-2.1.rst``). The miss stays open. It is a finding of the
-base: a metal-only fix of a long counter needs either a faster carry in
-the RTL or stronger spare gates beside the counter, and neither can be
-added once the change is mapped.
+enters ahead of a carry chain of about 480 ps at SS, and the open term
+from the smallest ``NOR4`` and ``NAND4`` takes about 400 ps from the
+clock edge. In a partition the counter's increment reaches every bit
+directly, and the change keeps 207 ps of setup at the counter. At the
+top the routed change misses setup at SS by 48.1 ps at
+``frames_aborted`` and 9.9 ps at ``beats_dropped`` in sign-off (run 51),
+against the +17 ps of this specification, and none of the five mappings
+of the mix that were tried met timing (``runs/eco-2.1.rst``). The miss
+stays open. It is a finding of the base: a metal-only fix of a long
+counter needs either a faster carry in the RTL or stronger spare gates
+beside the counter, and neither can be added once the change is
+mapped.
 
 Risks
 -----
@@ -1490,6 +1500,20 @@ Risks
        among those that keep the rate. Their lookups leave half the
        slot spare. One lane would need a 200-frame sustained run
        without a lost cycle
+   * - A metal-only fix of the dealer's counters
+     - The spares of release 2.1 are the kit's smallest cells, one
+       ``NOR4`` and one ``NAND4`` a cluster, and the dealer's 16-bit
+       counters are ripple incrementers. Release 2.1's saturation misses
+       setup at the top by 48.1 ps at best (run 51). A later base should
+       give the error counters a carry-lookahead or a registered "full"
+       flag in the RTL, and the clusters by the dealer stronger
+       four-input gates, before any change is mapped
+   * - Cell power of the block with spare cells
+     - Release 2.1's base draws 29.68 mW of cell power in the block
+       against the 29.30 mW target (28.28 mW in 2.0), the rise in the
+       partitions, whose trees now also clock their spare flops. A later
+       base should take the power back, for example with fewer spare
+       flops a partition, before any change is mapped
    * - Timing is signed off without crosstalk
      - Sign-off has no crosstalk analysis, and the layout's crosstalk
        repair has been off since release 1.1, because it served an edge

@@ -133,7 +133,8 @@ of the first and last partition, behind the top's muxes.
 
 A pattern therefore takes one shift cycle per flop of the longest chain,
 plus the two pause cycles and the capture cycle. With a partition's
-312-flop chain as the longest, that is 315 tester cycles or 1.575 us.
+315-flop chain as the longest (release 2.1, with the spare flops), that
+is 318 tester cycles or 1.590 us.
 
 The scan_en window
 ------------------
@@ -193,36 +194,36 @@ not inside one, and no lockup latch is needed. The layouts of release
      - ``scan_clk0``
      - top
      - 19
-     - 309 to 310
-     - 5,874
+     - 313 (1 chain) and 314 (18 chains)
+     - 5,965
      - 0 to 18
    * - 1
      - ``scan_clk1``
      - ``u_dematch0``
      - 19
-     - 311 (5 chains) and 312 (14 chains)
-     - 5,923
+     - 314 (2 chains) and 315 (17 chains)
+     - 5,983
      - 19 to 37
    * - 2
      - ``scan_clk2``
      - ``u_dematch1``
      - 19
-     - 311 (5 chains) and 312 (14 chains)
-     - 5,923
+     - 314 (2 chains) and 315 (17 chains)
+     - 5,983
      - 38 to 56
    * - 3
      - ``scan_clk3``
      - ``u_dematch2``
      - 19
-     - 311 (5 chains) and 312 (14 chains)
-     - 5,923
+     - 314 (2 chains) and 315 (17 chains)
+     - 5,983
      - 57 to 75
    * - 4
      - ``scan_clk4``
      - ``u_dematch3``
      - 19
-     - 311 (5 chains) and 312 (14 chains)
-     - 5,923
+     - 314 (2 chains) and 315 (17 chains)
+     - 5,983
      - 76 to 94
    * - all
      -
@@ -243,21 +244,21 @@ length, followed by its flops from ``scan_in`` to ``scan_out``:
 .. code-block:: text
 
    # level palatka, 19 chains, SI from the previous QN
-   chain scan_in[0] scan_out[0] 310
-     u_demap.g_slice\[10\].u_slice.magnitude_1\[0\]$_DFF_P_
+   chain scan_in[0] scan_out[0] 314
+     u_demap.g_slice\[8\].u_slice.magnitude_1\[4\]$_DFF_P_
      ...
 
 A chain's ``scan_in`` and ``scan_out`` bits need not have the same
-index. At the top, for example, ``scan_in[10]`` feeds the chain that ends
-at ``scan_out[18]``. In the partition's file the ports are the
+index. At the top, for example, ``scan_in[11]`` feeds the chain that ends
+at ``scan_out[12]`` (release 2.1). In the partition's file the ports are the
 partition's own, and bit ``i`` of ``u_dematch<k>`` is bit 19 + 19 x ``k``
 + ``i`` of the top's ports.
 
 Each flop's scan input takes the previous flop's QN, so a bit is inverted
 at every flop it passes. The stream at ``scan_out`` is the stream at
 ``scan_in`` delayed by the chain's length, and inverted when the length is
-odd. The partitions' 311-flop chains therefore invert and their
-312-flop chains do not.
+odd. In release 2.1 the partitions' 315-flop chains and the top's
+313-flop chain therefore invert, and the 314-flop chains do not.
 
 Checks in simulation
 --------------------
