@@ -171,6 +171,17 @@ band. The block's timing margins therefore include no coupling delay
 or noise. The nets most exposed are the top's long ones, which run
 along the band and the channels beside many others.
 
+The changed top of release 2.1 (the layout of sign-off runs 51 and 53)
+has 95 signal nets longer than 100 um of wire, with 11,052 um between
+them (M2 15%, M3 6%, M4 26%, M5 12%, M6 29%, M7 12%), and 7 clock nets
+with 906 um. Their slowest edge at SS is 212.0 ps, on ``net3775``,
+against the 320 ps limit, and every one keeps at least 108 ps of
+margin. No x1 cell drives one. Five x2 cells do, and four of them
+(``net5761``, ``net4324``, ``net4325``, ``net4326``) have edges above
+150 ps; those are the first to check in a crosstalk-aware timer
+(``make long-nets LONG_NET_SLEWS=1``). The figures below are those of
+release 2.0.
+
 The routed top of release 2.0 (commit ``c9d4f7b``, the layout of sign-off
 runs 42 and 46) has 167 signal nets longer than 100 um of wire, with
 19,921 um between them, and 15 clock nets with 2,051 um, 92% of it on

@@ -7,9 +7,9 @@ Their timing is at placement, with ideal clocks, estimated wires, the flow SDC,
 and hold at FF. The SRAMs and, at the top, the partitions rest on
 typical-only or abstract views, so every figure here is an estimate.
 
-Runs 12 to 14, 18, 19, 24 to 27, 29 to 36 and 40 to 46 went on to GDS. Runs 37 to 39 stopped
+Runs 12 to 14, 18, 19, 24 to 27, 29 to 36 and 40 to 53 went on to GDS. Runs 37 to 39 stopped
 after the ECO stage on router faults, with the flow's own timing. The slacks of runs 12,
-13, 19, 25 to 36 and 40 to 46 are those of the sign-off command, on extracted wires with propagated
+13, 19, 25 to 36 and 40 to 53 are those of the sign-off command, on extracted wires with propagated
 clocks, over every mode at SS and FF. Runs 14 and 18 give the flow's own
 final timing, with the flow SDC. The overflow of these runs is the global router's, and the
 DRC column counts the detailed router's markers.
@@ -540,6 +540,83 @@ given per run.
      - 0
      - 5,091
      - `release-2.0`_
+   * - 47
+     - dematch
+     - release 2.1 base, spares, commit ``73e905d``
+     - GDS, sign-off PASS
+     - +85.3
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 3,705
+     - `eco-2.1`_
+   * - 48
+     - palatka
+     - release 2.1 base, spares, commit ``73e905d``
+     - GDS, sign-off PASS
+     - +43.3
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 5,108
+     - `eco-2.1`_
+   * - 49
+     - dematch
+     - release 2.1 change (``dematch-eco``), commit ``18f3d75``
+     - metal-only change, sign-off PASS
+     - +85.2
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 3,705
+     - `eco-2.1`_
+   * - 50
+     - palatka
+     - release 2.1 change (``palatka-eco``), commit ``18f3d75``
+     - metal-only change, sign-off FAIL (setup, slew)
+     - -311.0
+     - -2,239
+     - +9.0
+     - 
+     - 0
+     - 5,108
+     - `eco-2.1`_
+   * - 51
+     - palatka
+     - release 2.1 change (``palatka-eco``), far spares buffered, commit ``bbce32d``
+     - metal-only change, sign-off FAIL (setup), open in pending
+     - -48.1
+     - -86.2
+     - +9.0
+     - 
+     - 0
+     - 5,108
+     - `eco-2.1`_
+   * - 52
+     - dematch
+     - release 2.1, ``make signoff`` from a clean clone of ``76ca78c``
+     - metal-only change, sign-off PASS
+     - +85.2
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 3,705
+     - `eco-2.1`_
+   * - 53
+     - palatka
+     - release 2.1, ``make signoff`` from a clean clone of ``76ca78c``
+     - metal-only change, sign-off OPEN (setup in pending)
+     - -48.1
+     - -86.2
+     - +9.0
+     - 
+     - 0
+     - 5,108
+     - `eco-2.1`_
 
 For the placed runs, WNS and TNS are those of ``core_clk`` and the hold column is the worst
 ``core_clk`` hold endpoint, a port register with zero input delay and an
@@ -563,3 +640,4 @@ fixes removed them from run 7 on.
 .. _area-power-1.1: area-power-1.1.rst
 .. _release-1.1: release-1.1.rst
 .. _release-2.0: release-2.0.rst
+.. _eco-2.1: eco-2.1.rst

@@ -10,155 +10,238 @@ order. The top level is `palatka`; the partition `dematch` is hardened once
 and placed four times (`u_dematch0` to `u_dematch3`). The DSP carries 32
 copies of the block.
 
-![Routed top level: the west band with the demapper and the four
-deinterleaver register files, the four partitions around the channel
-crossing, and the top's wiring in the band and the channels, release 2.0 (run 46)](runs/palatka-route-2.0.png)
+![Routed top level of release 2.1 after the metal-only change: the west
+band with the demapper and the four deinterleaver register files, the four
+partitions around the channel crossing, and the top's wiring in the band
+and the channels (run 53)](runs/palatka-route-2.1.png)
 
-**Release 2.0. Two bottom lanes and 28 SRAMs, both levels signed off.**
-Release 2.0 sets the sizing parameter `BOTTOM_LANES` to 2, the setting
-that comes nearest the requirements' size of the block (about 110,000
-placed instances and 28 SRAMs), with every unit as it was. The freeze of
-2.0 is commit `90752fe`, which set two lanes and froze the partition
-outline derived again for that netlist. The partition `dematch` and the
-top `palatka` give SIGNOFF PASS on commit `c9d4f7b` in one `make signoff`
-from a clean clone with the locked files beside it, so that the lock check
-applied (runs 45 and 46, [runs/release-2.0.rst](runs/release-2.0.rst)),
-with no pending row. The same layouts signed off before in runs 36 and 42. The commits
-after `c9d4f7b` change documents and let CI run the long-net check's bad
-inputs before the partition's views exist; none touches an input of the
-layout.
-Every timing and power figure rests on the typical-only SRAM views, and
-at the top on the partition's Liberty view, so it is an estimate.
+**Release 2.1. Spare cells in the base layers, and a metal-only change
+that makes the error counters saturate. The base signs off at both
+levels but misses the block's cell-power target by 0.38 mW; the change
+signs off in the partition and misses setup at the top by 48.1 ps.**
 
-Release 1.1 (four lanes, 36 SRAMs) is commit `5642f0e` (layouts of
-`1479abc`, runs 32 to 35), and release 1.0 is commit `cf9418e` (layouts
-of `9ac787c`, runs 28 to 31). Each stays buildable from its commit into an
-empty build folder, for example:
+Release 2.1 adds spare-cell clusters to the base layers of both levels
+of release 2.0 (RTL, outline, pins, channels and grid unchanged), and
+then makes one functional change by metal and vias alone on the base's
+routed databases: `DEAL_COUNT.frames_dropped`, `beats_dropped`,
+`frames_aborted` and the partition's `STATUS.frames_bad` hold at 0xFFFF
+until a core reset (interface reference, "Event counters").
 
-    git worktree add ../palatka-1.1 5642f0e
-    cd ../palatka-1.1 && ln -s <empty folder> build
+- The base is commit `73e905d`. Both levels give SIGNOFF PASS on it with
+  no pending row (runs 47 and 48). Its databases are the change's start.
+- The change is `eco/` (patches of the RTL, the bench and the design
+  files, unit benches of the two counters' units, the change's
+  description per level), `flow/spare_eco.tcl` and the sign-off
+  configurations `signoff/dematch-eco.toml` and `signoff/palatka-eco.toml`
+  with `[frozen]` against the base. Its last layout change is commit
+  `bbce32d`.
+- The release run is one `make signoff` from a clean clone of
+  `76ca78c` with the locked files beside it (runs 52 and 53,
+  [runs/eco-2.1.rst](runs/eco-2.1.rst)): it rebuilt the base byte for byte
+  (DEF, GDS and netlists of both levels, the same as the main build of
+  runs 49 to 51), applied the change, and judged it:
+  `SIGNOFF PASS dematch-eco`, and `SIGNOFF OPEN palatka-eco`, whose only
+  failing item is the top's setup at SS in func, -48.1 ps at the dealer's
+  `frames_aborted` counter, listed in `signoff/pending`. Its own checks
+  on the changed layouts passed, and every bad input failed as it should,
+  except flat timing, which fails on the same three counter paths; so
+  the command ends with an error after 143 minutes, and the long-net
+  listing that follows the own checks did not run there (it ran on the
+  same layouts in the main build).
+- The top's change is therefore not signed off. Five mappings of the
+  spares were tried; the best misses by 48.1 ps because the dealer's
+  counters are 16-bit ripple incrementers and the spares are the kit's
+  smallest gates (review row S8, specification "Risks").
+- The block's cell power is 29.68 mW against at most 29.30 mW, on the
+  base and the change alike (`make breakdown`). With 2.1's base (the
+  spare cells, their clocked flops, and the tree built again with at
+  most 100 um between its cells) each partition's cell power rose from
+  3.38 to 3.73 mW. The base is frozen under the change, so this stays
+  open for a later base.
+
+Every timing, power and IR figure rests on the typical-only SRAM views,
+and at the top on the partition's Liberty view, so it is an estimate.
+The figures below come from the layouts of commit `76ca78c` (runs 49,
+51, 52 and 53, and the own checks of its `make signoff`), and from
+`73e905d` for the base (runs 47 and 48). The commits after `76ca78c`
+change documents only.
+
+Earlier releases stay buildable from their commits into an empty build
+folder: release 2.0 is commit `c5f8291` (layouts of `c9d4f7b`, runs 45
+and 46), release 1.1 is `5642f0e` (layouts of `1479abc`, runs 32 to 35)
+and release 1.0 is `cf9418e`. For example:
+
+    git worktree add ../palatka-2.0 c5f8291
+    cd ../palatka-2.0 && ln -s <empty folder> build
     make signoff
 
 The limits of releases 1.0 and 1.1 stand in their own commits
-(`signoff/*.limits.toml`). The current limits carry the two-lane outline
+(`signoff/*.limits.toml`); the current limits carry the two-lane outline
 goals, so they do not apply to those releases.
 
-## Release 2.0 against 1.1
+## Release 2.1 against 2.0
 
-The 1.1 column comes from runs 32 and 33 on commit `1479abc` (the same
-figures again in the release runs 34 and 35), the 2.0 column from the
-release runs 45 and 46 on commit `c9d4f7b`. Own checks ran on each
-release's layouts in its `make signoff`.
+The 2.0 column comes from the release runs 45 and 46 on commit
+`c9d4f7b`, the base column from runs 47 and 48 on `73e905d`, and the
+change column from runs 49 and 51 (and the release runs 52 and 53, with
+the same figures) with the own checks of the release `make signoff`.
+Cells, placement, clock tree and chains are the same in both (sign-off
+`frozen`), so their figures, measured by the own checks on the changed
+layouts, stand for the base too; "not run on the base" marks a check
+that depends on the wiring and was run on the changed layouts only.
 
-| target (specification, release 2.0) | limit | 1.1 (four lanes) | 2.0 (two lanes) | run |
-|---|---|---|---|---|
-| bottom lanes and SRAMs in the block | 28 SRAMs | 4 lanes, 36 SRAMs | 2 lanes, 28 SRAMs (4 + 4 x 6, counted by the floorplan check) | `make checks-palatka` |
-| placed logic cells of the block (taps and fill apart) | about 110,000 | 118,739: 21,490 a partition, 32,779 at the top | 114,854: 20,297 a partition, 33,666 at the top | `make breakdown`, 45, 46 |
-| cell power of the block, functional workload at TT (sign-off power less macro power, four partitions and the top) | at most 29.30 mW | 29.30 mW (4 x 3.68 + 14.58) | 28.28 mW (4 x 3.38 + 14.76) | 32, 33 / 45, 46 |
-| core clock, setup WNS over every mode and corner | 1.0 GHz; at least +17 ps | `dematch` +89.8 ps, `palatka` +52.0 ps | `dematch` +60.7 ps, `palatka` +40.8 ps | 32, 33 / 45, 46 |
-| hold WNS in every mode, SS and FF | at least +1.8 ps | `dematch` +5.1 ps, `palatka` +9.2 ps | `dematch` +5.1 ps, `palatka` +8.8 ps | 32, 33 / 45, 46 |
-| flat timing across the hierarchy, worst setup / hold | +17 ps / +1.8 ps | +52.0 / +7.9 ps | +50.2 / +8.3 ps (six sessions, func, shift and capture at SS and FF) | `make flat-timing` |
-| static IR, functional workload, VDD / VSS | 0.4% partition, 2.0% top | `dematch` 0.184% / 0.136%, `palatka` 1.45% / 1.58% | `dematch` 0.201% / 0.191%, `palatka` 1.82% / 1.57% | 32, 33 / 45, 46 |
-| static IR, shift workload, VDD / VSS | same split | `dematch` 0.059% / 0.055%, `palatka` 0.266% / 0.292% | `dematch` 0.056% / 0.055%, `palatka` 0.531% / 0.252% | `make ir-shift-palatka` |
-| hold cells | under 8% of cell area | 3.54% (2,116 cells), 4.50% (2,862 cells) | 4.64% (2,673 cells), 4.83% (3,078 cells) | `make checks-dematch checks-palatka` |
-| SLVT share | at most 35% per level | 0% | 0% | `make checks-dematch checks-palatka` |
-| channels between partitions | at most 10 um | 9.696 to 9.864 um | 9.648 to 9.864 um | `make checks-palatka` |
-| outline | die about 1.5:1; at most 59,500 um2 (die) and 11,250 um2 (partition) in 2.0 | die 314.334 x 209.520 um, partition 127.224 x 99.900 um (12,710 um2) | die 294.030 x 196.560 um (1.496:1, 57,794 um2), partition 117.072 x 93.420 um (10,937 um2, 56.8% placed) | `goals`, `make checks-dematch` |
-| scan chains | at most 320 flops, balanced | 19 x 319 (`dematch`), 19 x 309 to 310 (`palatka`) | 19 x 311 to 312, 19 x 309 to 310; 95 chains shift through | `make scan` |
-| no scan-out unknown after one load | none | 0 unknown bits on all 95 chains | 0 | `make scan` |
-| staggered capture (finding E1) | equal to an aligned capture | 0 of 240,944 bits differ over eight loads; 0 of 60,236 with the routed delays at SS and at FF | 0 of 236,528 bits differ over eight loads; 0 of 59,132 with the routed delays at SS and at FF | `make scan`, `make scan-sdf` |
-| stuck-at coverage, SRAMs as unknowns | reported | `dematch` 92.02% (88.43% with the bypass unknown), `palatka` 92.08% (90.86%) | `dematch` 91.83% (88.68%), `palatka` 91.95% (90.77%) | `make fault-dematch fault-palatka` |
-| mutants, all modules and control logic | 85% and 70% | `dematch` 27 of 30 and 18 of 20, `palatka` 30 of 30 and 20 of 20 | `dematch` 27 of 30 and 18 of 20, `palatka` 30 of 30 and 20 of 20 | 45, 46 ([runs/bench-2-lanes.rst](runs/bench-2-lanes.rst)) |
-| sustained rate, frame latency | 4 symbols and 16 amplitudes per cycle; at most 400 cycles | 4.0 and 16.0; 167 cycles | 4.0 and 16.0; 183 cycles (partition alone 180) | `+test=workload`, 45, 46 |
-| power, functional workload at TT | | `dematch` 23.22 mW, `palatka` 119.99 mW with its partitions | `dematch` 18.66 mW, `palatka` 101.94 mW with its partitions (3.26 W for 32 copies) | 45, 46 |
-| cells after synthesis | | 17,392 and 26,719 | 15,979 and 26,719 | sign-off `size` |
+| target (specification) | limit | 2.0 | 2.1 base | 2.1 change | run |
+|---|---|---|---|---|---|
+| bottom lanes and SRAMs in the block | 28 SRAMs | 2 lanes, 28 SRAMs | 2 lanes, 28 SRAMs | the same | `make checks-palatka` |
+| spare cells | every placed logic cell within about 15 um of a cluster | none | 60 clusters and 780 spare cells (900 with ties) a partition, 91 and 1,183 (1,365) at the top; largest distance 13.48 and 13.46 um, 95th percentile 8.96 um | 8 used in a partition, 31 at the top | `make spares-dematch spares-palatka` |
+| placed logic cells of the block (taps and fill apart) | about 110,000 | 114,854: 20,297 a partition, 33,666 at the top | 117,405 with the spares and their ties, 112,440 without: 20,886 (19,986) a partition, 33,861 (32,496) at the top | the same (no cell added) | `make breakdown` |
+| cell power of the block, functional workload at TT | at most 29.30 mW | 28.28 mW (4 x 3.38 + 14.76) | **29.68 mW** (4 x 3.73 + 14.77), over the target | the same | `make breakdown` |
+| core clock, setup WNS over every mode and corner | 1.0 GHz; at least +17 ps | `dematch` +60.7 ps, `palatka` +40.8 ps | `dematch` +85.3 ps, `palatka` +43.3 ps | `dematch` +85.2 ps; `palatka` **-48.1 ps**, open | 45, 46 / 47, 48 / 49, 51 (52, 53) |
+| hold WNS in every mode, SS and FF | at least +1.8 ps | `dematch` +5.1 ps, `palatka` +8.8 ps | `dematch` +6.9 ps, `palatka` +9.0 ps | `dematch` +6.9 ps, `palatka` +9.0 ps | 45, 46 / 47, 48 / 49, 51 |
+| flat timing across the hierarchy, worst setup / hold | +17 ps / +1.8 ps | +50.2 / +8.3 ps | not run on the base | **-48.1** / +6.9 ps: func at SS fails on the same three counter paths; shift +136.0, capture +455.7 ps (six sessions) | `make flat-timing` |
+| static IR, functional workload, VDD / VSS | 0.4% partition, 2.0% top | `dematch` 0.201% / 0.191%, `palatka` 1.82% / 1.57% | `dematch` 0.197% / 0.233% (a partial run, `--only ir`), `palatka` within the split (run 48; its figure was not kept) | `dematch` 0.197% / 0.233%, `palatka` 1.856% / 1.471% | 45, 46 / 47, 48 / 49, 51 |
+| static IR, shift workload, VDD / VSS | same split | `dematch` 0.056% / 0.055%, `palatka` 0.531% / 0.252% | not run on the base | `dematch` 0.058% / 0.054%, `palatka` 0.538% / 0.246% | `make ir-shift-palatka` |
+| hold cells | under 8% of cell area | 4.64% (2,673 cells), 4.83% (3,078 cells) | 4.11% (2,353 cells), 3.65% (2,450 cells) | the same | `make checks-dematch checks-palatka` |
+| SLVT share | at most 35% per level | 0% | 0% | the same | `make checks-dematch checks-palatka` |
+| channels between partitions | at most 10 um | 9.648 to 9.864 um | the same as 2.0 | the same | `make checks-palatka` |
+| outline | die about 1.5:1; at most 59,500 um2 (die) and 11,250 um2 (partition) | die 294.030 x 196.560 um (57,794 um2), partition 117.072 x 93.420 um (10,937 um2) | the same as 2.0 | the same | `goals` |
+| scan chains | at most 320 flops, balanced | 19 x 311 to 312, 19 x 309 to 310 | 19 x 314 to 315 (`dematch`), 19 x 313 to 314 (`palatka`), spare flops among them | the same | `make scan` |
+| no scan-out unknown after one load | none | 0 | not run on the base | 0 unknown bits on all 95 chains | `make scan` |
+| staggered capture (finding E1) | equal to an aligned capture | 0 of 236,528 bits differ over eight loads; 0 of 59,132 with the routed delays at SS and at FF | not run on the base | 0 of 239,176 bits over eight loads; 0 of 59,794 with the routed delays at SS and at FF | `make scan`, `make scan-sdf` |
+| stuck-at coverage, SRAMs as unknowns, spares apart | reported | `dematch` 91.83% (88.68%), `palatka` 91.95% (90.77%) | not run on the base | `dematch` 91.90% (88.75%), `palatka` 92.48% (91.29%); spares' own faults 600 of 5,696 and 910 of 8,514 detected | `make fault-dematch fault-palatka` |
+| mutants, all modules and control logic | 85% and 70% | `dematch` 27 of 30 and 18 of 20, `palatka` 30 of 30 and 20 of 20 | passed (runs 47, 48) | `dematch` 27 of 30 and 18 of 20, `palatka` 30 of 30 and 20 of 20, with the change's unit benches (runs 49, 51) | sign-off `mutants` |
+| sustained rate, frame latency | 4 symbols and 16 amplitudes per cycle; at most 400 cycles | 4.0 and 16.0; 183 cycles | the same | the same | `+test=workload` |
+| power, functional workload at TT | | `dematch` 18.66 mW, `palatka` 101.94 mW with its partitions | `dematch` 19.01 mW, `palatka` 103.34 mW | the same | 45, 46 / 47, 48 / 49, 51 |
+| cells after synthesis | | 15,979 and 26,719 | 15,979 and 26,485 | 15,815 and 26,603 (the patched RTL, which sign-off synthesizes afresh) | sign-off `size` |
 
-The block's placed logic cells (114,854) lie 4.4% above the
-requirements' "about 110,000". The partition places 20,297 cells, 1,193
-fewer than at four lanes, and the top 33,666, with 216 more hold cells
-and repair than in 1.1 on the shorter die. Nothing was padded or cut to
-reach the figure. Taps and fill are counted apart.
+The change's masks: it alters the shapes of M1 to M6 and V1 to V5 in the
+partition and of M1 to M7 and V1 to V6 at the top, and keeps every base
+layer and M8, M9, V7 and V8 (`make eco-layers`, sign-off `frozen`). The
+die's GDS holds four partitions, so a chip takes 13 new masks for the
+change: M1 to M7 and V1 to V6. It rewires 33 nets in a partition and 121
+at the top (sign-off `frozen`, runs 49 and 51).
 
-What 2.0 changed, by cause (records in
-[runs/release-2.0.rst](runs/release-2.0.rst)):
+What 2.1 changed, by cause (records in
+[runs/eco-2.1.rst](runs/eco-2.1.rst)):
 
-- Two bottom lanes: six SRAMs a partition, and the lane rule now takes
-  the setting whose block comes nearest the requirements' size (findings
-  L1 and L2 in [doc/design_review.rst](doc/design_review.rst)).
-- The partition outline was derived again at 56% from the two-lane
-  netlist after the scan swap, and frozen; the die, pins, band, channels
-  and bump rows follow it.
-- The north partitions stand one M4 track lower than before, so that an
-  M6 track lies wholly inside their channel-side M5 pins. On the first
-  position the router's via reached past two pins into the partition's
-  obstruction, a short that rerouting did not mend.
-- The top's flow SDC bounds the resets to the partitions' reset pins by
-  exactly func's 1 ns. Its old bound had left that wire 1.3 ns more than
-  sign-off, which found it 83 ps late.
-- The floorplan check counts the block's SRAMs, the test-enable step of
-  the inferred clock gates removes a tie cell left without a load, the
-  fault simulator reports undetected faults by module, and `make
-  long-nets` lists the top's long nets for crosstalk.
+- Spare clusters of the general mix at a 10 um pitch over the control
+  units and 20 um elsewhere, every placed logic cell within 13.5 um of
+  one (specification, "Spare cells"; review rows S1 to S7).
+- Closing the top with the spares took three flow fixes: `ring_rst_n`
+  gets the functional late delay on `ring_clk` in the flow SDC, slew is
+  repaired with a 20% margin at global route and in the ECO stage, and
+  the tree builder keeps its cells at most 100 um apart.
+- The change is made by `flow/spare_eco.tcl`, which rewires spares only:
+  four `NOR4` and a `NAND4` form "not full" from the counter's `QN` pins,
+  which blocks the increment at its early points, and a far `NOR4` or
+  `NAND4` drives its wire through its cluster's `BUFx4`.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface reference, integration notes, constraint
-  notes, test protocol, hand-off and review table (`doc/`) at two lanes,
-  with the outline derived for two lanes and frozen, the review findings
-  of the change (L1, L2) and of one fresh review of the changed
-  specification (R1 to R10, all answered in the text).
-- Reference model, generated cases, RTL of both levels and the
-  self-checking testbench (locked, not edited), with coverage above 90%
-  and the mutant bars met at two lanes; every survivor has a test or a
-  stated reason ([runs/bench-2-lanes.rst](runs/bench-2-lanes.rst)).
-- Constraints for `func`, `shift` and `capture` at both levels, with a
-  reason above every exception, and the flow SDC's differences listed in
-  [doc/constraints.rst](doc/constraints.rst).
-- Both levels from RTL to GDS with an ECO stage on the routed database;
-  a clean clone rebuilds byte-identical DEF, GDS and netlists at 8
-  threads, with no router fault.
-- Release 2.0: SIGNOFF PASS at both levels in runs 45 and 46 of one `make
-  signoff` from a clean clone of `c9d4f7b` with the lock check applied,
-  and in runs 36 and 42 on the same layouts; every 2.0 target met or
-  stated.
-- The project's own checks on that layout, each seen to fail on a bad
-  input: scan shift, unknowns and staggered capture (also with the routed
-  delays), cells and floorplan with the block's SRAM count, shift IR, flat
-  timing, registers behind clock gates, random starts of the testbench,
-  reset release, stuck-at coverage by module, the cell breakdown, the
-  clock gates' test enables, the long nets, and the hand-off manifest.
-- `make handoff` builds each level's views with a manifest of checksums.
+- The base of release 2.1: spare clusters of the general mix in the base
+  layers of both levels, with their spread, mix, ties and the spare
+  flops' clocks measured on the routed layouts by `make spares-dematch
+  spares-palatka` (its bad input fails), the spare flops in the chains,
+  and the outline, pins, channels, grid and bump columns of 2.0. SIGNOFF
+  PASS at both levels on `73e905d` with no pending row (runs 47 and 48),
+  and the release run rebuilt those layouts byte for byte.
+- The change's function at both levels: the RTL, bench and design-file
+  patches in `eco/`, applied by make to a copy; the bench patch only
+  adds (`+test=saturate` reaches the bounds of `frames_dropped` and
+  `beats_dropped`, checks that they hold and clear on reset, and that
+  `frames_dealt` still wraps); unit benches of the dealer and the
+  register block drive one event a cycle into `frames_aborted` and
+  `frames_bad`, run in sign-off as extra benches, and all of these fail
+  on the 2.0 RTL (`make test-eco-bench`). Sign-off `bench`, `coverage`,
+  `mutants`, `equiv` (no undecided point), `rtl` and `frozen` pass at both
+  levels (runs 49 and 51).
+- The change in the partition: SIGNOFF PASS (runs 49 and 52), +206.7 ps
+  at the counter, 8 spares, no cell added, moved or removed.
+- The change's masks: 13, M1 to M7 and V1 to V6; M8, M9, V7 and V8 and
+  every base layer kept, checked by sign-off's `frozen` at the top.
+- The project's own checks on the changed layouts in the release run,
+  each seen to fail on its bad input: scan shift, unknowns after one load
+  and staggered capture (also with the routed delays at SS and FF), cells,
+  floorplan and spares, shift IR, registers behind clock gates, reset
+  release, random starts, stuck-at coverage with the spares apart, the
+  clock gates' test enables, the hand-off with its manifest, and the
+  breakdown. Flat timing passes in five of its six sessions and fails in
+  func at SS on the open counter paths.
+- Documents: the interface reference's event counters, the
+  specification's spare cells, metal-only change and risks, the
+  integration notes' spare cells, the test protocol's chains, the
+  hand-off's figures and the review's rows S1 to S8; the record
+  [runs/eco-2.1.rst](runs/eco-2.1.rst).
+- From release 2.0, unchanged: reference model, generated cases, RTL of
+  both levels and the locked testbench, constraints with a reason above
+  every exception, the flow from RTL to GDS with an ECO stage, and the
+  reproducible build.
 
 Open:
 
-- None of the targets of 2.0. The block's placed logic cells are stated
-  against about 110,000 as the target asks, 4.4% above it.
+- The top's change misses setup: -48.1 ps at SS in func at
+  `u_dealer.frames_aborted[15]` (also `[14]` -28.2 ps and
+  `beats_dropped[15]` -9.9 ps), against 0 in sign-off and +17 ps in the
+  specification (runs 51 and 53; flat timing the same). It stands in
+  `signoff/pending`, so `palatka-eco` reads SIGNOFF OPEN and release 2.1
+  is not signed off at the top. Five mappings of the spares were tried;
+  the dealer's 16-bit ripple counters and the kit's smallest four-input
+  spares bound it (review row S8, specification "Risks").
+- The own checks that read a sign-off run or the routed delays (scan,
+  capture, shift IR, flat timing, coverage, long nets, hand-off) were run
+  on the changed layouts only, not again on the base's layouts of
+  `73e905d`, whose cells, placement and clock tree the change keeps. The
+  base's own sign-off runs (47 and 48) passed IR at both levels, but only
+  the partition's figure was read again here (a partial run, `--only
+  ir`); a partial run of the top leaves out its partitions' power, so it
+  does not stand for the top's figure.
+- The block's cell power misses its target on the base of 2.1 and on the
+  change: 29.68 mW (4 x 3.73 + 14.77) against at most 29.30 mW, 0.38 mW
+  over (`make breakdown` on runs 49 and 51, whose sign-off power equals
+  the base's runs 47 and 48). In 2.0 it was 28.28 mW (4 x 3.38 +
+  14.76). The rise is in the partitions, whose sign-off power went from
+  18.66 to 19.01 mW: the spare cells draw 0.07 mW a partition of it, and
+  each partition's tree now also clocks its 60 spare flops and was built
+  with at most 100 um between its cells. The breakdown of 2.0 by class
+  was not kept, so the split of the rest was not measured. The base is frozen under the change, so this stays open
+  for a later base.
+- The block's placed logic cells are 117,405 with the spares and their
+  ties (6.7% above the requirements' "about 110,000") and 112,440
+  without them (2.2% above); nothing was padded or cut.
 
 Noticed and left alone:
 
+- The spare counts are above the plan's estimate (60 clusters a
+  partition against 25 to 30, 91 at the top against 50), because the
+  control registers spread over many 10 um squares and the top's band
+  and channels are narrow strips (specification, "Spare cells").
+- Each cluster has one `NOR4` and one `NAND4`. A counter needs four
+  `NOR4`, so a fix on three counters at once reaches 25 um for them.
+- The change's sign-off judges the synthesis of the patched RTL, whose
+  cell counts (15,815 and 26,603) differ from the base's synthesis
+  (15,979 and 26,485); the layout's cells are the base's.
 - The register files have typical views only, so every SRAM path and
   current is an estimate.
 - Timing is signed off without crosstalk, and the layout's crosstalk
-  repair has been off since 1.1. The top has 167 signal nets longer than 100 um (19,921 um of wire, on every layer from M2 to M7), the slowest edge 280.3 ps at SS on a 317 um net against the 320 ps limit; the
-  integration notes list them for a crosstalk-aware timer. No x1 cell
-  drives one, and each keeps at least 39.7 ps of slew margin, so no
-  length or slew guard was added (`make long-nets`,
-  [doc/integration.rst](doc/integration.rst)).
-- The top's VDD drop is 1.82% against the 2.0% share in the functional
-  workload (1.45% in 1.1). Its worst point lies in `u_dematch2` near x =
-  235 um, where the nearest VDD bump column is at 202 um, since the array
-  keeps its origin on the narrower die.
+  repair has been off since 1.1. The top's long nets are listed for a
+  crosstalk-aware timer (`make long-nets`,
+  [doc/integration.rst](doc/integration.rst)): in the changed top, 95
+  signal nets longer than 100 um with 11,052 um of wire on M2 to M7, the
+  slowest edge 212.0 ps at SS on `net3775` against the 320 ps limit, and
+  at least 108 ps of slew margin on each. No x1 cell drives one; five x2
+  cells do, four of them with edges above 150 ps. No length or slew
+  guard was added.
+- The top's VDD drop (1.856% in the change) lies near the 2.0% share,
+  with its worst point in `u_dematch3` near x = 235 um, where the nearest
+  VDD bump column is at 202 um.
 - The partition's shift budgets at its data ports do not close the 850 ps
   that the stagger leaves between groups (finding R3); the top's sign-off
-  and flat timing time those paths whole, and the worst is +50.2 ps.
+  and flat timing time those paths whole.
 - Stuck-at coverage comes from random patterns only, and no ATPG was
-  run. The largest groups of undetected faults are the packer (6,373 at
-  the partition, 5,280 of them untestable), cells added by layout, the
-  ring registers and the sequence store; the inferred clock gates'
-  enable logic holds 196 of the partition's 13,827, all in cells that
-  also feed data ([tests/fault/README.rst](tests/fault/README.rst)).
+  run. The spares' own faults are graded apart: most are on tied inputs
+  and open outputs, which no pattern can test.
 - The top's 5,237 flops with neither an enable nor a reset, most of them
   the demapper's free-running pipeline, are the largest share of the
   block's cell power; only a change of the RTL could gate them.
@@ -177,8 +260,14 @@ Verilator and KLayout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, RTL sign-off groups with coverage and mutants, unit and four-state checks, the partition through global placement with its scan checks, equivalence proof and floorplan check, the checks' bad inputs, and the early sign-off of both levels |
-| `make signoff` | both levels to GDS, the sign-off command on the partition and then on the top (`-j 8`), every own check with its bad input, the hand-off, the cell breakdown and the long nets |
+| `make ci` | the test command: model tests, RTL sign-off groups with coverage and mutants, release 2.1's patched copy with its bench in sign-off and its unit benches (which must fail on the 2.0 RTL), unit and four-state checks, the partition through global placement with its scan checks, equivalence proof and floorplan check, the checks' bad inputs, and the early sign-off of both levels |
+| `make signoff` | release 2.1: both levels' base to GDS, the metal-only change on them (`make eco`), the sign-off command on the changed partition and then on the changed top (`-j 8`), and `make eco-checks` |
+| `make signoff-base` | the base of 2.1: both levels to GDS, the sign-off command on each, and every own check on the base's layouts (`make own-checks`) |
+| `make eco` | the change: a patched copy of the repository (`build/eco/tree`), the synthesis of the patched RTL, `flow/spare_eco.tcl` on each level's routed base, the changed partition's views, GDS and pictures |
+| `make eco-checks` | the change's unit benches and bench against the 2.0 RTL, the changed masks, and every own check with its bad input, the hand-off, the breakdown and the long nets, on the changed layouts |
+| `make eco-units`, `make test-eco-bench` | the unit benches of the dealer and of the partition's register block on the patched RTL; and both, with the patched bench's saturation run, on the 2.0 RTL, where each must fail |
+| `make eco-layers` | the metal and via layers whose shapes the change alters, each a new mask (`scripts/changed_layers.py`) |
+| `make spares-dematch`, `make spares-palatka` | spare clusters on the routed layout: count, mix, ties, spare flops' clocks, and the largest and 95th-percentile distance from a placed logic cell to its nearest cluster |
 | `make breakdown` | cells, cell area and power of each routed level and of the block, by class (synthesized logic, clock tree and gates, port buffers, placement and global-route repair, hold cells, ECO, ties and taps), with the sign-off run's power |
 | `make final-dematch`, `make final-palatka` | a level from RTL to its routed database, DEF, netlist, GDS and picture, through the ECO stage (`flow/eco.tcl`) |
 | `make abstract` | the partition's LEF and Liberty views, one corner a session |
@@ -190,7 +279,7 @@ Verilator and KLayout.
 | `make long-nets LONG_NET_SLEWS=1` | the top's nets longer than 100 um, with wire per layer, driver, fanout, load slew at SS on the sign-off run's inputs and coupling capacitance |
 | `make bench-random-start`, `make reset-release`, `make reset-race` | the testbench from 16 random starts; the release edge of every reset synchronizer; the simulator fault behind finding C1 |
 | `make handoff`, `make handoff-check` | each level's views with a manifest of checksums ([doc/handoff.rst](doc/handoff.rst)) |
-| `make test-scan-bad`, `make test-checks`, `make test-ir-shift`, `make test-flat-timing`, `make test-clocked-registers`, `make test-fault`, `make test-bench-random-start`, `make test-reset-bad`, `make test-handoff-check`, `make test-breakdown`, `make test-clock-gate-test-enable`, `make test-check-block-srams`, `make test-long-nets` | each own check on its bad input, which must fail |
+| `make test-scan-bad`, `make test-checks` (with the spares' bad input), `make test-ir-shift`, `make test-flat-timing`, `make test-clocked-registers`, `make test-fault`, `make test-bench-random-start`, `make test-reset-bad`, `make test-handoff-check`, `make test-breakdown`, `make test-clock-gate-test-enable`, `make test-check-block-srams`, `make test-long-nets` | each own check on its bad input, which must fail |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench-sim`, `make units` | the testbench in the four-state simulator, the SRAM bypass and reset checks |
 
@@ -211,5 +300,6 @@ its inputs changes.
 | `constraints/` | SDC per level and mode |
 | `flow/` | one Tcl script per layout stage |
 | `tools/` | the make includes and scripts that name particular tools |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations (`<level>.toml` for the base, `<level>-eco.toml` for the change, `<level>-setup.toml` shared), the locked limits and the pending list |
+| `eco/` | release 2.1's change: patches of the RTL, the bench and the design files, unit benches, each level's description, and its make includes |
 | `runs/` | run table, run records and pictures |
