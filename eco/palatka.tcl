@@ -10,6 +10,11 @@ set counters {
   {u_dealer.frames_aborted {u_dealer.frame_dealt$_DFF_P_/QN low} {_29476_/Y high}}
 }
 
+# A 16-input compare ahead of these ripple incrementers missed setup at SS,
+# so bits 15 to 1 are registered in a spare flop a cycle ahead and only the
+# flag and bit 0 meet the increment.
+set saturation registered
+
 # Each cluster has one NOR4, so the counters taken last get NOR4 gates from
 # clusters 16 to 25 um away, whose smallest stacks left 0.52 ns edges on
 # those wires at SS, over the 0.32 ns limit. A gate farther than this from

@@ -142,6 +142,9 @@ proc use_spare {inst inputs output} {
     error "spare_eco: [$inst getName] has [llength $pins] inputs, [llength $inputs] given"
   }
   foreach iterm $pins net $inputs {
+    if {$net eq ""} {
+      continue
+    }
     set tie [$iterm getNet]
     $tie setDoNotTouch 0
     $iterm disconnect
@@ -255,6 +258,147 @@ proc saturate {counter args} {
   }
 }
 
+# The nearest spare flop whose D is still on its cluster's tie net. Only D
+# moves, and its clock, scan input and scan enable must keep their nets, so
+# that the clock tree and the chains stay those of the base.
+proc take_flop {point data} {
+  global taken changed_nets
+  lassign $point x y
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare\d+_flop$} [$inst getName]] || [dict exists $taken [$inst getName]]
+        || ![string match spare*_low* [[[$inst findITerm D] getNet] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2 - $x, ([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "spare_eco: no free spare flop left"
+  }
+  dict set taken [$best getName] [microns $best_distance]
+
+  set kept {}
+  foreach pin {CLK SI SE} {
+    lappend kept [[$best findITerm $pin] getNet]
+  }
+  set held [$best isDoNotTouch]
+  $best setDoNotTouch 0
+  set d [$best findITerm D]
+  set tie [$d getNet]
+  $tie setDoNotTouch 0
+  $d disconnect
+  $tie setDoNotTouch 1
+  $d connect $data
+  $best setDoNotTouch $held
+  foreach pin {CLK SI SE} net $kept {
+    if {[[$best findITerm $pin] getNet] ne $net} {
+      error "spare_eco: [$best getName]/$pin left its net [$net getName]"
+    }
+  }
+  dict set changed_nets [$tie getName] 1
+  dict set changed_nets [$data getName] 1
+  return $best
+}
+
+# Counters that stop at all ones through a registered flag. A spare flop
+# holds high = &count[15:1], from four NOR4 on the QN pins and a NAND4 and an
+# INV, and the increment is blocked when high and bit 0 are both set. That
+# equals count == 16'hffff in every state after a core reset, and leaves the
+# increment's early point one OAI22 (and an INV where the point reads high at
+# an event) behind bit 0, while the wide gate has a whole cycle into the flop.
+proc saturate_registered {items} {
+  global block report
+  set groups {{1 2 3} {4 5 6 7} {8 9 10 11} {12 13 14 15}}
+
+  # the flag flops and the joins, nearest the counters
+  set wide {}
+  foreach item $items {
+    set points [lassign $item counter]
+    set flops [counter_flops $counter]
+    set point [centre $flops]
+    set cone [fanin_cone $flops]
+    set tag [lindex [split $counter .] end]
+    set high [new_net eco_${tag}_high]
+    set flag [take_flop $point $high]
+    set flag_low [[$flag findITerm QN] getNet]
+    set bit0_low [[[lindex $flops 0] findITerm QN] getNet]
+    lappend wide [list $tag $flops $point $high $flag]
+
+    set index 0
+    foreach item $points {
+      lassign $item pin sense
+      lassign [split $pin /] name mterm
+      set early_net [[[$block findInst $name] findITerm $mterm] getNet]
+      set loads {}
+      set shared {}
+      foreach iterm [$early_net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![dict exists $cone [$inst getName]]} {
+          continue
+        }
+        if {[exclusive $inst $cone $flops]} {
+          lappend loads $iterm
+        } else {
+          lappend shared [$inst getName]
+        }
+      }
+      if {[llength $loads] == 0} {
+        error "spare_eco: $pin reaches no cell of $counter alone"
+      }
+
+      # OAI22 with one input tied low, !((bit0_low | flag_low) & event),
+      # taken by the loads, since the smallest stacks cannot drive a long wire
+      set near [centre [lmap iterm $loads {$iterm getInst}]]
+      set gated [new_net eco_${tag}_gated$index]
+      if {$sense eq "low"} {
+        set event [new_net eco_${tag}_event$index]
+        set join [free_spare oai22 $near]
+        use_spare [free_spare inv [inst_point $join]] [list $early_net] $event
+        use_spare $join [list $bit0_low $flag_low $event ""] $gated
+      } else {
+        set blocked [new_net eco_${tag}_blocked$index]
+        use_spare [free_spare oai22 $near] [list $bit0_low $flag_low $early_net ""] $blocked
+        use_spare [free_spare inv $near] [list $blocked] $gated
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $gated
+      }
+      lappend report [list $counter $pin [llength $loads] $shared]
+      incr index
+    }
+  }
+
+  # The wide gates, a group of bits at a time over all counters, so that
+  # each counter's low bits, which start its longest carry paths, take the
+  # nearest NOR4 and the least load on their QN pins.
+  set ones [dict create]
+  foreach group $groups index {0 1 2 3} {
+    foreach item $wide {
+      lassign $item tag flops point
+      set net [new_net eco_${tag}_ones$index]
+      set inputs [lmap bit $group {[[lindex $flops $bit] findITerm QN] getNet}]
+      if {[llength $inputs] < 4} {
+        lappend inputs ""
+      }
+      drive [free_spare nor4 $point] $inputs $net [$net getName] $point
+      dict lappend ones $tag $net
+    }
+  }
+  foreach item $wide {
+    lassign $item tag flops point high flag
+    set not_high [new_net eco_${tag}_not_high]
+    drive [free_spare nand4 $point] [dict get $ones $tag] $not_high eco_${tag}_not_high $point
+    use_spare [free_spare inv [inst_point $flag]] [list $not_high] $high
+  }
+}
+
 proc counter_slack {counter label} {
   set setup 1e9
   set hold 1e9
@@ -281,8 +425,12 @@ foreach item $counters {
   counter_slack [lindex $item 0] estimated
 }
 puts [format "spare_eco estimated: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-foreach item $counters {
-  saturate {*}$item
+if {[info exists saturation] && $saturation eq "registered"} {
+  saturate_registered $counters
+} else {
+  foreach item $counters {
+    saturate {*}$item
+  }
 }
 dict for {name flag} $changed_nets {
   set net [$block findNet $name]
