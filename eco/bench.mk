@@ -16,7 +16,7 @@ ECO_THREADS ?= 4
 eco_pass = if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(1) | tail -1)" = "BENCH PASS" ]; then \
 	    echo "$(1): BENCH PASS"; else tail -5 $(1); echo "$(1): no BENCH PASS"; false; fi
 
-# eco_fail LOG: a run on the 2.0 RTL must end in BENCH FAIL, with no pass
+# eco_fail LOG: a run on bad RTL must end in BENCH FAIL, with no pass
 eco_fail = if [ $$status -ne 0 ] && grep -qx 'BENCH FAIL' $(1) && ! grep -qx 'BENCH PASS' $(1); then \
 	    echo "$(1): fails as it must"; else tail -5 $(1); echo "$(1): did not fail"; false; fi
 
@@ -27,18 +27,23 @@ eco_unit_sources = $(if $(filter dealer_count,$(1)),$(2)/clock_gate.sv $(2)/deal
 
 ECO_UNITS = dealer_count regs_count
 
-# eco_unit_verilator NAME RTL_FOLDER BUILD_FOLDER
+# The patched RTL's runs also check the dealer's full flags from inside,
+# which the 2.0 RTL does not have.
+ECO_FLAG_DEFINE = +define+DEALER_COUNT_FLAGS
+
+# eco_unit_verilator NAME RTL_FOLDER BUILD_FOLDER [DEFINES]
 eco_unit_verilator = mkdir -p $(3) && $(VERILATOR) --binary --timing -j $(ECO_THREADS) --top-module $(1)_tb \
 	    --timescale 1ns/1ps -Wno-SPECIFYIGN --Mdir $(3)/obj -o ../$(1)_tb $(addprefix -v ,$(CELL_LIBRARIES)) \
-	    $(call eco_unit_sources,$(1),$(2)) > $(3)/build.log 2>&1 || { tail -20 $(3)/build.log; exit 1; }; \
+	    $(4) $(call eco_unit_sources,$(1),$(2)) > $(3)/build.log 2>&1 || { tail -20 $(3)/build.log; exit 1; }; \
 	    timeout 120 $(3)/$(1)_tb > $(3)/run.log 2>&1; status=$$?
 
 $(addprefix eco-unit-verilator-,$(ECO_UNITS)): eco-unit-verilator-%: $(ECO_STAMP)
-	@$(call eco_unit_verilator,$*,$(ECO_SOURCE)/rtl,$(ECO_BENCH_BUILD)/units/$*); $(call eco_pass,$(ECO_BENCH_BUILD)/units/$*/run.log)
+	@$(call eco_unit_verilator,$*,$(ECO_SOURCE)/rtl,$(ECO_BENCH_BUILD)/units/$*,$(ECO_FLAG_DEFINE)); \
+	    $(call eco_pass,$(ECO_BENCH_BUILD)/units/$*/run.log)
 
 $(addprefix eco-unit-sim-,$(ECO_UNITS)): eco-unit-sim-%: $(ECO_STAMP)
 	@mkdir -p $(ECO_BENCH_BUILD)/units/$*
-	@$(call run_sim,$*_tb,$(call eco_unit_sources,$*,$(ECO_SOURCE)/rtl),$(CELL_LIBRARIES),$(ECO_BENCH_BUILD)/units/$*/sim.log); \
+	@$(call run_sim,$*_tb,$(ECO_FLAG_DEFINE) $(call eco_unit_sources,$*,$(ECO_SOURCE)/rtl),$(CELL_LIBRARIES),$(ECO_BENCH_BUILD)/units/$*/sim.log); \
 	    status=$$?; $(call eco_pass,$(ECO_BENCH_BUILD)/units/$*/sim.log)
 
 eco-units-verilator: $(addprefix eco-unit-verilator-,$(ECO_UNITS))
@@ -83,6 +88,20 @@ $(addprefix test-eco-unit-,$(ECO_UNITS)): test-eco-unit-%: $(ECO_STAMP)
 test-eco-bench: $(ECO_BENCH_BUILD)/base-bench/palatka_tb $(addprefix test-eco-unit-,$(ECO_UNITS))
 	@$(call eco_top_runs,$<,+test=saturate,eco_fail)
 
+# Bad flags: each patch goes on its own copy of the patched RTL, where the
+# dealer's unit bench must fail.
+ECO_MUTANTS = $(basename $(notdir $(wildcard tests/cases/eco_flag/*.patch)))
+
+$(addprefix test-eco-mutant-,$(ECO_MUTANTS)): test-eco-mutant-%: $(ECO_STAMP) tests/cases/eco_flag/%.patch
+	@rm -rf $(ECO_BENCH_BUILD)/mutants/$* && mkdir -p $(ECO_BENCH_BUILD)/mutants/$*
+	@cp -r $(ECO_SOURCE)/rtl $(ECO_BENCH_BUILD)/mutants/$*/rtl
+	@patch -p1 -s --batch --forward --fuzz=0 -d $(ECO_BENCH_BUILD)/mutants/$* < tests/cases/eco_flag/$*.patch
+	@$(call eco_unit_verilator,dealer_count,$(ECO_BENCH_BUILD)/mutants/$*/rtl,$(ECO_BENCH_BUILD)/mutants/$*,$(ECO_FLAG_DEFINE)); \
+	    $(call eco_fail,$(ECO_BENCH_BUILD)/mutants/$*/run.log)
+
+test-eco-mutants: $(addprefix test-eco-mutant-,$(ECO_MUTANTS))
+	@test -n "$(ECO_MUTANTS)" || { echo "no patch in tests/cases/eco_flag"; false; }
+
 .PHONY: eco-units eco-units-verilator eco-units-sim eco-bench-verilator eco-bench-base test-eco-bench \
     $(addprefix eco-unit-verilator-,$(ECO_UNITS)) $(addprefix eco-unit-sim-,$(ECO_UNITS)) \
-    $(addprefix test-eco-unit-,$(ECO_UNITS))
+    $(addprefix test-eco-unit-,$(ECO_UNITS)) test-eco-mutants $(addprefix test-eco-mutant-,$(ECO_MUTANTS))

@@ -1,12 +1,12 @@
 `timescale 1ns / 1ps
 
-// Dealer's DEAL_COUNT fields at their 16-bit bound, one event a cycle
+// Dealer's DEAL_COUNT fields at and around their 16-bit bound
 module dealer_count_tb;
 
   localparam int COUNT_FULL = 65535;
-  localparam int PAST_FULL = 1000;
+  localparam int PAST_FULL = 64;
   localparam int FRAME_BEATS = 64;
-  localparam real WATCHDOG_NS = 1.0e6;
+  localparam real WATCHDOG_NS = 3.0e6;
 
   localparam int DEALT = 0;
   localparam int DROPPED = 1;
@@ -64,6 +64,7 @@ module dealer_count_tb;
   bit  valid_sent = 1'b0;
   bit  first_sent = 1'b0;
   int  cycle = 0;
+  string phase = "start";
 
   // reference model: raw event counts, and the frame that is open
   int  events [4] = '{0, 0, 0, 0};
@@ -77,7 +78,7 @@ module dealer_count_tb;
 
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 20) $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors <= 20) $display("ERROR cycle %0d, %s: %s", cycle, phase, message);
     if (errors >= 200) finish_run();
   endfunction
 
@@ -108,7 +109,6 @@ module dealer_count_tb;
     end
     frame_open = 1'b0;
     frame_beats = 0;
-    wrapped = 1'b0;
     last_dealt = '0;
   endfunction
 
@@ -196,6 +196,32 @@ module dealer_count_tb;
     if (deal_count !== 64'd0) fail($sformatf("deal_count reads %h after a core reset", deal_count));
   endtask
 
+  task automatic settle();
+    drive(1'b0, 1'b0, 3);
+  endtask
+
+  // COUNT events of the field's kind, one every SPACING cycles. Frames are
+  // dropped with every enable off, and abort the dealt frame before them
+  // with every enable on.
+  task automatic send(input int field, input int count, input int spacing);
+    repeat (count) begin
+      drive(1'b1, field != STRAY, 1);
+      drive(1'b0, 1'b0, spacing - 1);
+    end
+  endtask
+
+  // One event a cycle up to TARGET, then idle. The first frame after a
+  // reset aborts nothing, so frames_aborted takes a second pass.
+  task automatic count_to(input int field, input int target);
+    while (events[field] < target) begin
+      send(field, target - events[field], 1);
+      settle();
+    end
+    if (events[field] != target || deal_count[16 * field +: 16] !== 16'(target))
+      fail($sformatf("%s reads %h after %0d events, on the way to %h", FIELD_NAMES[field],
+                     deal_count[16 * field +: 16], events[field], target));
+  endtask
+
   // A saturating field must hold all ones from its 65,535th event through
   // every later one.
   function automatic void check_held(input int field);
@@ -209,6 +235,104 @@ module dealer_count_tb;
       fail($sformatf("%s reads %h past the bound", FIELD_NAMES[field], deal_count[16 * field +: 16]));
   endfunction
 
+  // From 0xfff0 across the bound, one event every SPACING cycles
+  task automatic cross_bound(input int field, input int spacing);
+    count_to(field, COUNT_FULL - 15);
+    send(field, 15 + PAST_FULL, spacing);
+    settle();
+    check_held(field);
+  endtask
+
+  // Core reset at exactly one clock edge, with events of the field's kind
+  // driven in the cycles around it. The reset clears the port register as
+  // well, so the event driven in the first cycle after it is counted at the
+  // second edge, by which time the flag has loaded the cleared count. The
+  // field must then read 1.
+  task automatic reset_edge(input int field);
+    drive(1'b1, field != STRAY, 1);
+    rst_n = 1'b0;
+    drive(1'b1, field != STRAY, 1);
+    rst_n = 1'b1;
+    if (field == ABORTED) send(field, 1, 1);
+    settle();
+    if (events[field] != 1 || deal_count[16 * field +: 16] !== 16'd1)
+      fail($sformatf("%s reads %h after one reset edge and %0d events", FIELD_NAMES[field],
+                     deal_count[16 * field +: 16], events[field]));
+  endtask
+
+  task automatic counter_cases(input int field);
+    enable = (field == ABORTED) ? 4'hf : 4'h0;
+    core_reset();
+
+    phase = {FIELD_NAMES[field], ", one event a cycle"};
+    cross_bound(field, 1);
+
+    phase = {FIELD_NAMES[field], ", reset edge while saturated"};
+    send(field, 4, 1);
+    reset_edge(field);
+
+    phase = {FIELD_NAMES[field], ", one event every other cycle"};
+    cross_bound(field, 2);
+    core_reset();
+
+    phase = {FIELD_NAMES[field], ", reset edge at fffe"};
+    count_to(field, COUNT_FULL - 1);
+    reset_edge(field);
+
+    phase = {FIELD_NAMES[field], ", reset edge at fffd"};
+    count_to(field, COUNT_FULL - 2);
+    reset_edge(field);
+
+    phase = {FIELD_NAMES[field], ", to the bound again"};
+    cross_bound(field, 1);
+    if (field == DROPPED && events[DEALT] != 0) fail("a frame was dealt with every enable off");
+    core_reset();
+  endtask
+
+`ifdef DEALER_COUNT_FLAGS
+  // Full flags inside the patched dealer. Once a core reset has acted, each
+  // flag's join with bit 0 must equal a compare with all ones, and the flag
+  // must hold bits 15 to 1 of the count a cycle earlier, reset or not.
+  wire [3:0]  count_high = {dut.frames_aborted_high, dut.beats_dropped_high, dut.frames_dropped_high, 1'b0};
+  wire [15:0] count_value [4];
+  logic [15:0] count_before [4];
+  bit  before_known = 1'b0;
+  int  stale_high [4] = '{0, 0, 0, 0};
+  int  early_high [4] = '{0, 0, 0, 0};
+
+  assign count_value[DEALT] = dut.frames_dealt;
+  assign count_value[DROPPED] = dut.frames_dropped;
+  assign count_value[STRAY] = dut.beats_dropped;
+  assign count_value[ABORTED] = dut.frames_aborted;
+
+  always @(negedge clk) begin
+    if (model_known && !finished) begin
+      for (int f = DROPPED; f <= ABORTED; f++) begin
+        checks++;
+        flag_join : assert ((count_high[f] && count_value[f][0]) === (count_value[f] == 16'hffff))
+          else fail($sformatf("%s_high is %b at %h", FIELD_NAMES[f], count_high[f], count_value[f]));
+        if (before_known)
+          flag_lag : assert (count_high[f] === &count_before[f][15:1])
+            else fail($sformatf("%s_high is %b a cycle after %h", FIELD_NAMES[f], count_high[f], count_before[f]));
+        if (count_high[f] === 1'b1 && count_value[f] == 16'h0000) stale_high[f]++;
+        if (count_high[f] === 1'b1 && count_value[f] == 16'hfffe) early_high[f]++;
+        count_before[f] = count_value[f];
+      end
+      before_known = 1'b1;
+    end
+  end
+
+  // The cases must have left each flag set over a count of 0 (a reset edge
+  // from the bound) and over 0xfffe (bit 0 keeps the count open).
+  function automatic void check_flag_states();
+    for (int f = DROPPED; f <= ABORTED; f++) begin
+      $display("%s_high: set at 0000 in %0d cycles, at fffe in %0d", FIELD_NAMES[f], stale_high[f],
+               early_high[f]);
+      if (stale_high[f] == 0 || early_high[f] == 0) fail($sformatf("%s_high missed a state", FIELD_NAMES[f]));
+    end
+  endfunction
+`endif
+
   initial begin
     fork
       begin
@@ -218,38 +342,18 @@ module dealer_count_tb;
       end
     join_none
 
-    // Every partition enabled, and a new frame each cycle. Each new frame
-    // is dealt and ends the dealt frame before it early, so frames_aborted
-    // and frames_dealt count once a cycle.
-    enable = 4'hf;
-    drive(1'b0, 1'b0, 4);
-    rst_n = 1'b1;
-    drive(1'b0, 1'b0, 3);
-    drive(1'b1, 1'b1, COUNT_FULL + 1 + PAST_FULL);
-    drive(1'b0, 1'b0, 3);
-    if (events[DEALT] != COUNT_FULL + 1 + PAST_FULL) fail($sformatf("%0d frames dealt", events[DEALT]));
-    check_held(ABORTED);
+    counter_cases(DROPPED);
+    counter_cases(STRAY);
+    counter_cases(ABORTED);
+
+    // frames_dealt counts every frame of the aborted runs and must wrap
+    phase = "frames_dealt";
     if (!wrapped) fail("frames_dealt never went from ffff to 0000");
-    if (deal_count[15:0] !== 16'(PAST_FULL))
-      fail($sformatf("frames_dealt reads %h past its wrap", deal_count[15:0]));
-    core_reset();
-
-    // enables off: each new frame is dropped
-    enable = 4'h0;
-    drive(1'b0, 1'b0, 2);
-    drive(1'b1, 1'b1, COUNT_FULL + PAST_FULL);
-    drive(1'b0, 1'b0, 3);
-    check_held(DROPPED);
-    if (events[DEALT] != 0) fail("a frame was dealt with every enable off");
-    core_reset();
-
-    // beats with no frame open are stray
-    drive(1'b1, 1'b0, COUNT_FULL + PAST_FULL);
-    drive(1'b0, 1'b0, 3);
-    check_held(STRAY);
-    core_reset();
 
     // each counts again from zero
+    phase = "after the last reset";
+    enable = 4'h0;
+    drive(1'b0, 1'b0, 2);
     drive(1'b1, 1'b0, 5);
     drive(1'b1, 1'b1, 3);
     drive(1'b0, 1'b0, 2);
@@ -259,6 +363,10 @@ module dealer_count_tb;
     drive(1'b0, 1'b0, 3);
     if (deal_count !== {16'd3, 16'd5, 16'd3, 16'd4})
       fail($sformatf("deal_count reads %h after the last reset", deal_count));
+
+`ifdef DEALER_COUNT_FLAGS
+    check_flag_states();
+`endif
     finish_run();
   end
 
