@@ -139,3 +139,6 @@ test-clock-gate-test-enable:
 
 .PHONY: FORCE lanes test-clock-gate-test-enable $(foreach level,$(LEVELS),synth-$(level) eq-$(level))
 FORCE:
+
+# Release 2.1's registered full flags against the combinational compare
+include tools/eqcheck/dealer_flag.mk
