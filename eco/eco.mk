@@ -111,7 +111,7 @@ eco-links: eco-tree
 eco-layers: $(foreach level,$(LEVELS),$(ECO_BUILD)/$(level)/layers.txt)
 
 eco-checks: eco-links
-	$(MAKE) -k eco-units test-eco-bench test-eco-mutants eco-layers
+	$(MAKE) -k eco-units test-eco-bench test-eco-mutants eco-flag-proof test-eco-flag-proof eco-layers
 	$(MAKE) -C $(ECO_TREE) -k $(ECO_KEEP) $(OWN_CHECKS)
 	$(MAKE) -C $(ECO_TREE) $(ECO_KEEP) long-nets LONG_NET_SLEWS=1
 

@@ -57,6 +57,7 @@ step signoff-dematch-eco-rtl signoff_step signoff/dematch-eco.toml build/signoff
 step signoff-palatka-eco-rtl signoff_step signoff/palatka-eco.toml build/signoff/ci-palatka-eco-rtl \
     --only lock,design,bench
 step eco-benches make eco-units test-eco-bench test-eco-mutants
+step eco-flag-proof make eco-flag-proof test-eco-flag-proof
 
 # own unit and four-state checks, and the testbench in the four-state simulator
 step units make units
