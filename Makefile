@@ -235,6 +235,59 @@ test-breakdown:
 	    --json $(BREAKDOWN_TEST)/bad.json > $(BREAKDOWN_TEST)/bad.log 2>&1; test $$? -eq 1
 	grep -F 'hold9 is in no stage' $(BREAKDOWN_TEST)/bad.log
 
+# Cell power of each level by kind of cell, the spare flops with their share
+# of the clock tree, from the level's sign-off run and the DEF it read. The
+# targets depend on sign-off's outputs only, so that they never start a
+# layout. POWER_CLASSES_BUILD may name another release's build folder, and
+# POWER_CLASSES_BEFORE a folder with that release's dematch.json and
+# palatka.json, to print the two side by side.
+POWER_CLASSES_BUILD ?= build
+POWER_CLASSES_OUT ?= build/power-classes
+POWER_CLASSES_BEFORE ?=
+power_classes_run = $(POWER_CLASSES_BUILD)/signoff/$(1)
+power_classes_lefs = $(KIT_LEFS) $(foreach cell,$(SRAM_CELLS),$(FLOW_HOME)/platforms/asap7/lef/$(cell).lef) \
+    $(if $(filter palatka,$(1)),$(POWER_CLASSES_BUILD)/dematch/views/dematch.lef)
+power_classes_liberty = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_TT_*.lib*) \
+    $(foreach cell,$(SRAM_CELLS),$(POWER_CLASSES_BUILD)/views/sram/$(cell).lib) \
+    $(if $(filter palatka,$(1)),$(POWER_CLASSES_BUILD)/dematch/views/dematch_tt.lib)
+
+$(POWER_CLASSES_OUT)/%.json: $(POWER_CLASSES_BUILD)/signoff/%/power/instances.tsv $(POWER_CLASSES_BUILD)/signoff/%/report.json \
+    scripts/power_classes.py scripts/cell_breakdown.py
+	@mkdir -p $(@D)
+	python3 scripts/power_classes.py --level $* --def $(call power_classes_run,$*)/layout/final.def \
+	    $(addprefix --lef ,$(call power_classes_lefs,$*)) \
+	    $(addprefix --liberty ,$(call power_classes_liberty,$*)) --spef $(call power_classes_run,$*)/parasitics/TT.spef \
+	    --power $(call power_classes_run,$*)/power/instances.tsv --report $(call power_classes_run,$*)/report.json \
+	    $(if $(filter palatka,$*),--partition $(POWER_CLASSES_OUT)/dematch.json) \
+	    --json $@ > $(@:.json=.txt) || { cat $(@:.json=.txt); false; }
+	cat $(@:.json=.txt)
+
+$(POWER_CLASSES_OUT)/palatka.json: $(POWER_CLASSES_OUT)/dematch.json
+
+power-classes: $(POWER_CLASSES_OUT)/dematch.json $(POWER_CLASSES_OUT)/palatka.json
+	python3 scripts/power_classes.py --block $^ \
+	    $(if $(POWER_CLASSES_BEFORE),--before $(POWER_CLASSES_BEFORE)/dematch.json $(POWER_CLASSES_BEFORE)/palatka.json) \
+	    | tee $(POWER_CLASSES_OUT)/block.txt
+
+# The small case's spare flop must take its share of the tree, and a
+# report whose power the classes do not add up to must fail.
+POWER_CLASSES_TEST ?= build/power-classes/test
+power_classes_case = python3 scripts/power_classes.py --level tiny --def tests/cases/power_classes/tiny.def \
+    --lef tests/cases/power_classes/cells.lef --liberty tests/cases/power_classes/cells.lib \
+    --spef tests/cases/power_classes/tiny.spef --power tests/cases/power_classes/power.tsv
+test-power-classes:
+	rm -rf $(POWER_CLASSES_TEST) && mkdir -p $(POWER_CLASSES_TEST)
+	$(power_classes_case) --report tests/cases/power_classes/report.json --json $(POWER_CLASSES_TEST)/good.json \
+	    > $(POWER_CLASSES_TEST)/good.txt
+	grep -E '^clock tree buffers and inverters +2 .* 2\.700 ' $(POWER_CLASSES_TEST)/good.txt
+	grep -E '^spare flops and their clock share +1 .* 0\.700 ' $(POWER_CLASSES_TEST)/good.txt
+	grep -F 'their share of the tree 0.600 mW by load capacitance (0.767 mW by load count)' $(POWER_CLASSES_TEST)/good.txt
+	$(power_classes_case) --report tests/cases/power_classes/report_total.json --json $(POWER_CLASSES_TEST)/bad.json \
+	    > $(POWER_CLASSES_TEST)/bad.log 2>&1; test $$? -eq 1
+	grep -F "classes add up to 4.582000 mW against sign-off's cell power 4.682000 mW" $(POWER_CLASSES_TEST)/bad.log
+
+.PHONY: power-classes test-power-classes
+
 # The project's own checks, each with its bad input, and the hand-off. They
 # run on past a failure, so that one miss hides no other, and the target
 # still fails.
@@ -242,7 +295,7 @@ OWN_CHECKS = units bench-random-start checks-dematch checks-palatka spares-demat
     scan scan-sdf ir-shift-palatka flat-timing clocked-registers fault-dematch fault-palatka reset-release \
     test-checks test-scan-bad test-ir-shift test-flat-timing test-clocked-registers test-fault \
     test-bench-random-start test-reset-bad test-breakdown test-clock-gate-test-enable test-check-block-srams test-long-nets \
-    handoff test-handoff-check breakdown
+    handoff test-handoff-check breakdown power-classes test-power-classes
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
