@@ -709,11 +709,73 @@ plan before work started. Row S8 came out of the change itself.
        take about 400 ps from the clock edge at SS to form it, against
        180 to 258 ps of base slack at the counters' D pins.
      - serious
-     - None in metal. The far ``NOR4`` and ``NAND4`` gates drive
-       their wires through their clusters' ``BUFx4``, which met the slew
-       limit and took the miss from 311 ps to 48.1 ps in sign-off; five
-       mappings were tried and none met timing. The top's change stays
-       open in ``signoff/pending``, and the specification's risks say
-       what a base-layer change would need.
-     - ``runs/eco-2.1.rst``, sign-off ``slack`` and ``electrical`` of
-       the top's change (runs 50 and 51)
+     - The wide gate is registered in a spare flop of the base (each
+       cluster has one, on the ungated core clock and already in a
+       chain), and the increment sees only the flag and bit 0 through
+       one ``OAI22``. The first reading of this row, that a metal-only
+       fix needed a faster carry in the RTL or stronger spares, was
+       wrong: five mappings kept the wide gate in the path, and the
+       best missed by 48.1 ps in sign-off (run 51).
+     - ``runs/eco-2.1.rst`` (attempts 1 to 6), sign-off ``slack`` and
+       ``electrical`` of the top's change (runs 51 and 57)
+
+The completion of release 2.1, which registers the wide gate (row S8),
+was reviewed in the same way against the requirements, the plan and the
+record of the five mappings. The invariant carries itself from cycle to
+cycle, since a count can only hold, add one or clear, and the clock gate
+only removes edges at which the count would change. The patched RTL
+holds the flag registers, so ``equiv`` compares next states alone and
+pairs each with its spare flop. The review found no serious fault and
+four minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The slack estimate assumed a one-gate join. The path now starts
+       at the counter's bit 0, whose ``QN`` switches 160 to 180 ps after
+       the clock and carries the incrementer's largest fan-out.
+     - minor
+     - The estimate is stated from bit 0 (about +90 to +140 ps), and
+       the script times the mapped change before routing.
+     - ``flow/spare_eco.tcl`` "mapped" and "routed" lines (+97.6 and
+       +109.9 ps at ``frames_aborted``), sign-off ``slack`` of the
+       top's change (run 57)
+   * - T2
+     - A unit bench that holds the reset for several cycles never sees
+       the flag at 1 with the count at 0, because the flag reloads from
+       the cleared count during the reset.
+     - minor
+     - The dealer's unit bench pulses the reset for exactly one edge
+       while saturated and sends an event right after it. The reset
+       also clears the dealer's input register, so no event reaches
+       the counter in the one cycle where the flag is stale, and the
+       bench adds white-box checks that ``high && count[0]`` equals a
+       compare with all ones after a reset and that each flag holds
+       bits 15 to 1 of the count a cycle earlier.
+     - ``make eco-units``, ``make test-eco-mutants`` (six flag mutants
+       caught, bit 0 dropped from the join among them)
+   * - T3
+     - The script's spare picker takes a spare only when every input is
+       tied and rewires every input, which for a flop would take
+       ``CLK``, ``SI`` and ``SE`` off the clock tree and the chain.
+     - minor
+     - A step of its own moves only the flop's D off its tie net and
+       stops if ``CLK``, ``SI`` or ``SE`` leave their nets.
+     - sign-off ``frozen`` (clock tree and placement kept), ``make
+       scan`` on the changed layout
+   * - T4
+     - After a scan load and a switch to the functional mode without a
+       core reset, a counter loaded as 0xFFFF with its flag at 0 wraps
+       once, which the combinational form would not do.
+     - minor
+     - Every core register needs the core reset after a scan load. The
+       integration notes say that the counters are valid after a core
+       reset.
+     - stated in ``doc/integration.rst``

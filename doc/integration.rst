@@ -466,12 +466,21 @@ unused one. The chain definitions in the hand-off list them in order.
 The stuck-at coverage counts their faults apart.
 
 Release 2.1's own change (the error counters saturate) uses 8 spares
-in each partition and 24 at the top. It changes the shapes of M1 to M7
+in each partition and 38 at the top, three of them spare flops that now
+hold the dealer counters' full flags. It changes the shapes of M1 to M7
 and V1 to V6 and leaves M8, M9, V7 and V8 and every base layer as they
 were, so 13 masks are new against the base. A chip that took the base's
 GDS takes the change's GDS, LEF (unchanged outline and pins), netlist,
-SPEF and Liberty views from the hand-off of 2.1. The change's timing at
-the top is open (``runs/eco-2.1.rst``).
+SPEF and Liberty views from the hand-off of 2.1.
+
+The error counters (``DEAL_COUNT`` and the partitions' ``frames_bad``)
+are valid after a core reset. At the top each counter stops at all ones
+through a flag register that holds bits 15 to 1 of the count a cycle
+earlier and has no reset. After a scan load and a switch to the
+functional mode without a core reset, a counter loaded as 0xFFFF with
+its flag at 0 can wrap once. Every core register needs the core reset
+after a scan load anyway, so the chip's test program must apply it
+before the counters are read.
 
 Hand-off views
 --------------

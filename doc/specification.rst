@@ -1381,7 +1381,9 @@ Release 2.1 makes the four error counters saturate: ``DEAL_COUNT``'s
 and ``STATUS.frames_bad`` in each partition. Each holds at 0xFFFF until a
 core reset, because an error counter that wraps under-reports (interface
 reference, "Event counters"). ``frames_dealt`` and ``frames_done`` keep
-wrapping. No register is added, so the chains stay as they are.
+wrapping. No cell is added, so the chains stay as they are. At the top
+three spare flops, already in the chains, now hold the counters' full
+flags.
 
 The change is made by metal alone on the routed base of 2.1. The base's
 RTL, bench and scripts stay as they signed off, and ``make`` rebuilds its
@@ -1396,22 +1398,38 @@ spare cells only. No cell is added, moved or removed, and sign-off's
 ``[frozen]`` check holds the base layers, placement, clock tree, pins,
 outline and ports against the base.
 
-The kit's scan flop has only ``QN``, so "all ones" is a NOR of the 16
-``QN`` pins. Four ``NOR4`` and a ``NAND4`` give "open" (not full). Open
-then blocks the increment at an early point of it, never at the late
-one: for ``frames_dropped`` the increment is ``new_frame && !deal``, and
-open joins ``new_frame`` before it meets ``deal``. A point that reads
-high at an event becomes ``INV(NAND2(point, open))``, and one that reads
-low (a ``QN``) becomes ``BUFx4(NAND2(INV(point), open))``, the buffer
-because the smallest ``NAND2`` cannot drive the loads' wire. The blocked
-net replaces the point only at loads whose outputs reach nothing but the
-counter, which the script proves by tracing. ``frames_aborted`` needs two
-points, because its increment reaches the lowest bit and the carry terms
-by different gates. Each cluster has one ``NOR4``, so the counters mapped
-last take theirs from clusters 16 to 25 um away. At the top a ``NOR4`` or
-``NAND4`` farther than 8 um from its counter drives its wire through the
-``BUFx4`` of its own cluster, because the smallest four-high stacks left
-0.52 ns edges on those wires at SS, over the 0.32 ns limit.
+The kit's scan flop has only ``QN``, so "all ones" is a NOR of the
+``QN`` pins, four ``NOR4`` and a ``NAND4``. That wide term then blocks
+the increment at an early point of it, never at the late one: for
+``frames_dropped`` the increment is ``new_frame && !deal``, and the block
+joins ``new_frame`` before it meets ``deal``. The blocked net replaces the
+point only at loads whose outputs reach nothing but the counter, which
+the script proves by tracing. ``frames_aborted`` needs two points,
+because its increment reaches the lowest bit and the carry terms by
+different gates.
+
+In a partition the wide term, "open", blocks the point directly: a
+point that reads low (a ``QN``) becomes ``BUFx4(NAND2(INV(point),
+open))``. The counter's increment reaches every bit there, and the
+change keeps 207 ps of setup at the counter.
+
+Each of the dealer's counters is a 16-bit ripple incrementer, so a wide
+term in front of it misses timing: it is ready about 400 ps after the
+clock, and the chain behind the early point takes about 480 ps at SS.
+At the top a spare flop therefore registers ``high = &count[15:1]``
+every core clock cycle, and the increment is blocked when ``high`` and
+bit 0 are both set. The count only holds, adds one or clears at a core
+reset, so after a core reset ``high && count[0]`` equals ``count ==
+16'hffff`` in every cycle, and the function at the ports is that of a
+compare. The join is one ``OAI22`` with one input tied low,
+``!((bit0_QN | flag_QN) & point)``, from the cluster nearest the point's
+loads, with an ``INV`` after it where the point reads high at an event
+and before it where it reads low. The flag's spare flop keeps its clock,
+scan input and scan enable, and its D takes the wide term through an
+``INV``. A ``NOR4`` or ``NAND4`` farther than 8 um from its counter
+drives its wire through the ``BUFx4`` of its own cluster, because the
+smallest four-high stacks left 0.52 ns edges on those wires at SS, over
+the 0.32 ns limit.
 
 .. list-table::
    :header-rows: 1
@@ -1424,28 +1442,19 @@ last take theirs from clusters 16 to 25 um away. At the top a ``NOR4`` or
      - 8
    * - ``frames_dropped``
      - ``new_frame``
-     - 7
+     - 11, a flop and two buffers among them
    * - ``beats_dropped``
      - ``stray_beat``
-     - 9, two of them buffers
+     - 11, a flop and two buffers among them
    * - ``frames_aborted``
      - ``QN`` of ``frame_dealt``, and the AND of ``new_frame``,
        ``frame_dealt`` and ``frame_open``
-     - 15, five of them buffers
+     - 16, a flop and five buffers among them
 
-Each of the dealer's counters is a 16-bit ripple incrementer, so open
-enters ahead of a carry chain of about 480 ps at SS, and the open term
-from the smallest ``NOR4`` and ``NAND4`` takes about 400 ps from the
-clock edge. In a partition the counter's increment reaches every bit
-directly, and the change keeps 207 ps of setup at the counter. At the
-top the routed change misses setup at SS by 48.1 ps at
-``frames_aborted`` and 9.9 ps at ``beats_dropped`` in sign-off (run 51),
-against the +17 ps of this specification, and none of the five mappings
-of the mix that were tried met timing (``runs/eco-2.1.rst``). The miss
-stays open. It is a finding of the base: a metal-only fix of a long
-counter needs either a faster carry in the RTL or stronger spare gates
-beside the counter, and neither can be added once the change is
-mapped.
+The routed change leaves +150.2, +162.2 and +109.9 ps of setup at SS at
+the three counters' D pins on the flow constraints, against -68.6 ps at
+``frames_aborted`` for the best mapping that kept the wide term in the
+path (``runs/eco-2.1.rst``, attempts 1 to 6).
 
 Risks
 -----
@@ -1503,11 +1512,11 @@ Risks
    * - A metal-only fix of the dealer's counters
      - The spares of release 2.1 are the kit's smallest cells, one
        ``NOR4`` and one ``NAND4`` a cluster, and the dealer's 16-bit
-       counters are ripple incrementers. Release 2.1's saturation misses
-       setup at the top by 48.1 ps at best (run 51). A later base should
-       give the error counters a carry-lookahead or a registered "full"
-       flag in the RTL, and the clusters by the dealer stronger
-       four-input gates, before any change is mapped
+       counters are ripple incrementers. A wide term in front of the
+       increment missed setup by 48.1 ps at best (run 51), so the term
+       is registered in a cluster's spare flop, which takes it off the
+       increment's path. A later base could still give the error
+       counters a registered full flag in the RTL from the start
    * - Cell power of the block with spare cells
      - Release 2.1's base draws 29.68 mW of cell power in the block
        against the 29.30 mW target (28.28 mW in 2.0), the rise in the
