@@ -717,7 +717,7 @@ plan before work started. Row S8 came out of the change itself.
        wrong: five mappings kept the wide gate in the path, and the
        best missed by 48.1 ps in sign-off (run 51).
      - ``runs/eco-2.1.rst`` (attempts 1 to 6), sign-off ``slack`` and
-       ``electrical`` of the top's change (runs 51 and 57)
+       ``electrical`` of the top's change (runs 51, 56 and 58)
 
 The completion of release 2.1, which registers the wide gate (row S8),
 was reviewed in the same way against the requirements, the plan and the
@@ -746,7 +746,7 @@ four minor ones.
        the script times the mapped change before routing.
      - ``flow/spare_eco.tcl`` "mapped" and "routed" lines (+97.6 and
        +109.9 ps at ``frames_aborted``), sign-off ``slack`` of the
-       top's change (run 57)
+       top's change (runs 56 and 58)
    * - T2
      - A unit bench that holds the reset for several cycles never sees
        the flag at 1 with the count at 0, because the flag reloads from

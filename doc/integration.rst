@@ -140,10 +140,9 @@ cycle outside it, measured from the clock edge at the pin.
      - 2.5 ns
 
 With these budgets the worst setup slack of the routed block at SS is
-+127.9 ps in shift and +442.4 ps in capture (sign-off run 51). In func it
-is -48.1 ps, inside the block at the dealer's error counters, where
-release 2.1's metal-only change misses (release 2.0's worst over every
-mode was +40.8 ps, in shift).
++43.3 ps in func, +128.7 ps in shift and +442.9 ps in capture, with
+release 2.1's change (sign-off runs 56 and 58; release 2.0's worst over
+every mode was +40.8 ps, in shift).
 
 No interface has backpressure. The FEC decoder must take an LLR beat
 in each cycle where ``llr_valid`` is 1, and the framer a word in each

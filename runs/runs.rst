@@ -617,6 +617,61 @@ given per run.
      - 0
      - 5,108
      - `eco-2.1`_
+   * - 54
+     - dematch
+     - release 2.1 base (``73e905d``) rebuilt byte for byte at ``55ea63f``, own checks on the base
+     - GDS, sign-off PASS
+     - +85.3
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 3,705
+     - `eco-2.1`_
+   * - 55
+     - palatka
+     - release 2.1 base (``73e905d``) rebuilt byte for byte at ``55ea63f``, own checks on the base
+     - GDS, sign-off PASS
+     - +43.3
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 5,108
+     - `eco-2.1`_
+   * - 56
+     - palatka
+     - release 2.1 change (``palatka-eco``), registered flags, commit ``213022c``
+     - metal-only change, sign-off FAIL (``levels`` only: the partition's run predates the dealer's patch)
+     - +43.3
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 5,108
+     - `eco-2.1`_
+   * - 57
+     - dematch
+     - release 2.1, ``make signoff`` from a clean clone of ``51878d7``
+     - metal-only change, sign-off PASS
+     - +85.2
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 3,705
+     - `eco-2.1`_
+   * - 58
+     - palatka
+     - release 2.1, ``make signoff`` from a clean clone of ``51878d7``
+     - metal-only change, registered flags, sign-off PASS
+     - +43.3
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 5,108
+     - `eco-2.1`_
 
 For the placed runs, WNS and TNS are those of ``core_clk`` and the hold column is the worst
 ``core_clk`` hold endpoint, a port register with zero input delay and an

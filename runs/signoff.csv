@@ -59,7 +59,7 @@ palatka-eco,hold_slack_ns,0.008968
 palatka-eco,max_delays_ns,3.5
 palatka-eco,period_ns,1
 palatka-eco,power_mw,103.342
-palatka-eco,setup_slack_ns,-0.048127
-palatka-eco,synth_cells,26603
-palatka-eco,timed_endpoints,44019
-palatka-eco,wire_length_um,287453
+palatka-eco,setup_slack_ns,0.043345
+palatka-eco,synth_cells,26504
+palatka-eco,timed_endpoints,44028
+palatka-eco,wire_length_um,287424
