@@ -15,8 +15,8 @@ ring and the resets are described in the integration notes
 
 Every figure on this page is in the table under "Figures", with the run it
 comes from. They are those of release 2.1's changed layouts (the
-metal-only change on the base of commit ``73e905d``), judged in runs 49
-and 51 and again in the release runs 52 and 53 of commit ``76ca78c``.
+metal-only change on the base of commit ``73e905d``), judged in the
+release runs 57 and 58 of commit ``51878d7``.
 They are refreshed in that table alone when the layout changes. Release
 2.0's figures (runs 36 and 42) are kept in ``runs/release-2.0.rst``. Release 1.1's
 figures (runs 32 and 33 at ``1479abc``) are kept in
@@ -326,28 +326,28 @@ own chains, with no fault inside them.
      - ``palatka``
    * - stuck-at faults, uncollapsed, spare cells apart
      - 167,974 (and 5,696 on spares)
-     - 263,804 (and 8,514 on spares)
+     - 263,880 (and 8,438 on spares)
    * - fault coverage, SRAM bypass as built
      - 91.90%
-     - 92.48%
+     - 92.49%
    * - fault coverage, bypass read data unknown
      - 88.75%
-     - 91.29%
+     - 91.30%
    * - test coverage, untestable classes left out
      - 98.39%
-     - 97.70%
+     - 97.71%
    * - spare cells' own faults detected
      - 600 of 5,696
-     - 910 of 8,514
+     - 880 of 8,438
 
-These are the figures of release 2.1, on the changed layouts of runs 49
-and 51. The spare cells' faults are graded apart: most lie on tied inputs
+These are the figures of release 2.1, on the changed layouts of runs 57
+and 58. The spare cells' faults are graded apart: most lie on tied inputs
 and open outputs, which no pattern can reach, and the spares that the
 change uses count as logic.
 Each run's report (``build/fault/<level>/report.txt``) now lists the
 undetected faults by class and by module. Most of them are untestable by
-structure (11,138 of the partition's 13,609 and 14,190 of the top's
-19,847, spares apart), and the largest class is that of redundant pins on complex
+structure (11,138 of the partition's 13,609 and 14,204 of the top's
+19,829, spares apart), and the largest class is that of redundant pins on complex
 cells. The largest groups by module are these.
 
 .. list-table::
@@ -410,10 +410,9 @@ Figures
 -------
 
 Release 2.1's views come from the changed layouts of the metal-only
-change (``make eco``), judged by runs 49 (partition, SIGNOFF PASS) and 51
-(top, setup open) in ``runs/runs.rst``, and by the release runs 52 and
-53 of commit ``76ca78c`` on the same DEF and GDS byte for byte (record in
-``runs/eco-2.1.rst``). ``make eco-checks`` builds the hand-off of the
+change (``make eco``), judged by the release runs 57 (partition) and 58
+(top) of commit ``51878d7``, both SIGNOFF PASS, in ``runs/runs.rst``
+(record in ``runs/eco-2.1.rst``). ``make eco-checks`` builds the hand-off of the
 changed layouts with its manifest. The shift figures come from ``make
 ir-shift-palatka`` on the same layouts. Figures marked "estimate" rest on
 the SRAMs' typical-only views.
@@ -430,7 +429,7 @@ the SRAMs' typical-only views.
      - 117.072 x 93.420 (10,937 um2)
      - 294.030 x 196.560 (57,794 um2)
      - 11,250 and 59,500 um2
-     - runs 49, 51
+     - runs 57, 58
    * - placement pitch in the chip (um)
      -
      - 300 x 200, channels 6.0 and 3.4
@@ -443,29 +442,29 @@ the SRAMs' typical-only views.
      - from the pitch
    * - setup WNS at SS, func / shift / capture (ps)
      - +85.2 / +1,544.5 / +1,238.0
-     - -48.1 / +127.9 / +442.4 (func open at the dealer's counters)
+     - +43.3 / +128.7 / +442.9
      - 0
-     - runs 49, 51 (estimate)
+     - runs 57, 58 (estimate)
    * - hold WNS at FF, every mode (ps)
      - +6.9
      - +9.0
      - 0
-     - runs 49, 51 (estimate)
+     - runs 57, 58 (estimate)
    * - flat timing of the top with its partitions, worst setup / hold (ps)
      -
-     - -48.1 / +6.9 (func at SS open at the dealer's counters)
+     - +43.3 / +6.9
      - 0
-     - ``make flat-timing`` on runs 49, 51 (estimate)
+     - ``make flat-timing`` on runs 57, 58 (estimate)
    * - mean ``core_clk`` arrival at the port registers, SS / TT / FF (ps)
      -
-     - 485.3 / 348.4 / 270.0
+     - 485.4 / 348.5 / 270.0
      -
-     - run 51
+     - run 58
    * - functional power at TT (mW)
      - 19.01
      - 103.34 with the four partitions, 3.31 W for 32 copies
      -
-     - runs 49, 51 (estimate)
+     - runs 57, 58 (estimate)
    * - shift power (mW)
      - 7.32
      - 39.6 with the four partitions, 1.27 W for 32 copies
@@ -475,7 +474,7 @@ the SRAMs' typical-only views.
      - 0.197% / 0.233%
      - 1.856% / 1.471%
      - 0.4% and 2.0%
-     - runs 49, 51 (estimate)
+     - runs 57, 58 (estimate)
    * - shift IR, VDD / VSS
      - 0.058% / 0.054%
      - 0.538% / 0.246%
@@ -489,10 +488,8 @@ Known limits
   in the hand-off, and every timing, power and IR figure, is therefore an
   estimate for the paths and currents through them. The timing carries a
   10% derate on the macros instead.
-- Release 2.1's change at the top misses setup at SS in func by 48.1 ps
-  at the dealer's error counters, which ``signoff/pending`` lists; the
-  top's views carry that path as it is. The partition signs off with no
-  pending row. The capture SDC has no cut at
+- Both levels of release 2.1's change sign off with no pending row. The
+  capture SDC has no cut at
   the scan clock muxes, where OpenSTA infers no gating check, and the
   flow SDC's cut there rests on the tester rule that ``scan_en`` moves
   only while every scan clock is low, which the scan testbench asserts

@@ -81,11 +81,11 @@ to the chip.
 
 At two lanes the SRAMs take 70 mW at full access: 14.5 mW in each
 partition and 3.0 mW in each deinterleaver file. In the functional
-workload at TT a copy draws 103.34 mW in all (sign-off run 51 of release
+workload at TT a copy draws 103.34 mW in all (sign-off run 58 of release
 2.1; 101.94 mW in release 2.0, 119.99 mW at four lanes in release 1.1).
 Its static IR drop from bump to cell in that workload is at most 1.856%
-on VDD and 1.471% on VSS from bump to partition pin (run 51), plus at
-most 0.23% inside a partition (run 49),
+on VDD and 1.471% on VSS from bump to partition pin (run 58), plus at
+most 0.23% inside a partition (run 57),
 against the 2.4% that the budget leaves at the measured power. These figures rest on typical-only SRAM views, so they
 are estimates. In shift the SRAMs take a tenth of their figure, but all
 flops toggle at 200 MHz, so shift power must be checked separately
