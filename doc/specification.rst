@@ -1519,10 +1519,14 @@ Risks
        counters a registered full flag in the RTL from the start
    * - Cell power of the block with spare cells
      - Release 2.1's base draws 29.68 mW of cell power in the block
-       against the 29.30 mW target (28.28 mW in 2.0), the rise in the
-       partitions, whose trees now also clock their spare flops. A later
-       base should take the power back, for example with fewer spare
-       flops a partition, before any change is mapped
+       against the 29.30 mW target (28.28 mW in 2.0), a miss of 2.1. Each
+       partition rose by 0.35 mW: 0.16 mW is the spare flops' clock with
+       their share of the tree, and 0.18 mW a deeper tree built over the
+       clusters (``runs/cell-power-2.1.rst``). A later base should hold
+       groups of about ten spare flops behind a clock gate whose enable
+       is tied off, turned on by metal where a change uses a flop (0.23
+       to 0.66 mW by estimate), and try it on a partition's layout with
+       the tree's depth reported before the base is built on it
    * - Timing is signed off without crosstalk
      - Sign-off has no crosstalk analysis, and the layout's crosstalk
        repair has been off since release 1.1, because it served an edge
