@@ -260,6 +260,15 @@ at every flop it passes. The stream at ``scan_out`` is the stream at
 odd. In release 2.1 the partitions' 315-flop chains and the top's
 313-flop chain therefore invert, and the 314-flop chains do not.
 
+The spare flops lie in the chains like any other flop. Release 2.1's
+change gives three of the top's spare flops a function (the dealer
+counters' full flags, ``spare07_flop``, ``spare08_flop`` and
+``spare09_flop``): their D now takes logic instead of a tie, and they
+capture like any functional flop, so a pattern's expected response
+covers them. The chains and their order are unchanged. After a scan load
+the core reset must be applied before the error counters are read,
+because a loaded counter and its flag need not agree.
+
 Checks in simulation
 --------------------
 

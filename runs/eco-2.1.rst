@@ -366,6 +366,13 @@ before routing:
      - +19.0 / -35.6 / -87.7 ps mapped, -4.0 / -52.2 / -63.2 ps routed:
        no better at the worst counter and worse at the others, so not
        kept
+   * - 6
+     - a spare flop registers bits 15 to 1, and one ``OAI22`` by the
+       loads joins the flag and bit 0 (``213022c``, section "Sixth
+       mapping")
+     - +147.3 / +157.3 / +97.6 ps mapped, +150.2 / +162.2 / +109.9 ps
+       routed; sign-off +43.3 ps over the top, the base's own worst path
+       (runs 56 and 58)
 
 Attempt 4 was routed in full (run 51), so that the function,
 equivalence, frozen layers and masks could be signed off, and it missed
@@ -458,20 +465,6 @@ against -68.6 ps for attempt 4 at the same endpoint. The flag flops'
 own paths have +422.4 ps at worst (``spare08_flop``, through two
 ``BUFx4``). The join adds 48.7 + 32.0 ps at ``frames_dropped``, whose
 ``new_frame`` arrives later than bit 0.
-
-.. list-table::
-   :header-rows: 1
-
-   * - attempt
-     - mapping
-     - slack at SS, flow SDC (``frames_dropped``, ``beats_dropped``,
-       ``frames_aborted``)
-   * - 6
-     - a spare flop registers bits 15 to 1; the increment's early point
-       is joined with bit 0 and the flag in one ``OAI22`` by its loads
-       (``213022c``)
-     - +147.3 / +157.3 / +97.6 ps mapped, +150.2 / +162.2 / +109.9 ps
-       routed
 
 ``make eco-layers`` finds the same masks as attempt 4: M1 to M7 and V1
 to V6 changed at the top, M8, M9, V7 and V8 unchanged (shapes changed on
