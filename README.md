@@ -241,6 +241,13 @@ Noticed and left alone:
 - After a scan load without a core reset, a counter loaded as 0xFFFF
   with its flag at 0 wraps once (review row T4); the integration notes
   say that the counters are valid after a core reset.
+- On the 2.0 RTL the dealer's unit bench stops at its 200-error limit in
+  the first counter's first case, so that run shows only
+  `frames_dropped` wrapping, not the other two.
+- The flag proof reads the registered dealer after it is split into
+  gate cells by the open synthesis tool, with the one unknown value of
+  that netlist (the default arm of `beat_index`'s case, which the hold
+  multiplexer never passes) tied to 0; the proof trusts that split.
 - A main-build sign-off of the top's change (run 56) failed only
   `levels`, because the partition's run of the first mapping predated
   the dealer's patch; the release run signs the partition off first.
