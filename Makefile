@@ -23,6 +23,7 @@ SRAM_VIEWS = $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEW_DIR)/$(cell).lib)
 include tools/tools.mk
 include tools/layout.mk
 include tests/units.mk
+include tests/counts.mk
 include tests/reset.mk
 include tests/scan.mk
 include tests/checks.mk
@@ -291,7 +292,7 @@ test-power-classes:
 # The project's own checks, each with its bad input, and the hand-off. They
 # run on past a failure, so that one miss hides no other, and the target
 # still fails.
-OWN_CHECKS = units bench-random-start checks-dematch checks-palatka spares-dematch spares-palatka \
+OWN_CHECKS = units count-units test-count-mutants bench-random-start checks-dematch checks-palatka spares-dematch spares-palatka \
     scan scan-sdf ir-shift-palatka flat-timing clocked-registers fault-dematch fault-palatka reset-release \
     test-checks test-scan-bad test-ir-shift test-flat-timing test-clocked-registers test-fault \
     test-bench-random-start test-reset-bad test-breakdown test-clock-gate-test-enable test-check-block-srams test-long-nets \
@@ -301,23 +302,15 @@ own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
 	$(MAKE) long-nets LONG_NET_SLEWS=1
 
-# Sign-off of the base from the committed files: both levels to GDS, the
-# sign-off command on the partition and then on the top, whose levels check
-# and power read the partition's run, then the own checks. One whole
-# sign-off runs at a time.
+# Sign-off from the committed files: both levels to GDS, the sign-off
+# command on the partition and then on the top, whose levels check and power
+# read the partition's run, then the own checks. One whole sign-off runs at
+# a time.
 SIGNOFF_JOBS ?= 8
-signoff-base: final-dematch final-palatka
+signoff: final-dematch final-palatka
 	signoff run signoff/dematch.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/dematch
 	signoff run signoff/palatka.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/palatka
 	$(MAKE) own-checks
-
-# Sign-off of the release: the base rebuilt, the metal-only change applied
-# to its routed databases, the sign-off command on the changed layouts and
-# the own checks on them, in the patched copy (eco/eco.mk)
-signoff: final-dematch final-palatka eco
-	signoff run signoff/dematch-eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/dematch-eco
-	signoff run signoff/palatka-eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/palatka-eco
-	$(MAKE) eco-checks
 
 # Test cases from the reference model
 cases:
@@ -327,10 +320,7 @@ cases:
 ci:
 	bash scripts/ci.sh
 
-.PHONY: ci cases signoff signoff-base own-checks layout abstract breakdown test-breakdown test-check-block-srams sram-views ci-layout test-check-floorplan ir-palatka \
+.PHONY: ci cases signoff own-checks layout abstract breakdown test-breakdown test-check-block-srams sram-views ci-layout test-check-floorplan ir-palatka \
     ir-shift-dematch ir-shift-palatka test-ir-shift test-sram-views \
     $(foreach level,$(LEVELS),layout-$(level) check-$(level) early-def-$(level) final-$(level))
 
-# Release 2.1's metal-only change, after the variables that it reads
-include eco/eco.mk
-include eco/bench.mk

@@ -430,7 +430,7 @@ Top registers (hop 0)
      - 0
      - ``frames_dealt`` 15:0 (wraps), ``frames_dropped`` 31:16,
        ``beats_dropped`` 47:32, ``frames_aborted`` 63:48 (these three
-       saturate in release 2.1), see `Event counters`_
+       saturate), see `Event counters`_
    * - 0x007
      - ``DEAL_STATUS``
      - RO
@@ -463,7 +463,7 @@ Partition registers (hops 1 to 4)
      - RO
      - 1
      - 0 ``idle``, 31:16 ``frames_done`` (wraps), 47:32 ``frames_bad``
-       (saturates in release 2.1), see `Event counters`_
+       (saturates), see `Event counters`_
    * - 0x003
      - ``LANES``
      - RO
@@ -517,7 +517,7 @@ reset clears them.
    * - counter
      - register
      - counts
-     - at 65,535 in release 2.1
+     - at 65,535
    * - ``frames_dealt``
      - ``DEAL_COUNT``
      - frames dealt to a partition
@@ -550,7 +550,7 @@ per 65,536 frames. At full rate the top deals a frame every 64 cycles,
 so ``frames_dealt`` wraps every 4.2 ms and ``frames_done`` of one
 partition every 16.8 ms.
 
-The other four are error counters, and in release 2.1 they saturate.
+The other four are error counters, and they saturate.
 Once one of them reaches 65,535 (0xFFFF) it stays there until a core
 reset, and the reading then means "at least 65,535 errors since the
 last core reset". We made them saturate because an error counter that
@@ -558,15 +558,16 @@ wraps under-reports. Software that reads less often than once per
 65,536 errors would see few errors after many, and one-beat frames
 with every enable off drop a frame each cycle, which would wrap
 ``frames_dropped`` within 66 us. For example, after 70,000 dropped
-frames ``frames_dropped`` reads 65,535 in release 2.1, where a wrapping
-counter reads 4,464. The difference of two reads still gives the
+frames ``frames_dropped`` reads 65,535, where a wrapping counter reads
+4,464. The difference of two reads still gives the
 errors between them while the later read is below 65,535. Once a
 counter has saturated the difference means nothing, and only a core
 reset starts it again, which also clears the configuration and drops
 the frames in flight.
 
-Release 2.0 and the base layout of release 2.1, which adds only spare
-cells, wrap all six counters.
+The error counters saturate from release 2.1's metal-only change on. Release
+2.0 and the base layout of release 2.1, which adds only spare cells, wrap
+all six counters. From release 2.2 the saturation is part of the RTL.
 
 Partition ports
 ---------------

@@ -1456,6 +1456,31 @@ the three counters' D pins on the flow constraints, against -68.6 ps at
 ``frames_aborted`` for the best mapping that kept the wide term in the
 path (``runs/eco-2.1.rst``, attempts 1 to 6).
 
+Error counters in the RTL of release 2.2
+----------------------------------------
+
+Release 2.2 is a new base, and the saturating counters of 2.1's change
+are part of its RTL (interface reference, "Event counters"). The dealer
+keeps 2.1's form: a register per error counter takes ``&count[15:1]``
+every core clock cycle, and the increment is blocked when that flag and
+bit 0 are both set. The flag registers are on the dealer's ungated
+``clk`` and have no reset, so a core reset of one edge while a counter is
+saturated leaves the flag at 1 over a count of 0, and bit 0 keeps the
+count open. The partition's ``frames_bad`` blocks its increment with a
+compare against 0xFFFF, as the register block's timing allows. The flags
+are ordinary registers that synthesis maps and scan stitches, so the
+chains grow by three flops at the top.
+
+The unit benches of the dealer and of the register block
+(``tb/dealer_count_tb.sv``, ``tb/regs_count_tb.sv``) drive one event a
+cycle to the bound and run in sign-off beside the level's bench. The
+dealer's bench also holds each flag, in every cycle, to bits 15 to 1 of
+the count a cycle earlier (define ``DEALER_COUNT_FLAGS``). ``make
+count-units`` runs both benches in the two simulators, and ``make
+test-count-mutants`` shows them failing on release 2.0's wrapping
+counters and on six bad forms of the flag (``tests/cases/count_bound``,
+``tests/cases/count_flag``).
+
 Risks
 -----
 

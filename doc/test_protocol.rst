@@ -260,14 +260,14 @@ at every flop it passes. The stream at ``scan_out`` is the stream at
 odd. In release 2.1 the partitions' 315-flop chains and the top's
 313-flop chain therefore invert, and the 314-flop chains do not.
 
-The spare flops lie in the chains like any other flop. Release 2.1's
-change gives three of the top's spare flops a function (the dealer
-counters' full flags, ``spare07_flop``, ``spare08_flop`` and
-``spare09_flop``): their D now takes logic instead of a tie, and they
-capture like any functional flop, so a pattern's expected response
-covers them. The chains and their order are unchanged. After a scan load
-the core reset must be applied before the error counters are read,
-because a loaded counter and its flag need not agree.
+The spare flops lie in the chains like any other flop. From release 2.2
+the dealer's three full flags (``frames_dropped_high``,
+``beats_dropped_high`` and ``frames_aborted_high``) are ordinary
+registers of the RTL, stitched and graded like every functional flop.
+They have no reset, so after a scan load the core reset must be applied
+before the error counters are read, because a loaded counter and its
+flag need not agree: a counter loaded as 0xFFFF with its flag at 0 wraps
+once.
 
 Checks in simulation
 --------------------

@@ -347,6 +347,31 @@ def frame_from_types(code, types, ranks):
 
 # demapper
 
+# event counters
+
+COUNT_FULL = 0xFFFF
+WRAPPING_COUNTERS = ("frames_dealt", "frames_done")
+SATURATING_COUNTERS = ("frames_dropped", "beats_dropped", "frames_aborted", "frames_bad")
+
+
+class EventCounters:
+    """DEAL_COUNT and STATUS counters. Progress counts wrap at 16 bits, and
+    error counts hold at all ones until a core reset."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.values = dict.fromkeys(WRAPPING_COUNTERS + SATURATING_COUNTERS, 0)
+
+    def count(self, name, events=1):
+        if name in WRAPPING_COUNTERS:
+            self.values[name] = (self.values[name] + events) & COUNT_FULL
+        else:
+            self.values[name] = min(self.values[name] + events, COUNT_FULL)
+        return self.values[name]
+
+
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value

@@ -42,7 +42,8 @@ module dematch_regs
       frames_bad <= '0;
     end else if (frame_done) begin
       frames_done <= frames_done + 16'd1;
-      if (frame_bad) begin
+      // frames_bad stops at all ones until a core reset
+      if (frame_bad && frames_bad != 16'hffff) begin
         frames_bad <= frames_bad + 16'd1;
       end
     end

@@ -49,15 +49,10 @@ step signoff-dematch-rtl signoff_step signoff/dematch.toml build/signoff/ci-dema
 step signoff-palatka-rtl signoff_step signoff/palatka.toml build/signoff/ci-palatka-rtl \
     --only lock,design,bench,coverage,mutants
 
-# release 2.1's change: the patched copy, its bench and unit benches in
-# sign-off, and the unit benches, which must fail on the unpatched RTL
-step eco-tree make eco-tree
-step signoff-dematch-eco-rtl signoff_step signoff/dematch-eco.toml build/signoff/ci-dematch-eco-rtl \
-    --only lock,design,bench
-step signoff-palatka-eco-rtl signoff_step signoff/palatka-eco.toml build/signoff/ci-palatka-eco-rtl \
-    --only lock,design,bench
-step eco-benches make eco-units test-eco-bench test-eco-mutants
-step eco-flag-proof make eco-flag-proof test-eco-flag-proof
+# the error counters' unit benches, which must fail on bad counters, and
+# the proof of the dealer's registered full flags
+step count-benches make count-units test-count-mutants
+step count-flag-proof make count-flag-proof test-count-flag-proof
 
 # own unit and four-state checks, and the testbench in the four-state simulator
 step units make units

@@ -151,3 +151,21 @@ def test_cases_are_current(tmp_path):
     assert names == sorted(n for n in os.listdir(cases) if n.endswith(".hex"))
     match, mismatch, errors = filecmp.cmpfiles(cases, str(tmp_path), names, shallow=False)
     assert mismatch == [] and errors == []
+
+
+def test_error_counters_hold_at_all_ones():
+    counters = model.EventCounters()
+    for name in model.SATURATING_COUNTERS:
+        assert counters.count(name, 0xFFFE) == 0xFFFE
+        assert counters.count(name) == 0xFFFF
+        assert counters.count(name, 5) == 0xFFFF
+    counters.reset()
+    assert all(value == 0 for value in counters.values.values())
+
+
+def test_progress_counters_wrap():
+    counters = model.EventCounters()
+    for name in model.WRAPPING_COUNTERS:
+        assert counters.count(name, 0xFFFF) == 0xFFFF
+        assert counters.count(name) == 0
+        assert counters.count(name, 3) == 3

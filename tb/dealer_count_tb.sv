@@ -290,7 +290,7 @@ module dealer_count_tb;
   endtask
 
 `ifdef DEALER_COUNT_FLAGS
-  // Full flags inside the patched dealer. Once a core reset has acted, each
+  // Full flags inside the dealer. Once a core reset has acted, each
   // flag's join with bit 0 must equal a compare with all ones, and the flag
   // must hold bits 15 to 1 of the count a cycle earlier, reset or not.
   wire [3:0]  count_high = {dut.frames_aborted_high, dut.beats_dropped_high, dut.frames_dropped_high, 1'b0};
