@@ -1,7 +1,7 @@
-# Release 2.1's registered full flags against the combinational compare, both
+# The dealer's registered full flags against a combinational compare, both
 # dealers from a core reset, in eqcheck's reset mode. Included by tools/tools.mk.
 
-FLAG_PROOF_BUILD = $(BUILD_REAL)/eco-proof
+FLAG_PROOF_BUILD = $(BUILD_REAL)/count-flag-proof
 FLAG_PROOF_BUDGET_S ?= 300
 FLAG_PROOF_THREADS ?= 4
 FLAG_PROOF_LIB = $(lib_dir)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
@@ -12,13 +12,6 @@ FLAG_MUTANTS = no_bit0 short_high
 # after a reset, and the search gives up before that, so it ends undecided,
 # which still fails the proof.
 FLAG_MUTANT_ENDS = no_bit0:1 no_bit0:2 short_high:1
-
-# the dealer's hunks of eco/rtl.patch
-$(FLAG_PROOF_BUILD)/dealer_flag.patch: eco/rtl.patch
-	@mkdir -p $(@D)
-	awk '/^--- a\//{keep = ($$2 == "a/rtl/dealer.sv")} keep' $< > $@.tmp
-	grep -q '^+++ b/rtl/dealer.sv' $@.tmp
-	mv $@.tmp $@
 
 # flag_form FORM PATCHES: a copy of the dealer with PATCHES, written as a reference
 define flag_form
@@ -31,9 +24,9 @@ $(FLAG_PROOF_BUILD)/in/$(1).v: rtl/dealer.sv rtl/clock_gate.sv $(2)
 	    > $$(@D)/$(1).ref.log 2>&1 || { tail -20 $$(@D)/$(1).ref.log; false; }
 endef
 
-$(eval $(call flag_form,compare,eco/compare.patch))
-$(eval $(call flag_form,flag,$(FLAG_PROOF_BUILD)/dealer_flag.patch))
-$(foreach mutant,$(FLAG_MUTANTS),$(eval $(call flag_form,$(mutant),$(FLAG_PROOF_BUILD)/dealer_flag.patch tests/cases/eco_flag/$(mutant).patch)))
+$(eval $(call flag_form,compare,tests/cases/count_flag/compare.patch))
+$(eval $(call flag_form,flag,))
+$(foreach mutant,$(FLAG_MUTANTS),$(eval $(call flag_form,$(mutant),tests/cases/count_flag/$(mutant).patch)))
 
 # eqcheck refuses a candidate with word cells, so the registered side is split
 # into Yosys's gate cells. Its one x, the default arm of beat_index's case,
@@ -54,11 +47,11 @@ flag_run = sed -e "s|@FORM@|$(1)|g" -e 's|@LIB@|$(FLAG_PROOF_LIB)|' -e 's|@BUDGE
 	grep -o 'Verdict: .*' $(FLAG_PROOF_BUILD)/in/$(1).out || tail -5 $(FLAG_PROOF_BUILD)/in/$(1).out; \
 	echo "$(1): $$word, exit $$status, $$(( $$(date +%s) - start )) s"
 
-eco-flag-proof: $(FLAG_PROOF_BUILD)/in/compare.v $(FLAG_PROOF_BUILD)/in/flag_gates.v
+count-flag-proof: $(FLAG_PROOF_BUILD)/in/compare.v $(FLAG_PROOF_BUILD)/in/flag_gates.v
 	@$(call flag_run,flag); exit $$status
 
 # The mutants run one after the other, to keep to the thread budget.
-test-eco-flag-proof: $(FLAG_PROOF_BUILD)/in/compare.v $(foreach mutant,$(FLAG_MUTANTS),$(FLAG_PROOF_BUILD)/in/$(mutant)_gates.v)
+test-count-flag-proof: $(FLAG_PROOF_BUILD)/in/compare.v $(foreach mutant,$(FLAG_MUTANTS),$(FLAG_PROOF_BUILD)/in/$(mutant)_gates.v)
 	@wrong=0; \
 	for mutant in $(FLAG_MUTANTS); do \
 	    $(call flag_run,$$mutant); \
@@ -66,4 +59,4 @@ test-eco-flag-proof: $(FLAG_PROOF_BUILD)/in/compare.v $(foreach mutant,$(FLAG_MU
 	done; \
 	exit $$wrong
 
-.PHONY: eco-flag-proof test-eco-flag-proof
+.PHONY: count-flag-proof test-count-flag-proof
