@@ -43,11 +43,12 @@ $(addprefix count-sim-,$(COUNT_UNITS)): count-sim-%:
 count-units: $(addprefix count-verilator-,$(COUNT_UNITS)) $(addprefix count-sim-,$(COUNT_UNITS))
 
 # Bad RTL: each patch goes on its own copy of rtl/. The wrapping counters of
-# release 2.0 must fail their unit bench and the top bench's saturate run,
+# release 2.0, and each counter that wraps alone, must fail their unit bench,
+# release 2.0's dealer the top bench's saturate run too,
 # and every bad full flag must fail the dealer's unit bench. The wrapping
 # dealer has no flags to look at from inside.
 COUNT_FLAG_MUTANTS = $(basename $(notdir $(filter-out %/compare.patch,$(wildcard tests/cases/count_flag/*.patch))))
-COUNT_BOUND_MUTANTS = dealer_wraps dematch_regs_wraps
+COUNT_BOUND_MUTANTS = dealer_wraps frames_dropped_wraps beats_dropped_wraps frames_aborted_wraps dematch_regs_wraps
 count_mutant_bench = $(if $(filter dematch_regs_wraps,$(1)),regs_count,dealer_count)
 count_mutant_patch = $(if $(filter $(COUNT_BOUND_MUTANTS),$(1)),tests/cases/count_bound,tests/cases/count_flag)/$(1).patch
 
@@ -58,7 +59,7 @@ count_copy = rm -rf $(COUNT_BUILD)/mutants/$(1) && mkdir -p $(COUNT_BUILD)/mutan
 
 $(addprefix test-count-mutant-,$(COUNT_FLAG_MUTANTS) $(COUNT_BOUND_MUTANTS)): test-count-mutant-%:
 	@$(call count_copy,$*)
-	@$(call count_verilator,$(call count_mutant_bench,$*),$(COUNT_BUILD)/mutants/$*/rtl,$(COUNT_BUILD)/mutants/$*/unit,$(if $(filter $(COUNT_BOUND_MUTANTS),$*),,$(COUNT_DEFINE))); \
+	@$(call count_verilator,$(call count_mutant_bench,$*),$(COUNT_BUILD)/mutants/$*/rtl,$(COUNT_BUILD)/mutants/$*/unit,$(if $(filter dealer_wraps dematch_regs_wraps,$*),,$(COUNT_DEFINE))); \
 	    $(call count_fail,$(COUNT_BUILD)/mutants/$*/unit/run.log)
 
 # top-level bench on the dealer that wraps
