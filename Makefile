@@ -58,11 +58,11 @@ $(eval $(call stage_rules,$(1),scan_swap,build/$(1)/floorplan.odb))
 $(eval $(call stage_rules,$(1),tap,build/$(1)/scan_swap.odb))
 $(eval $(call stage_rules,$(1),pdn,build/$(1)/tap.odb))
 $(eval $(call stage_rules,$(1),place,build/$(1)/pdn.odb))
-$(eval $(call stage_rules,$(1),spares,build/$(1)/place.odb))
-$(eval $(call stage_rules,$(1),scan_stitch,build/$(1)/spares.odb))
+$(eval $(call stage_rules,$(1),scan_stitch,build/$(1)/place.odb))
 $(eval $(call stage_rules,$(1),repair,build/$(1)/scan_stitch.odb))
 $(eval $(call stage_rules,$(1),cts,build/$(1)/repair.odb tools/layout.mk))
-$(eval $(call stage_rules,$(1),global_route,build/$(1)/cts.odb))
+$(eval $(call stage_rules,$(1),spares,build/$(1)/cts.odb))
+$(eval $(call stage_rules,$(1),global_route,build/$(1)/spares.odb))
 $(eval $(call stage_rules,$(1),route,build/$(1)/global_route.odb))
 $(eval $(call stage_rules,$(1),eco,build/$(1)/route.odb))
 $(eval $(call stage_rules,$(1),fill,build/$(1)/eco.odb))
@@ -199,7 +199,7 @@ test-ir-shift: $(call ir_shift_inputs,dematch)
 
 # Cells, cell area and power of each routed level by class (where each cell
 # came from), from every stage's database and the level's sign-off run
-BREAKDOWN_STAGES = floorplan scan_swap tap pdn place spares scan_stitch repair cts global_route route eco fill
+BREAKDOWN_STAGES = floorplan scan_swap tap pdn place scan_stitch repair cts spares global_route route eco fill
 BREAKDOWN_SIGNOFF ?= build/signoff
 KIT_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 breakdown_lefs = $(KIT_LEFS) $(foreach cell,$(SRAM_CELLS),$(FLOW_HOME)/platforms/asap7/lef/$(cell).lef) \

@@ -46,52 +46,7 @@ set tree_options {}
 if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
   set tree_options $::env(CLOCK_TREE_OPTIONS)
 }
-set spare_flops {}
-foreach inst [$block getInsts] {
-  if {[string match spare*_flop [$inst getName]]} {
-    $inst setDoNotTouch 0
-    lappend spare_flops $inst
-  }
-}
 clock_tree_synthesis {*}$tree_options
-foreach inst $spare_flops {
-  $inst setDoNotTouch 1
-}
-
-# Leaf nets of a tree: nets below the root that reach register clock pins
-# through the tree's buffers and inverters only
-proc clock_leaves {net} {
-  set leaves {}
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend leaves {*}[clock_leaves [$output getNet]]
-        }
-      }
-    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-      incr registers
-    }
-  }
-  if {$registers > 0} {
-    lappend leaves $net
-  }
-  return $leaves
-}
-
-proc net_driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  return {0 0}
-}
 
 # Each SRAM clock pin gets a small buffer of its own, driven from the
 # parent net of the leaf buffer nearest to it. A table clock pin loads

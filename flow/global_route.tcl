@@ -1,7 +1,7 @@
 # Global route, repair on routed wires, antennas
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage cts
+load_stage spares
 
 set reports $build/reports
 file mkdir $reports

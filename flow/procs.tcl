@@ -131,3 +131,76 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   set_dont_use $delay_cells
 }
+
+# Leaf nets of a tree: nets below the root that reach register clock pins
+# through the tree's buffers and inverters only
+proc clock_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[clock_leaves [$output getNet]]
+        }
+      }
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {0 0}
+}
+
+# Chain k takes the k-th strip of flops ({inst x y}) from the west, equal
+# counts within one. It runs north through the strip's west half and back
+# south through its east half, so both ends lie at the south edge by the
+# scan ports. Gives each chain's order and whether its end was moved.
+proc chain_orders {flops chains barred} {
+  set flops [lsort -integer -index 1 $flops]
+  set count [llength $flops]
+  set start 0
+  set orders {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
+    set strip [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+    set half [expr {$length / 2}]
+    set order [concat \
+      [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
+      [lsort -integer -index 2 -decreasing [lrange $strip $half end]]]
+
+    # The core register nearest the end of the order moves to the end.
+    set last [llength $order]
+    while {[incr last -1] >= 0} {
+      if {![dict exists $barred [[lindex $order $last 0] getName]]} {
+        break
+      }
+    }
+    if {$last < 0} {
+      error "chain_orders: chain $chain holds no register that may end it"
+    }
+    set moved 0
+    if {$last < [llength $order] - 1} {
+      set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+      set moved 1
+    }
+    lappend orders [list $order $moved]
+  }
+  return $orders
+}
