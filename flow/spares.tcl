@@ -235,9 +235,12 @@ puts [format "spares: %d clusters (%d over control logic), %d cells and %d tie c
 # Spare flops behind clock gates. Neighbouring clusters are split in halves
 # across their longer side until a group holds at most spare_gate_flops
 # flops over at most spare_gate_span um (half-perimeter), so that one gate
-# drives its net within the edge limit. The enable is a tie-low of the
-# group's middle cluster, and a later change opens the gate through that
-# cluster's spare inverter. scan_en opens it in shift.
+# drives its net within the edge limit. One enable is a tie-low of the
+# group's middle cluster, which a later change moves to that cluster's
+# spare inverter to open the gate, and scan_en opens it in shift. The gate
+# ORs its two enables, and scan_en goes on ENA and the tie on SE because the
+# timer evaluates a gate whose ENA is a constant 0 as off whatever SE is,
+# which would leave the flops unclocked in shift too.
 proc flop_point {inst} {
   set box [$inst getBBox]
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -292,9 +295,9 @@ foreach group [split_group $members] {
   [$gate findITerm CLK] connect $leaf
   set enable [$block findNet ${host}_low0]
   $enable setDoNotTouch 0
-  [$gate findITerm ENA] connect $enable
+  [$gate findITerm SE] connect $enable
   $enable setDoNotTouch 1
-  [$gate findITerm SE] connect $scan_enable
+  [$gate findITerm ENA] connect $scan_enable
   [$gate findITerm GCLK] connect $gated
   foreach member $group {
     set flop [$block findInst [format "spare%02d_flop" [lindex $member 0]]]

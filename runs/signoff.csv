@@ -2,19 +2,19 @@ name,figure,value
 dematch,bench_amplitudes_per_cycle,16
 dematch,bench_frame_latency_cycles,183
 dematch,bench_symbols_per_cycle,4
-dematch,cell_area_um2,3705.22
+dematch,cell_area_um2,3697.42
 dematch,core_area_um2,10710.7
 dematch,die_area_um2,10936.9
-dematch,excepted_endpoints,974
+dematch,excepted_endpoints,930
 dematch,exceptions,13
-dematch,hold_slack_ns,0.006851
+dematch,hold_slack_ns,0.008276
 dematch,max_delays_ns,3.5
 dematch,period_ns,1
-dematch,power_mw,19.0108
-dematch,setup_slack_ns,0.085334
-dematch,synth_cells,15979
-dematch,timed_endpoints,43280
-dematch,wire_length_um,131227
+dematch,power_mw,18.7081
+dematch,setup_slack_ns,0.081236
+dematch,synth_cells,15815
+dematch,timed_endpoints,42900
+dematch,wire_length_um,131196
 dematch-eco,bench_amplitudes_per_cycle,16
 dematch-eco,bench_frame_latency_cycles,183
 dematch-eco,bench_symbols_per_cycle,4

@@ -82,10 +82,10 @@ name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "spare_gate*/SE" = 1 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flops are swapped in and stitched after placement. The RTL ties the scan outputs low and leaves the scan inputs unread."
+reason = "Scan flops are swapped in and stitched after placement. The RTL ties the scan outputs low and leaves the scan inputs unread. The spare flops' clock gates are held open, so that each spare flop loads its tied D as in every cycle of a free-running clock: in function the gate is off and the flop holds what a scan load left, which reaches only the next flop's scan input."
 
 # resets
 [[crossing]]

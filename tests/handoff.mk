@@ -21,7 +21,7 @@ handoff_level_rows = \
     $(1)/$(1).gds|final-$(1)|flow/gds.py|final|$(HANDOFF_LAYOUT)/$(1)/final.gds \
     $(1)/$(1).v|final-$(1)|flow/final.tcl|final|$(HANDOFF_LAYOUT)/$(1)/final.v \
     $(1)/$(1).spef|final-$(1)|flow/final.tcl|final|$(HANDOFF_LAYOUT)/$(1)/final.spef \
-    $(1)/$(1)_chains.txt|final-$(1)|flow/scan_stitch.tcl|scan_stitch|$(HANDOFF_LAYOUT)/$(1)/chains.txt \
+    $(1)/$(1)_chains.txt|final-$(1)|flow/spares.tcl|spares|$(HANDOFF_LAYOUT)/$(1)/chains.txt \
     $(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode).sdc|-|-|committed|constraints/$(1)/$(mode).sdc) \
     $(1)/reports/func_power_instances.tsv|signoff|-|power|$(HANDOFF_SIGNOFF)/$(1)/power/instances.tsv \
     $(foreach rail,VDD VSS, \
