@@ -1,5 +1,5 @@
-# Metal-only change on the routed base: spare cells rewired so that the
-# error counters stop at all ones. No cell is added, moved or removed.
+# Metal-only change on the routed base: spare cells rewired by the change
+# description (ECO_CHANGES). No cell is added, moved or removed.
 source flow/setup.tcl
 set ::clock_tree_built 1
 set base $::env(BASE)
@@ -15,6 +15,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 foreach corner $corners {
   read_spef -corner $corner $base/final.spef
 }
+set counters {}
+set flop_changes {}
 source $::env(ECO_CHANGES)
 
 # Counter registers in bit order
@@ -110,6 +112,9 @@ proc free_spare {function point} {
     set free 1
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && ![string match spare*_low* [[$iterm getNet] getName]]} {
+        set free 0
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         set free 0
       }
     }
@@ -258,9 +263,88 @@ proc saturate {counter args} {
   }
 }
 
+# output pins of a net and of a cell
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc driver_iterm_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "spare_eco: [$inst getName] has no output"
+}
+
+# A spare flop's clock gate, opened by metal. Its ENA leaves the host
+# cluster's tie-low net for the output of that cluster's spare inverter on
+# the same net, which gives a constant 1. A gate opened before is left as it
+# is. Returns the gate.
+proc open_gate {flop} {
+  global taken changed_nets
+  set block [ord::get_db_block]
+  set clock [[$flop findITerm CLK] getNet]
+  set output [expr {$clock eq "NULL" ? "NULL" : [driver_iterm $clock]}]
+  if {$output eq "NULL" || ![regexp {^spare_gate\d+$} [[$output getInst] getName]]
+      || ![string match ICG* [[[$output getInst] getMaster] getName]]} {
+    error "spare_eco: [$flop getName]/CLK is on no spare gate's output"
+  }
+  set gate [$output getInst]
+  set enable [$gate findITerm ENA]
+  set tie [$enable getNet]
+  set tie_driver [driver_iterm $tie]
+  if {$tie_driver ne "NULL" && [regexp {^spare\d+_inv\d+$} [[$tie_driver getInst] getName]]} {
+    return $gate
+  }
+  if {![regexp {^(spare\d+)_low\d+$} [$tie getName] -> host]} {
+    error "spare_eco: [$gate getName]/ENA is on [$tie getName], not on a cluster's tie-low net"
+  }
+
+  set inverter ""
+  foreach iterm [$tie getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp "^${host}_inv\\d+\$" [$inst getName]] || [dict exists $taken [$inst getName]]} {
+      continue
+    }
+    set inverter_output [driver_iterm_of $inst]
+    if {[$inverter_output getNet] eq "NULL"} {
+      set inverter $inst
+      break
+    }
+  }
+  if {$inverter eq ""} {
+    error "spare_eco: no free inverter of $host on [$tie getName] to open [$gate getName]"
+  }
+  dict set taken [$inverter getName] 0.0
+
+  set opened [odb::dbNet_create $block [$gate getName]_enable]
+  $inverter setDoNotTouch 0
+  [driver_iterm_of $inverter] connect $opened
+  $inverter setDoNotTouch 1
+  set held [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  $tie setDoNotTouch 0
+  $enable disconnect
+  $tie setDoNotTouch 1
+  $enable connect $opened
+  $gate setDoNotTouch $held
+  dict set changed_nets [$tie getName] 1
+  dict set changed_nets [$opened getName] 1
+  puts "spare_eco gate: [$gate getName] opened by [$inverter getName] on [$tie getName]"
+  return $gate
+}
+
 # The nearest spare flop whose D is still on its cluster's tie net. Only D
 # moves, and its clock, scan input and scan enable must keep their nets, so
-# that the clock tree and the chains stay those of the base.
+# that the clock tree and the chains stay those of the base. The flop's
+# clock gate is opened, and the gated clock must then reach it from a leaf
+# of the tree.
 proc take_flop {point data} {
   global taken changed_nets
   lassign $point x y
@@ -303,6 +387,21 @@ proc take_flop {point data} {
   }
   dict set changed_nets [$tie getName] 1
   dict set changed_nets [$data getName] 1
+
+  set gate [open_gate $best]
+  set enable_driver [driver_iterm [[$gate findITerm ENA] getNet]]
+  set inverter_input [lindex [lmap iterm [[$enable_driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set leaf [[$gate findITerm CLK] getNet]
+  if {![string match spare*_low* [[$inverter_input getNet] getName]] || [driver_iterm [$inverter_input getNet]] eq "NULL"} {
+    error "spare_eco: [$gate getName]/ENA is not held at 1 by an inverter on a tie-low net"
+  }
+  if {$leaf eq "NULL" || [driver_iterm $leaf] eq "NULL"} {
+    error "spare_eco: [$gate getName]/CLK is on no driven clock net"
+  }
+  if {[[$best findITerm CLK] getNet] ne [[$gate findITerm GCLK] getNet]} {
+    error "spare_eco: [$best getName]/CLK left [$gate getName]'s output"
+  }
+  puts "spare_eco flop: [$best getName] behind [$gate getName] on [$leaf getName], D on [$data getName]"
   return $best
 }
 
@@ -432,6 +531,21 @@ if {[info exists saturation] && $saturation eq "registered"} {
     saturate {*}$item
   }
 }
+
+# Spare flops taken alone, each the nearest to a driver pin, with its D on
+# that pin's net. The layout may keep a name's brackets escaped.
+foreach pin $flop_changes {
+  set name [file dirname $pin]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL" || [$inst findITerm [file tail $pin]] eq "NULL" || [[$inst findITerm [file tail $pin]] getNet] eq "NULL"} {
+    error "spare_eco: no net on $pin"
+  }
+  take_flop [inst_point $inst] [[$inst findITerm [file tail $pin]] getNet]
+}
+
 dict for {name flag} $changed_nets {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
@@ -446,7 +560,7 @@ foreach item $report {
   puts "spare_eco change: $counter, $loads loads of $pin moved, shared loads left: [join $shared]"
 }
 dict for {name distance} $taken {
-  puts [format "spare_eco spare: %s %s, %.1f um from its counter" $name \
+  puts [format "spare_eco spare: %s %s, %.1f um from where it is used" $name \
     [[[$block findInst $name] getMaster] getName] $distance]
 }
 puts "spare_eco: [dict size $taken] spares used, [dict size $changed_nets] nets rerouted"
@@ -476,8 +590,13 @@ if {$faults > 0} {
   exit 1
 }
 
-save_stage final
-write_def $build/final.def
+# A trial in session (ECO_SESSION=1) keeps the database as it was read and
+# writes only the netlist and parasitics that a timing session needs.
+set session_only [expr {[info exists ::env(ECO_SESSION)] && $::env(ECO_SESSION)}]
+if {!$session_only} {
+  save_stage final
+  write_def $build/final.def
+}
 write_verilog $build/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
