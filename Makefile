@@ -32,6 +32,7 @@ include tests/fault.mk
 include tests/handoff.mk
 include tests/long_nets.mk
 include tests/eco.mk
+include tests/crosstalk.mk
 
 .DEFAULT_GOAL := layout
 
