@@ -421,8 +421,10 @@ def summary(args):
             status = 1
         if figures["spread"]:
             details.append(f"{name}: setup spread " + ", ".join(f"{clock} {value:.1f} ps" for clock, value in figures["spread"]))
-        for fault in figures["faults"]:
+        for fault in figures["faults"][:args.faults]:
             details.append(f"{name}: FAIL {fault}")
+        if len(figures["faults"]) > args.faults:
+            details.append(f"{name}: and {len(figures['faults']) - args.faults} faults more")
 
         level = name.split("-")[0]
         folder = os.path.dirname(path)
@@ -489,6 +491,7 @@ def main():
     command.add_argument("--victims", nargs="*", default=[])
     command.add_argument("--partition", default="dematch")
     command.add_argument("--instances", type=int, default=4)
+    command.add_argument("--faults", type=int, default=20)
     command.add_argument("--out")
     args = parser.parse_args()
     try:

@@ -14,6 +14,9 @@ set srams {fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32 fakeram_256x64 f
 set start [clock seconds]
 set session [expr {$step eq "edges" ? "edges" : "$level-$mode-$corner"}]
 file mkdir $reports
+foreach file [glob -nocomplain $reports/$session-*.json $reports/$session-*.rpt] {
+  file delete $file
+}
 set summary [open $reports/$session.txt w]
 
 proc note {text} {
@@ -489,6 +492,9 @@ set failing {}
 elapsed "constraints read"
 read_parasitics bound
 annotation bound
+if {$faults} {
+  verdict
+}
 set bound_arrivals [insertion]
 elapsed "bound timed"
 check hold min bound
