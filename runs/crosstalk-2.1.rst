@@ -72,7 +72,7 @@ coupling spread goes into its setup uncertainty instead. The spread is
 the largest late rise of any clock pin of that clock from factor 1 to
 the bound, plus the largest early fall. It bounds what coupling can add
 to a launch edge and take from a capture edge of one clock, which the
-credit would otherwise cancel on the shared part of the tree. Last, the
+credit would otherwise cancel on the common part of the tree. Last, the
 session reads sign-off's SPEF again, times the factor-1 figures and
 traces each failing path at factor 1, so that the summary gives the delay
 that each net's coupling adds on it.

@@ -503,7 +503,7 @@ electrical
 # setup at SS, with the clock nets at factor 1 and each clock's coupling
 # spread added to its setup uncertainty. The spread bounds what coupling
 # can add to the launch edge and take from the capture edge of one clock,
-# which the reconvergence credit would otherwise cancel on the shared part.
+# which the reconvergence credit would otherwise cancel on the common part.
 if {$corner eq "ss"} {
   read_parasitics setup
   annotation setup
