@@ -10,6 +10,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Clock nets at twice the spacing, so that a neighbour's edge moves the
+# clock less: coupling on the clock path is the spread that the crosstalk
+# bound adds to every setup check (make crosstalk)
+if {$clock_ndr_spacing ne ""} {
+  create_ndr -name clock_spacing -spacing $clock_ndr_spacing
+  assign_ndr -ndr clock_spacing -all_clocks
+}
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -357,21 +357,23 @@ foreach chain $chains {
   lappend heads [[[$block findInst [lindex $names 0]] findITerm SI] getNet]
   set last_output [[$block findInst [lindex $names end]] findITerm QN]
   set tail [$block findBTerm $chain_out]
-  set net [$tail getNet]
-  while {[set driver [driver_of $net]] ne "NULL" && $driver ne $last_output} {
+  set driver [driver_of [$tail getNet]]
+  if {$driver eq "NULL"} {
+    error "spares: nothing drives $chain_out"
+  }
+  if {$driver ne $last_output} {
+    # The port's buffer. The repair may have put inverter pairs between it
+    # and the flop, which keep the flop's polarity and may drive other
+    # loads, so the buffer's input moves and the pair stays.
     set buffer [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
-      error "spares: $chain_out is reached from [$buffer getName], not by buffers from [lindex $names end]"
+    if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+      error "spares: $chain_out is driven by [$buffer getName], not by a buffer"
     }
     foreach iterm [$buffer getITerms] {
       if {[$iterm isInputSignal]} {
         set tail $iterm
-        set net [$iterm getNet]
       }
     }
-  }
-  if {$driver eq "NULL"} {
-    error "spares: nothing drives the way to $chain_out"
   }
   lappend tails $tail
   foreach name $names {
@@ -423,7 +425,8 @@ foreach item [chain_orders $flops [llength $chains] $chain_end_barred] {
   incr position
 }
 
-# Buffers that the repair put on a scan link alone now drive nothing.
+# Buffers and inverters that the repair put on a scan link alone now drive
+# nothing.
 proc remove_dead_buffers {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
     return
@@ -434,7 +437,7 @@ proc remove_dead_buffers {net} {
     }
   }
   set driver [driver_of $net]
-  if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
     return
   }
   set buffer [$driver getInst]

@@ -146,7 +146,7 @@ foreach gate $gates {
   }
   set group [dict get $members $gate]
   set gated [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]
-  set host [get_full_name [get_nets -of_objects [get_pins $gate/ENA]]]
+  set host [get_full_name [get_nets -of_objects [get_pins $gate/SE]]]
 
   with_output_to_variable text [list report_check_types -max_slew -net $gated -verbose -scenes ss -digits 2]
   if {![regexp {max slew\s+(-?[\d.]+)} $text -> limit]} {
@@ -228,7 +228,7 @@ foreach gate $gates {
   }
   lappend figures [format "%d scan links, setup %.1f ps, hold %.1f ps" [llength $links] $setup $hold]
 
-  puts [format "gate %s (ENA on %s) %d flops on %s: edge %.1f ps at %s (limit %.0f); %s" $gate $host \
+  puts [format "gate %s (SE on %s) %d flops on %s: edge %.1f ps at %s (limit %.0f); %s" $gate $host \
     [llength $group] $gated $edge $edge_flop $limit [join $figures {; }]]
 }
 dict for {corner clocks} $means {

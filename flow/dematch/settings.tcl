@@ -62,6 +62,7 @@ set macro_orientations {* R0}
 set min_routing_layer M2
 set max_routing_layer M6
 set max_clock_layer M6
+set clock_ndr_spacing ""
 set min_clock_layer M4
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 

@@ -102,6 +102,7 @@ proc partition_port {bterm} {
 set min_routing_layer M2
 set max_routing_layer M7
 set max_clock_layer M7
+set clock_ndr_spacing ""
 set min_clock_layer M4
 
 # scan
