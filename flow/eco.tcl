@@ -65,6 +65,7 @@ proc extracted_timing {label} {
 # is left or three rounds have run. A repair's new wires can detour round
 # the partitions like the old ones: at the top of release 2.1 one round left
 # 12 slew misses on long feedthroughs where it had found 5.
+set_max_transition $signal_slew_limit [current_design]
 lassign [router_faults $reports/route_drc.rpt] count faulty
 puts "eco: $count router faults on [llength $faulty] nets: $faulty"
 lassign [extracted_timing before] setup hold electrical

@@ -11,12 +11,13 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Clock nets at twice the spacing, so that a neighbour's edge moves the
-# clock less: coupling on the clock path is the spread that the crosstalk
-# bound adds to every setup check (make crosstalk)
+# Clock nets at twice the width and spacing, so that a neighbour's edge
+# moves the clock less and the long trunks switch faster: coupling on the
+# clock path is the spread that the crosstalk bound adds to every setup
+# check (make crosstalk)
 if {$clock_ndr_spacing ne ""} {
-  create_ndr -name clock_spacing -spacing $clock_ndr_spacing
-  assign_ndr -ndr clock_spacing -all_clocks
+  create_ndr -name clock_rule -spacing $clock_ndr_spacing -width $clock_ndr_width
+  assign_ndr -ndr clock_rule -all_clocks
 }
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
@@ -28,6 +29,13 @@ report_worst_slack -min -digits 1
 # the long nets along the die's south edge, whose slew the routes' estimate
 # put up to a third under the extracted figure.
 global_route -start_incremental
+# Signal edges are repaired to signal_slew_limit from here on, well under the
+# library's 320 ps. A slow edge on a wire that is mostly coupling lets a
+# sharper neighbour move it by up to three times that capacitance (make
+# crosstalk), and a stronger driver both shortens the edge and lowers the
+# delay that the coupling adds. Synthesis and placement keep the SDC's
+# limit, which the frozen outline was sized with.
+set_max_transition $signal_slew_limit [current_design]
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin

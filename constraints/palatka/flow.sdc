@@ -60,13 +60,17 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set core [at_mean_arrival core_clk]
 set sym_inputs [get_ports {sym_valid sym_data*}]
 set_input_delay {*}$core -max 400 $sym_inputs
-set_input_delay {*}$core -min 0 $sym_inputs
+# Shift and capture time these inputs against scan_clk0's mean arrival, which
+# at the demapper's input registers lies about 15 ps before core_clk's, so
+# their hold is repaired against 20 ps more than func asks. With 0 here six
+# of them missed hold by up to 3.9 ps at FF in shift and capture.
+set_input_delay {*}$core -min -20 $sym_inputs
 
 # FEC decoder, north
 set fec_inputs [get_ports {fec_valid fec_first fec_data*}]
 set llr_outputs [get_ports {llr_valid llr_data*}]
 set_input_delay {*}$core -max 450 $fec_inputs
-set_input_delay {*}$core -min 0 $fec_inputs
+set_input_delay {*}$core -min -20 $fec_inputs
 set_output_delay {*}$core -max 450 $llr_outputs
 set_output_delay {*}$core -min 0 $llr_outputs
 

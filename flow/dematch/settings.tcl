@@ -62,7 +62,13 @@ set macro_orientations {* R0}
 set min_routing_layer M2
 set max_routing_layer M6
 set max_clock_layer M6
+# A clock-net rule (spacing and width, as create_ndr takes them) is off. At
+# twice the width and spacing the top's clock trunks detoured round the
+# channel crossing and their coupling spread grew (runs/crosstalk-2.2.rst).
 set clock_ndr_spacing ""
+set clock_ndr_width {*1}
+# signal slew limit of the repair from global routing on (ps)
+set signal_slew_limit 100
 set min_clock_layer M4
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 

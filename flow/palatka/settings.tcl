@@ -102,7 +102,13 @@ proc partition_port {bterm} {
 set min_routing_layer M2
 set max_routing_layer M7
 set max_clock_layer M7
+# A clock-net rule (spacing and width, as create_ndr takes them) is off. At
+# twice the width and spacing the top's clock trunks detoured round the
+# channel crossing and their coupling spread grew (runs/crosstalk-2.2.rst).
 set clock_ndr_spacing ""
+set clock_ndr_width {*1}
+# signal slew limit of the repair from global routing on (ps)
+set signal_slew_limit 100
 set min_clock_layer M4
 
 # scan
