@@ -779,3 +779,72 @@ four minor ones.
        integration notes say that the counters are valid after a core
        reset.
      - stated in ``doc/integration.rst``
+
+Release 2.2 findings
+--------------------
+
+The plan of release 2.2 (2.1's change folded into the RTL, the spare
+flops behind clock gates, and a bound on the delay that coupling can add)
+was reviewed in the same way, by working through a gated net's load and
+edge, the ECO stage's flop step on a gated flop, the switch factors of a
+slow victim beside a sharp neighbour, the common clock path of a setup
+check, and the dealer's unit bench on a reset flag. The review found four
+serious faults and one minor one, all fixed in the plan before work
+started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - One ``ICGx1`` cannot drive ten spare flops over 105 to 180 um of
+       wire within the 320 ps edge limit at SS, and the gate's delay
+       makes a spare flop launch about 170 to 260 ps late.
+     - serious
+     - ``ICGx3`` gates, groups split by wire span (at most ten flops
+       within 90 um of half-perimeter), every gated net's edge and each
+       group's lag measured, and the lag given in the integration notes.
+     - ``make spares-dematch spares-palatka``
+       (``scripts/check_spare_gates.tcl``, ``runs/spare-gates-2.2.rst``),
+       sign-off ``electrical`` in shift
+   * - U2
+     - The kept ECO stage would take a spare flop on a gated net whose
+       gate is held off, and time nothing.
+     - serious
+     - ``open_gate`` in ``flow/spare_eco.tcl`` moves the gate's tied pin
+       to the cluster's spare inverter, ``take_flop`` checks that the
+       gated clock reaches the flop, and the flop is timed with the
+       gate-arc Liberty copies.
+     - ``make eco-open-gate`` and ``test-eco-open-gate`` on the 2.2
+       partition (``runs/spare-gates-2.2.rst``)
+   * - U3
+     - Switch factors of 2 and 0 are not bounds where a sharp neighbour
+       switches against a slow victim: effective factors near 2.9 and -1.
+     - serious
+     - Factors per coupled pair from the two edges, 3 and -1 where a
+       significant neighbour is faster, in rewritten late and early
+       SPEFs. The documents call the result an estimate.
+     - ``make crosstalk`` on 2.1's and 2.2's layouts
+       (``runs/crosstalk-2.1.rst``, ``runs/crosstalk-2.2.rst``)
+   * - U4
+     - With late and early parasitics in one session, the clock
+       reconvergence credit cancels the coupling on the common clock
+       path of a setup check.
+     - serious
+     - The setup pass keeps the clock nets at factor 1 and adds each
+       clock's measured late-minus-early spread to its setup
+       uncertainty; hold keeps the full credit.
+     - the spread per clock in both crosstalk records
+   * - U5
+     - A flag register with the core reset would fail the dealer's unit
+       bench, which needs the flag at 1 over a count of 0 after a
+       one-edge reset.
+     - minor
+     - The folded flags keep 2.1's form, with no reset.
+     - ``tb/dealer_count_tb.sv`` in sign-off (extra bench) and ``make
+       count-units``, ``make test-count-mutants``

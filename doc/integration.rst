@@ -163,12 +163,56 @@ Crosstalk
 ---------
 
 Sign-off times the block without crosstalk analysis, and the layout's
-crosstalk repair has been off since release 1.1. That repair served an
+own crosstalk repair has been off since release 1.1. That repair served an
 edge-rate target of the router's own, which no Liberty or SDC limit
 sets, and in release 1.0 it had put 7,741 buffers on short nets of the
 band. The block's timing margins therefore include no coupling delay
 or noise. The nets most exposed are the top's long ones, which run
 along the band and the channels beside many others.
+
+From release 2.2 the project estimates what coupling can do with a
+bound (``make crosstalk``, ``runs/crosstalk-2.2.rst``). Each coupling
+capacitor is grounded on each side with a switch factor from the two
+nets' edges at SS (late 3 and early -1 where a significant neighbour
+switches faster than 0.8 of the victim's edge, else 2 and 0), and the
+late and early SPEFs are timed as sign-off times the block. Setup keeps
+the clock nets at factor 1 and adds each clock's late-minus-early
+spread to its uncertainty. The bound is a ramp model: it takes every
+neighbour at its worst time, ignores timing windows and says nothing of
+glitches on quiet nets, so it is an estimate and not a crosstalk
+sign-off. It does not close on 2.2. On the layouts of commit
+``3557c83``, with signal edges repaired to 100 ps, it reads (ps, worst
+over the modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS
+     - hold at SS
+     - hold at FF
+     - slew misses
+     - clock spread on setup
+   * - ``dematch``
+     - -13.0 (func)
+     - -44.1 (shift, capture)
+     - -31.1
+     - 0
+     - 52.9 (``core_clk``), 92.2 (``scan_clk``)
+   * - ``palatka``
+     - -200.9 (shift), -105.2 (func)
+     - -117.3 (capture)
+     - -60.2
+     - 7
+     - 132.6 (``core_clk``), 209.5 (``scan_clk0``)
+
+The top's losses come mostly from the coupling on its long clock trunks
+(the spread) and from data nets of about 100 to 150 ps edge that are 60%
+to 77% coupling. A chip that places the block beside fast aggressors
+should time the top's register read-back (``u_top_regs`` to
+``cfg_rdata``), the merger's ``word_ready`` and the scan inputs' first
+links with its own crosstalk-aware timer. The flat sessions of the bound
+do not run yet.
 
 The changed top of release 2.1 (the layout of sign-off runs 51 and 53)
 has 95 signal nets longer than 100 um of wire, with 11,052 um between
@@ -449,28 +493,40 @@ Spare cells and metal-only changes
 ----------------------------------
 
 From release 2.1 both levels carry spare cells in their base layers, so
-that a late logic fix can be made in metal and vias alone: 60 clusters
-(780 spare cells) in each partition and 91 clusters (1,183) at the top,
-every placed logic cell within 13.5 um of a cluster. A cluster holds two
-``INVx1``, a ``BUFx4``, two ``NAND2xp33``, two ``NOR2xp33``, a
-``NAND4xp25``, a ``NOR4xp25``, an ``AOI22xp33``, an ``OAI22xp33``, an
-``XOR2xp5``, a scan flop ``SDFHx1`` and two tie-low cells. The cells
-are named ``spare<n>_<function>`` and are ``dont_touch``; an unused
-combinational spare has its inputs tied low and its output open.
+that a late logic fix can be made in metal and vias alone, with every
+placed logic cell within about 13.5 um of a cluster (the figures of
+each release are in its README). A cluster holds two ``INVx1``, a
+``BUFx4``, two ``NAND2xp33``, two ``NOR2xp33``, a ``NAND4xp25``, a
+``NOR4xp25``, an ``AOI22xp33``, an ``OAI22xp33``, an ``XOR2xp5``, a scan
+flop ``SDFHx1`` and two tie-low cells. The cells are named
+``spare<n>_<function>`` and are ``dont_touch``; an unused combinational
+spare has its inputs tied low and its output open.
 
-The spare flops are clocked by the level's core clock behind the test
-multiplexer and lie in the scan chains like any other flop, with their D
-tied low, so a load shifts through them and a capture loads 0 into an
-unused one. The chain definitions in the hand-off list them in order.
-The stuck-at coverage counts their faults apart.
+From release 2.2 the spare flops of neighbouring clusters share a clock
+gate ``spare_gate<m>`` (an ``ICGx3``) whose clock pin hangs on a leaf of
+the core clock tree, whose ``ENA`` takes ``scan_en`` and whose ``SE``
+takes a tie-low of the group's middle cluster. In function the gated net
+never toggles, in shift the flops shift with their chains, and in
+capture they keep what the load left. They lie in the scan chains like
+any other flop, with their D tied low, and the chain definitions in the
+hand-off list them in order. The stuck-at coverage counts their faults
+apart.
 
-Release 2.1's own change (the error counters saturate) uses 8 spares
-in each partition and 38 at the top, three of them spare flops that now
-hold the dealer counters' full flags. It changes the shapes of M1 to M7
-and V1 to V6 and leaves M8, M9, V7 and V8 and every base layer as they
-were, so 13 masks are new against the base. A chip that took the base's
-GDS takes the change's GDS, LEF (unchanged outline and pins), netlist,
-SPEF and Liberty views from the hand-off of 2.1.
+A change that needs a spare flop opens its group's gate by metal: the
+gate's ``SE`` moves from the tie-low net to the output of the middle
+cluster's spare inverter ``spare<n>_inv0``, whose input is on that net
+(``open_gate`` in ``flow/spare_eco.tcl``). The gate's delay then makes
+the flop launch and capture later than the registers around it. On the
+2.2 layouts measured by the spares check (``runs/spare-gates-2.2.rst``)
+the gated clock pins lag the gate's clock pin by 53 to 77 ps at SS (26
+to 37 ps at FF) in the partition and 38 to 63 ps at SS at the top, and
+lag the mean register clock arrival by up to 107 ps at SS. In the trial
+change the opened flop took its D from a register 0.3 um away and missed
+hold by 64.9 ps at SS, so a change must budget that lag: a hold delay
+on the flop's D (a spare buffer) or a source farther up the tree.
+
+Release 2.1's change (the error counters saturate) is part of the RTL
+from release 2.2, so no spare is used in 2.2's base.
 
 The error counters (``DEAL_COUNT`` and the partitions' ``frames_bad``)
 are valid after a core reset. At the top each counter stops at all ones

@@ -904,29 +904,44 @@ size of its function, and two tie cells:
      - ``TIELOx1``
      - 2
 
-The spares stage runs after global placement. It puts a cluster at the
-fine pitch of 10 um over the registers of the control units, where fixes
-are likeliest (the register block, the packer and the walk control in a
+From release 2.2 the spares stage runs after the clock tree, so that the
+tree is built over the logic alone. It puts a cluster at the fine pitch
+of 10 um over the registers of the control units, where fixes are
+likeliest (the register block, the packer and the walk control in a
 partition, and the dealer, merger, ring node and register block at the
 top), leaving out the packer's word store and the ring node's data line,
 which are storage. It then covers the rest at a 20 um pitch, first where
 placed cells lie and last anywhere in the standard-cell rows, wherever a
 point is more than 13 um (12 um at the top, whose port buffers stand at
-the die edge) from every cluster, so that buffers and hold
-cells that later stages place by the SRAM access gaps and in the
-channels also have spares in reach. A cluster goes to the cell or row
-point nearest the centroid of those that it serves, and legalization
-puts its cells into rows.
+the die edge) from every cluster, so that buffers and hold cells that
+later stages place by the SRAM access gaps and in the channels also have
+spares in reach. A cluster goes to the cell or row point nearest the
+centroid of those that it serves, and the legalizer moves its cells into
+the nearest free sites.
 
 The combinational spares are ``dont_touch``, with their inputs on the
 cluster's two tie cells and their outputs open. The spare flop's D is
-tied low, and its clock pin joins the level's core clock net behind the
-test clock multiplexer before the tree is built, because the tree builder
-connects no open pin. It is freed of ``dont_touch`` while the tree is
-built, because the tree builder skips a ``dont_touch`` sink. Stitching
-puts it into the chain of its strip like any other flop, but never at a
-chain's end, where its smallest cell would have to drive the scan port's
-wire.
+tied low. The spare flops of neighbouring clusters share a clock gate
+(``spare_gateNN``, an ``ICGx3``): the clusters are split in halves across
+their longer side until a group holds at most ten flops within 90 um of
+half-perimeter, and the gate stands by the group's middle cluster. Its
+clock pin hangs on the nearest leaf net of the core clock tree, ``ENA``
+takes ``scan_en`` and ``SE`` the middle cluster's tie-low net. The gate
+ORs the two, so in function the gated net never toggles, in shift the
+flops shift with their chains, and in capture they hold what the load
+left, a known value. ``scan_en`` goes on ``ENA`` because the timer reads a
+gate whose ``ENA`` is a constant 0 as off whatever ``SE`` holds, which
+would leave the spare flops untimed in shift. A later change that needs a
+spare flop opens its gate by moving ``SE`` to the output of the middle
+cluster's spare inverter on the same tie-low net (``open_gate`` in
+``flow/spare_eco.tcl``). The gate's delay makes a spare flop launch
+later than its neighbours, and the integration notes give that lag.
+
+After the clusters are placed, the chains are stitched again by the same
+strips with the spare flops in them. Each chain keeps the net into its
+first scan input and the port buffer towards its ``scan_out``, and a
+spare flop never ends a chain, where its smallest cell would have to
+drive the scan port's wire.
 
 The spare counts come from this rule, on the base layouts of release
 2.1. The 780 spare cells of a partition are 3.7% of its 20,886 placed

@@ -130,9 +130,11 @@ set spare_mix {
   xor2 XOR2xp5_ASAP7_75t_R flop SDFHx1_ASAP7_75t_R
 }
 set spare_tie_cell TIELOx1_ASAP7_75t_R
-# About ten clusters a clock gate, within a span that the gate drives at SS
-# under the edge limit (an ICGx1 reached 320 to 500 ps over 105 to 180 um)
-set spare_gate_cell ICGx3_ASAP7_75t_R
+# About ten clusters a clock gate, within a span that the gate drives under
+# the edge limits: 320 ps at SS, where an ICGx1 reached 320 to 500 ps over
+# 105 to 180 um, and 60 ps at a register's clock pin at TT, where an ICGx3
+# left 68.9 ps on a group of 90 um
+set spare_gate_cell ICGx5_ASAP7_75t_R
 set spare_gate_flops 10
 set spare_gate_span 90.0
 set spare_pitch 20.0

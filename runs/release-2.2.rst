@@ -1,0 +1,128 @@
+Release 2.2: the new base
+=========================
+
+Release 2.2 is a base respin of release 2.1. The error counters of 2.1's
+metal-only change are now part of the RTL, the spare flops sit behind
+clock gates, and the spare clusters are placed after the clock tree. The
+outline, pins, channels, grid and locked limits are those of 2.1.
+
+The change folded
+-----------------
+
+``rtl/dealer.sv`` and ``rtl/dematch_regs.sv`` took 2.1's RTL patch as it
+stood, and ``tb/palatka_tb.sv`` is 2.1's patched bench, now the locked
+one. The dealer's three full flags are ordinary registers on ``clk``
+with no reset, so a core reset of one edge while saturated leaves a flag
+at 1 over a count of 0, as the dealer's unit bench expects. The unit
+benches moved from ``eco/tb`` to ``tb/`` and run as extra benches of
+both sign-off configurations, the dealer's with ``DEALER_COUNT_FLAGS``,
+which turns on its checks of the flags from inside. The patched-copy flow
+of 2.1 (``eco/``, the ``*-eco`` configurations) retired, and 2.1 builds
+from its own commit.
+
+Sign-off's RTL checks on the folded RTL (``--only
+lock,design,bench,coverage,mutants``, not numbered) passed at both
+levels: the bench with 21 runs at the top, the unit benches among them,
+and the mutants at 100% of the drawn set at the top and 90% at the
+partition. The draw holds no mutant of the saturation, so the
+project's own mutants cover it (``make test-count-mutants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad RTL
+     - unit bench that must fail
+     - result
+   * - release 2.0's dealer (all three counters wrap)
+     - dealer, and the top bench's ``saturate`` run
+     - both fail
+   * - ``frames_dropped``, ``beats_dropped``, ``frames_aborted`` each
+       wrapping alone
+     - dealer
+     - each fails
+   * - release 2.0's register block (``frames_bad`` wraps)
+     - register block
+     - fails
+   * - six bad flags (``tests/cases/count_flag``)
+     - dealer
+     - each fails
+
+``make count-flag-proof`` proves the folded dealer equal to the dealer
+with the 16-bit compare from a core reset (about 2 s). Of its two bad
+inputs, ``short_high`` is found unequal in 29 s and ``no_bit0`` ends
+undecided after 128 s, which fails the proof but shows no
+counterexample, as in 2.1.
+
+Spare flops behind clock gates
+------------------------------
+
+Release 2.1's cell power missed its target because of the spares stage:
+each spare flop was a sink of the core clock tree, and the tree over the
+clusters was a level deeper (``runs/cell-power-2.1.rst``). Two orders of
+the stages were tried on the partition, each judged at the tree stage by
+the tree builder's log and then by the routed level's cell power by class
+(``make power-classes`` on a ``--only power`` run, not numbered):
+
+(a) 2.1's order (placement, spares, stitching, repair, tree), with the
+    spare flops of neighbouring clusters behind one ``ICGx3`` each. The
+    clusters split in halves across their longer side until a group
+    holds at most ten flops within 90 um of half-perimeter, which gave
+    eight groups of seven or eight flops.
+(b) The tree built over the placement without spares, then the clusters
+    put into free sites by the legalizer, each gate's clock pin hung on
+    the leaf net nearest its group, and the spare flops stitched after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition, tree stage and routed
+     - 2.1 base
+     - (a)
+     - (b)
+   * - sinks of ``clk``
+     - 5,548
+     - 5,548
+     - 5,488
+   * - clock buffers, leaf buffers
+     - 580, 493
+     - 624, 489
+     - 543, 415
+   * - depth
+     - 6 to 8
+     - 6 to 7
+     - 7
+   * - latency (ps), skew (ps)
+     - 319.4 to 337.7, 18.3
+     - 317.3 to 332.3, 15.0
+     - 302.9 to 319.0, 16.1
+   * - tree wire (um)
+     - 16,427
+     - 16,151
+     - 15,097
+   * - clock tree buffers and inverters (mW)
+     - 1.927
+     - 1.856
+     - 1.779
+   * - cell power (mW)
+     - 3.729
+     - 3.512
+     - 3.428
+
+In (a) the tree builder looked through the gates: it still counted the
+spare flops as sinks, built small trees under five of the eight gates
+(45 of the 60 spare flops behind a tree buffer) and resized the gates up
+to ``ICGx8DC``. The gated nets never toggle in function, so those
+buffers cost only the extra load on the leaves, but the tree kept its
+size. In (b) the tree never sees a spare, so it is smaller than 2.0's
+would be for the same sinks, and the gates are eight sinks on its
+leaves. (b) gave the lower cell power, so it is the base of 2.2, at both
+levels.
+
+The first stitching in (b) spliced each spare flop into the chain of its
+nearest flop with room, which at the top gave links of up to 273 um
+(40.7 um on average) and the top's repaired global routes 4,806 tracks of
+overflow. The stage now stitches every chain again by the same strips as
+before, with the spares in them, keeping each chain's head net and the
+pin towards its ``scan_out`` buffer, so the ports and their buffers stay.
+That left 529 tracks of overflow at the top (204 in 2.1), in the channel
+crossing by the dealer, and the detailed router cleared it at both levels.
