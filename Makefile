@@ -298,8 +298,8 @@ OWN_CHECKS = units count-units test-count-mutants bench-random-start checks-dema
     scan scan-sdf ir-shift-palatka flat-timing clocked-registers fault-dematch fault-palatka reset-release \
     test-checks test-scan-bad test-ir-shift test-flat-timing test-clocked-registers test-fault \
     test-bench-random-start test-reset-bad test-breakdown test-clock-gate-test-enable test-check-block-srams test-long-nets test-crosstalk \
-    eco-open-gate test-eco-open-gate \
-    handoff test-handoff-check breakdown power-classes test-power-classes
+    test-spare-gates eco-open-gate test-eco-open-gate \
+    handoff test-handoff-check breakdown power-classes test-power-classes crosstalk
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)

@@ -225,3 +225,45 @@ and a spacing rule on the long signal nets were not tried in this
 release. The flat sessions stop, because the top's and the partitions'
 late and early SPEFs cannot yet be read into one session, so the bound
 is per level only.
+
+Attempt 4: a hold repair under the bound's early parasitics
+-----------------------------------------------------------
+
+A stage between the ECO stage and fill extracted the routed database,
+took each net's edge at SS and wrote the bound's SPEFs with the scripts of
+``make crosstalk``, read the early one for hold at both corners and ran
+the hold repair with the level's margin, then routed the changed nets
+again. The repair itself worked on its own terms: it found -2.9 ps in
+the partition and -58.3 ps at the top under the bound on the flow's
+constraints, changed 1,148 and 2,689 nets, and routed them clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst over the modes
+     - attempt 3
+     - attempt 4
+   * - ``dematch`` hold at SS / FF
+     - -44.1 / -31.1
+     - -22.8 / -20.7
+   * - ``dematch`` setup at SS, slew misses
+     - -13.0, 0
+     - -13.2, 9
+   * - ``palatka`` hold at SS / FF
+     - -117.3 / -60.2
+     - -183.1 / -99.2
+   * - ``palatka`` setup at SS (func, shift, capture)
+     - -105.2, -200.9, -122.4
+     - -413.0, -231.9, -289.6
+   * - ``palatka`` slew misses under the bound
+     - 7
+     - 124
+   * - sign-off ``electrical`` at the top
+     - pass
+     - fail: 10 pins over 320 ps at SS (0.566 ns at ``load_slew3467/A``)
+
+The partition's hold under the bound halved, but at the top the repair's
+delay cells (``HB1xp67``) stood on long, slow nets: their input edges
+broke sign-off's slew limit and made the bound worse everywhere. A
+repair of slews after the hold repair is the next step, not run. The
+stage is not part of 2.2's flow.

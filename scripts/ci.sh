@@ -70,7 +70,7 @@ step chains-dematch make NUM_THREADS="$threads" build/dematch/repair.def build/d
 # own checks on the placed partition: chains flushed in four states, and
 # the layout checks' bad inputs. The shift IR needs the clock tree, so only
 # its bad input runs here.
-step scan-dematch make SCAN_STAGE=repair scan-dematch xscan-dematch
+step scan-dematch make SCAN_STAGE=repair SCAN_CHAINS_dematch=build/dematch/stitched_chains.txt scan-dematch xscan-dematch
 step checks-bad make test-checks test-sram-views test-ir-shift test-breakdown test-power-classes test-clock-gate-test-enable test-long-nets test-crosstalk IR_SHIFT_STAGE_dematch=repair
 
 # the placed partition's last netlist against the RTL

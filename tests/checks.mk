@@ -63,11 +63,13 @@ test-check-channels:
 	$(call expect_failure,scripts/check_floorplan.tcl,check_floorplan/channels,LEVEL=palatka \
 	    DEF=tests/cases/check_floorplan/channels/bad.def MACRO_LEFS=tests/cases/check_floorplan/channels/partition.lef)
 
-# The gates' bad input is the partition's netlist with one flop moved to
-# the ungated tree and one gate cut from its clock, and a load on one gated
-# net that takes its edge over the limit.
 test-spares:
 	$(call expect_failure,scripts/check_spares.tcl,spares,LEVEL=dematch DEF=tests/cases/spares/bad.def)
+
+# The gates' bad input is the routed partition's netlist with one flop moved
+# to the ungated tree and one gate cut from its clock, and a load on one
+# gated net that takes its edge over the limit.
+test-spare-gates:
 	@mkdir -p $(CHECKS_BUILD)
 	sed -f tests/cases/spare_gates/bad.sed $(SPARE_GATES_NETLIST_dematch) > $(CHECKS_BUILD)/spare-gates-bad.v
 	$(call expect_failure,scripts/check_spare_gates.tcl,spare_gates,$(spare_gates_dematch) \
@@ -75,5 +77,5 @@ test-spares:
 
 test-checks: test-check-cells test-check-channels test-spares
 
-.PHONY: test-checks test-check-cells test-check-channels test-spares \
+.PHONY: test-checks test-check-cells test-check-channels test-spares test-spare-gates \
     $(foreach level,$(LEVELS),cells-$(level) check-routed-$(level) checks-$(level) spares-$(level))
