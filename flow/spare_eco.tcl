@@ -282,10 +282,12 @@ proc driver_iterm_of {inst} {
   error "spare_eco: [$inst getName] has no output"
 }
 
-# A spare flop's clock gate, opened by metal. Its SE (scan_en is on ENA)
-# leaves the host cluster's tie-low net for the output of that cluster's
-# spare inverter on the same net, which gives a constant 1. A gate opened before is left as it
-# is. Returns the gate.
+# A spare flop's clock gate, opened by metal. ENA leaves scan_en for the
+# output of the host cluster's spare inverter on the tie-low net that holds
+# SE, which gives a constant 1 on ENA. The timer reads a gate whose ENA is a
+# constant 0 as off whatever SE holds, so the 1 must go on ENA for the flop
+# to be timed in function. A gate opened before is left as it is. Returns
+# the gate.
 proc open_gate {flop} {
   global taken changed_nets
   set block [ord::get_db_block]
@@ -296,15 +298,16 @@ proc open_gate {flop} {
     error "spare_eco: [$flop getName]/CLK is on no spare gate's output"
   }
   set gate [$output getInst]
-  set enable [$gate findITerm SE]
-  set tie [$enable getNet]
-  set tie_driver [driver_iterm $tie]
-  if {$tie_driver ne "NULL" && [regexp {^spare\d+_inv\d+$} [[$tie_driver getInst] getName]]} {
+  set enable [$gate findITerm ENA]
+  set enable_driver [driver_iterm [$enable getNet]]
+  if {$enable_driver ne "NULL" && [regexp {^spare\d+_inv\d+$} [[$enable_driver getInst] getName]]} {
     return $gate
   }
+  set tie [[$gate findITerm SE] getNet]
   if {![regexp {^(spare\d+)_low\d+$} [$tie getName] -> host]} {
     error "spare_eco: [$gate getName]/SE is on [$tie getName], not on a cluster's tie-low net"
   }
+  set scan_enable [$enable getNet]
 
   set inverter ""
   foreach iterm [$tie getITerms] {
@@ -329,12 +332,10 @@ proc open_gate {flop} {
   $inverter setDoNotTouch 1
   set held [$gate isDoNotTouch]
   $gate setDoNotTouch 0
-  $tie setDoNotTouch 0
   $enable disconnect
-  $tie setDoNotTouch 1
   $enable connect $opened
   $gate setDoNotTouch $held
-  dict set changed_nets [$tie getName] 1
+  dict set changed_nets [$scan_enable getName] 1
   dict set changed_nets [$opened getName] 1
   puts "spare_eco gate: [$gate getName] opened by [$inverter getName] on [$tie getName]"
   return $gate
@@ -389,11 +390,11 @@ proc take_flop {point data} {
   dict set changed_nets [$data getName] 1
 
   set gate [open_gate $best]
-  set enable_driver [driver_iterm [[$gate findITerm SE] getNet]]
+  set enable_driver [driver_iterm [[$gate findITerm ENA] getNet]]
   set inverter_input [lindex [lmap iterm [[$enable_driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
   set leaf [[$gate findITerm CLK] getNet]
   if {![string match spare*_low* [[$inverter_input getNet] getName]] || [driver_iterm [$inverter_input getNet]] eq "NULL"} {
-    error "spare_eco: [$gate getName]/SE is not held at 1 by an inverter on a tie-low net"
+    error "spare_eco: [$gate getName]/ENA is not held at 1 by an inverter on a tie-low net"
   }
   if {$leaf eq "NULL" || [driver_iterm $leaf] eq "NULL"} {
     error "spare_eco: [$gate getName]/CLK is on no driven clock net"

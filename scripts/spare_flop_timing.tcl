@@ -80,8 +80,8 @@ proc slack {pin side corner} {
 foreach flop $taken {
   set clock_net [get_nets -of_objects [get_pins $flop/CLK]]
   set gate [get_full_name [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction == output"]]]
-  set enable [sta::pin_sim_logic_value [get_pins $gate/SE]]
-  puts "flop $flop behind $gate, SE at [expr {$enable eq "1" ? "1 (opened)" : $enable}], D on [get_full_name [get_nets -of_objects [get_pins $flop/D]]]"
+  set enable [sta::pin_sim_logic_value [get_pins $gate/ENA]]
+  puts "flop $flop behind $gate, ENA at [expr {$enable eq "1" ? "1 (opened)" : $enable}], D on [get_full_name [get_nets -of_objects [get_pins $flop/D]]]"
   if {$enable ne "1"} {
     fault "$gate of $flop is not opened"
   }

@@ -1,2 +1,2 @@
 # a limit under every gated net's edge
-set_max_transition 50 [current_design]
+set_max_transition 30 [current_design]
