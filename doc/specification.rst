@@ -513,24 +513,25 @@ or under 320 flops.
      - flops per chain
      - source
    * - ``dematch``
-     - 5,983
+     - 5,984
      - ``DEMATCH_CHAINS`` = 19
      - 314 to 315
-     - the partition's scan stitching at two lanes in release 2.1, with
-       its 60 spare flops (5,923 in chains of 311 to 312 in release 2.0,
-       6,061 in chains of 319 at four lanes)
+     - the partition's scan stitching at two lanes in release 2.2, with
+       its 61 spare flops (5,983 in release 2.1, 5,923 in chains of 311
+       to 312 in release 2.0, 6,061 in chains of 319 at four lanes)
    * - ``palatka``
-     - 5,965
+     - 5,966
      - ``TOP_CHAINS`` = 19
-     - 313 to 314
-     - the top's scan stitching in release 2.1, with its 91 spare flops
-       (5,874 in chains of 309 to 310 in releases 1.1 and 2.0)
+     - 314
+     - the top's scan stitching in release 2.2, with its 89 spare flops
+       and the dealer's three full flags (5,965 in release 2.1, 5,874 in
+       chains of 309 to 310 in releases 1.1 and 2.0)
 
 The top's scan ports are therefore ``TOP_SCAN_PORTS`` = 19 + 4 x 19 = 95
 bits wide, 95 ``scan_in`` and 95 ``scan_out`` pins. The chain counts do
 not depend on the lane count. At two lanes, with the spare flops of
-release 2.1, a partition chain holds at most 315 flops, so 19 chains have
-room for 19 x 320 - 5,983 = 97 more registers before a partition needs a
+release 2.2, a partition chain holds at most 315 flops, so 19 chains have
+room for 19 x 320 - 5,984 = 96 more registers before a partition needs a
 twentieth chain. Pins do not set
 that limit. The vertical channel's south mouth has about 219 usable M3
 tracks for its 155 pins, so at one track it can take eight more chains
@@ -944,35 +945,24 @@ spare flop never ends a chain, where its smallest cell would have to
 drive the scan port's wire.
 
 The spare counts come from this rule, on the base layouts of release
-2.1. The 780 spare cells of a partition are 3.7% of its 20,886 placed
-logic cells (4.3% with their tie cells), and the top's 1,183 are 3.5% of
-its 33,861 (4.0%) (``make breakdown``). They are above the plan's
-estimate of 25 to 30 clusters in a partition and 50 at the top, because
-the packer's control registers spread over about 35 squares of 10 um,
-and because the top's band and channels are narrow strips, each of
-which needs its own row of clusters.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - clusters
-     - spare cells (with tie cells)
-     - largest and 95th-percentile distance to a cluster
-   * - ``dematch``
-     - 60
-     - 780 (900)
-     - 13.5 um and 9.0 um over 19,986 cells
-   * - ``palatka``
-     - 91
-     - 1,183 (1,365)
-     - 13.5 um and 9.0 um over 32,496 cells
+2.2. The partition's 61 clusters hold 793 spare cells (915 with their tie
+cells, 2.0% of its cell area) and 8 spare gates, and the top's 89 hold
+1,157 (1,335) and 20 gates, whose groups are smaller because the band
+and channels are narrow strips. They are above the plan's estimate of 25
+to 30 clusters in a partition and 50 at the top, because the packer's
+control registers spread over about 35 squares of 10 um, and because
+each of the top's strips needs its own row of clusters. In the
+partition every placed logic cell lies within 13.0 um of a cluster
+(95th percentile 9.3 um); the top's figures are in the README.
 
 ``make spares-dematch spares-palatka`` measures the spread on the routed
 layout, from every placed logic cell to the centroid of the nearest
-cluster, and fails above 15 um. It also checks the mix, the ties and
-the spare flops' clocks. The cell breakdown and the stuck-at coverage
-count the spares apart.
+cluster, and fails above 15 um. It also checks the mix and the ties, and
+times every spare gate's net at SS in shift: its edge at each flop's
+clock pin against the 320 ps limit, the lag of its flops behind the
+gate's clock pin and behind the mean register arrival at SS and FF, and
+the scan links into and out of the group. The cell breakdown and the
+stuck-at coverage count the spares apart.
 
 Pins
 ~~~~

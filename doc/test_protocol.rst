@@ -194,36 +194,36 @@ not inside one, and no lockup latch is needed. The layouts of release
      - ``scan_clk0``
      - top
      - 19
-     - 313 (1 chain) and 314 (18 chains)
-     - 5,965
+     - 314 (19 chains)
+     - 5,966
      - 0 to 18
    * - 1
      - ``scan_clk1``
      - ``u_dematch0``
      - 19
-     - 314 (2 chains) and 315 (17 chains)
-     - 5,983
+     - 314 (1 chain) and 315 (18 chains)
+     - 5,984
      - 19 to 37
    * - 2
      - ``scan_clk2``
      - ``u_dematch1``
      - 19
-     - 314 (2 chains) and 315 (17 chains)
-     - 5,983
+     - 314 (1 chain) and 315 (18 chains)
+     - 5,984
      - 38 to 56
    * - 3
      - ``scan_clk3``
      - ``u_dematch2``
      - 19
-     - 314 (2 chains) and 315 (17 chains)
-     - 5,983
+     - 314 (1 chain) and 315 (18 chains)
+     - 5,984
      - 57 to 75
    * - 4
      - ``scan_clk4``
      - ``u_dematch3``
      - 19
-     - 314 (2 chains) and 315 (17 chains)
-     - 5,983
+     - 314 (1 chain) and 315 (18 chains)
+     - 5,984
      - 76 to 94
    * - all
      -
@@ -250,15 +250,15 @@ length, followed by its flops from ``scan_in`` to ``scan_out``:
 
 A chain's ``scan_in`` and ``scan_out`` bits need not have the same
 index. At the top, for example, ``scan_in[11]`` feeds the chain that ends
-at ``scan_out[12]`` (release 2.1). In the partition's file the ports are the
+at ``scan_out[12]`` (release 2.1; the file of each layout gives its own pairs). In the partition's file the ports are the
 partition's own, and bit ``i`` of ``u_dematch<k>`` is bit 19 + 19 x ``k``
 + ``i`` of the top's ports.
 
 Each flop's scan input takes the previous flop's QN, so a bit is inverted
 at every flop it passes. The stream at ``scan_out`` is the stream at
 ``scan_in`` delayed by the chain's length, and inverted when the length is
-odd. In release 2.1 the partitions' 315-flop chains and the top's
-313-flop chain therefore invert, and the 314-flop chains do not.
+odd. In release 2.2 the partitions' 315-flop chains therefore invert,
+and the 314-flop chains, every one of the top's among them, do not.
 
 The spare flops lie in the chains like any other flop. From release 2.2
 the dealer's three full flags (``frames_dropped_high``,
