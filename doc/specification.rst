@@ -1545,22 +1545,22 @@ Risks
        counters are ripple incrementers. A wide term in front of the
        increment missed setup by 48.1 ps at best (run 51), so the term
        is registered in a cluster's spare flop, which takes it off the
-       increment's path. A later base could still give the error
-       counters a registered full flag in the RTL from the start
+       increment's path. From release 2.2 the registered flag is part
+       of the RTL
    * - Cell power of the block with spare cells
-     - Release 2.1's base draws 29.68 mW of cell power in the block
-       against the 29.30 mW target (28.28 mW in 2.0), a miss of 2.1. Each
-       partition rose by 0.35 mW: 0.16 mW is the spare flops' clock with
-       their share of the tree, and 0.18 mW a deeper tree built over the
-       clusters (``runs/cell-power-2.1.rst``). A later base should hold
-       groups of about ten spare flops behind a clock gate whose enable
-       is tied off, turned on by metal where a change uses a flop (0.23
-       to 0.66 mW by estimate), and try it on a partition's layout with
-       the tree's depth reported before the base is built on it
+     - Release 2.1's base drew 29.68 mW of cell power in the block
+       against the 29.30 mW target, from the spare flops' clock and a
+       deeper tree over the clusters. Release 2.2 puts the spare flops
+       behind clock gates and the spares after the tree, and draws
+       29.23 mW (``runs/release-2.2.rst``). The margin is 0.07 mW, and
+       the top's logic rose by 1.15 mW with the 100 ps slew limit, so a
+       later change that adds power at the top may cross the target
    * - Timing is signed off without crosstalk
-     - Sign-off has no crosstalk analysis, and the layout's crosstalk
-       repair has been off since release 1.1, because it served an edge
-       target of the router's own that sign-off does not set. The
-       integration notes list the top's nets longer than 100 um, with
-       their layers and worst slew at SS, for the integrator to check in
-       a crosstalk-aware timer
+     - Sign-off has no crosstalk analysis, and the layout's own
+       crosstalk repair has been off since release 1.1. From release 2.2
+       ``make crosstalk`` bounds what coupling can add with switch
+       factors from the nets' edges. The bound does not close: in 2.2 the
+       top's setup reads -200.9 ps and its hold -117.3 ps under it,
+       mostly from the clock spread on the top's long trunks
+       (``runs/crosstalk-2.2.rst``). The integration notes give the
+       paths for a crosstalk-aware timer

@@ -4,8 +4,9 @@ Crosstalk bound on release 2.2
 ``make crosstalk`` (method in ``runs/crosstalk-2.1.rst``) ran on the 2.2
 layouts before any fix for the bound and then after each attempt. Each
 measurement takes sign-off's exported netlist and SPEFs from a
-``--only slack`` run of the same layouts (not numbered), since those
-runs leave the parasitics and netlist that the bound reads. The flat
+``--only slack`` run of the same layouts (runs 64 to 67 of
+``runs/runs.rst`` for the four attempts), since those runs leave the
+parasitics and netlist that the bound reads. The flat
 sessions do not run yet (the top's and the partitions' late and early
 SPEFs cannot be read into one session), so every figure here is per
 level. The bound is an estimate on a ramp model of switch factors. It

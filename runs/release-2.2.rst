@@ -126,3 +126,65 @@ before, with the spares in them, keeping each chain's head net and the
 pin towards its ``scan_out`` buffer, so the ports and their buffers stay.
 That left 529 tracks of overflow at the top (204 in 2.1), in the channel
 crossing by the dealer, and the detailed router cleared it at both levels.
+
+Cell power of the base
+----------------------
+
+``make power-classes`` on the sign-off runs 60 and 61 (layouts of
+``0b9ca9b``), against release 2.1's base (runs 54 and 55, from
+``runs/cell-power-2.1.rst``), mW at TT on the functional workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - partition 2.1
+     - partition 2.2
+     - top 2.1
+     - top 2.2
+   * - clock tree buffers and inverters
+     - 1.927
+     - 1.779
+     - 3.013
+     - 3.064
+   * - clock gates (the spare gates among them in 2.2)
+     - 0.143
+     - 0.152
+     - 0.004
+     - 0.011
+   * - registers
+     - 1.322
+     - 1.294
+     - 7.903
+     - 7.521
+   * - spare flops and their clock share
+     - 0.160
+     - 0.000
+     - 0.184
+     - 0.000
+   * - hold cells
+     - 0.040
+     - 0.022
+     - 0.207
+     - 0.182
+   * - other logic
+     - 0.137
+     - 0.213
+     - 3.454
+     - 4.604
+   * - cells
+     - **3.729**
+     - **3.461**
+     - **14.765**
+     - **15.382**
+
+The block draws 4 x 3.461 + 15.382 = **29.227 mW**, under the 29.30 mW
+target (29.68 mW in 2.1, 28.28 mW in 2.0). The partition's tree is back
+under 2.0's (1.750 mW in 2.0): the spare flops are off it, and it has
+5,488 sinks, 415 leaf buffers and depth 7 against 5,548, 493 and 6 to 8.
+At the top the spares' 0.184 mW went, but the other logic rose by
+1.15 mW. The likeliest cause is the 100 ps slew limit of the crosstalk
+fix, which makes the repair upsize and buffer the top's drivers; the
+rise was not split by net, so that stays a reading, not a finding. The
+margin left to the target is 0.07 mW. A slew limit on the long nets only
+would give some of it back, but that trial was not run.

@@ -672,6 +672,105 @@ given per run.
      - 0
      - 5,108
      - `eco-2.1`_
+   * - 59
+     - dematch
+     - release 2.2, spare gates (ICGx3, enable tied on ``ENA``) after the tree, ``d04250a``
+     - GDS, sign-off FAIL: ``equiv`` (55 spare flops undecided) and ``constrained`` (55 scan inputs behind spare flops)
+     - +81.2
+     - 0
+     - +8.3
+     - 1 track
+     - 0
+     - 3,697
+     - `release-2.2`_
+   * - 60
+     - dematch
+     - release 2.2 base, ``ICGx5`` gates, slews to 100 ps, ``0b9ca9b``
+     - GDS, sign-off PASS
+     - +46.0
+     - 0
+     - +7.1
+     - 
+     - 0
+     - 3,875
+     - `release-2.2`_
+   * - 61
+     - palatka
+     - release 2.2 base, ``0b9ca9b``, levels on run 60
+     - GDS, sign-off PASS
+     - +81.8
+     - 0
+     - +9.7
+     - 
+     - 0
+     - 5,750
+     - `release-2.2`_
+   * - 62
+     - dematch
+     - release 2.2 trial (a): spare gates with 2.1's stage order
+     - GDS, ``--only power``: cells 3.512 mW, 624 clock buffers
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `release-2.2`_
+   * - 63
+     - dematch
+     - release 2.2 trial (b): spares after the tree, gates on the leaves
+     - GDS, ``--only power``: cells 3.428 mW, 543 clock buffers
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `release-2.2`_
+   * - 64
+     - both
+     - crosstalk attempt 1: clock rule of twice the width and spacing, slews to 100 ps
+     - GDS, ``--only slack``, bound worse at the top
+     - +46.8, +39.2
+     - 0
+     - +7.5, +7.8
+     - 3,215 tracks at the top
+     - 0
+     - 
+     - `crosstalk-2.2`_
+   * - 65
+     - both
+     - crosstalk attempt 2: clock spacing rule in the partition, slews to 100 ps
+     - partition GDS, ``--only slack``; top ECO stage failed (8 router faults, -122.4 ps)
+     - +55.5
+     - 0
+     - +7.6
+     - 
+     - 8 (top)
+     - 
+     - `crosstalk-2.2`_
+   * - 66
+     - both
+     - crosstalk attempt 3: slews to 100 ps (the base of 2.2, before ``ICGx5``)
+     - GDS, ``--only slack``
+     - +60.6, +64.6
+     - 0
+     - +6.3, +4.5
+     - 
+     - 0
+     - 
+     - `crosstalk-2.2`_
+   * - 67
+     - both
+     - crosstalk attempt 4: hold repair under the bound's early parasitics
+     - GDS, ``--only slack,electrical``: top slew FAIL (0.566 ns)
+     - +60.6, +35.1
+     - 0
+     - +9.5, +11.3
+     - 
+     - 0
+     - 
+     - `crosstalk-2.2`_
 
 For the placed runs, WNS and TNS are those of ``core_clk`` and the hold column is the worst
 ``core_clk`` hold endpoint, a port register with zero input delay and an
@@ -696,3 +795,5 @@ fixes removed them from run 7 on.
 .. _release-1.1: release-1.1.rst
 .. _release-2.0: release-2.0.rst
 .. _eco-2.1: eco-2.1.rst
+.. _release-2.2: release-2.2.rst
+.. _crosstalk-2.2: crosstalk-2.2.rst

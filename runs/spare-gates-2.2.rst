@@ -30,6 +30,54 @@ exists yet). The flow writes one SPEF, which the SS and FF corners both
 read. Every figure rests on the typical-only SRAM views, and at the top on
 the partition's Liberty view, so each is an estimate.
 
+On the base of 2.2
+------------------
+
+The figures below this section come from the first layouts of the gates
+(``d04250a``: ``ICGx3``, the tie on ``ENA``). Two changes followed from
+them and from sign-off. The timer reads a gate whose ``ENA`` is a
+constant 0 as off whatever ``SE`` holds, so ``scan_en`` moved to ``ENA``
+and the tie to ``SE`` (``38fe9bf``); a change now opens a gate by moving
+``ENA`` to the spare inverter's output, which the timer sees as on
+(``0f29237``). And sign-off's clock check holds a register's clock pin to
+60 ps at TT, where an ``ICGx3`` left 68.9 ps, so the gates are ``ICGx5``
+(``0b9ca9b``). On the layouts of ``0b9ca9b`` (sign-off runs 60 and 61,
+whose exported netlists and SPEFs the check reads), ``make spares-dematch
+spares-palatka`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gates, spare flops
+     - worst edge at SS in shift
+     - lag behind the gate's clock pin, SS / FF
+     - lag behind the mean register arrival at SS
+     - worst hold of a scan link through a group
+   * - ``dematch``
+     - 8, 61
+     - 71.4 ps
+     - 50.9 to 65.9 / 25.3 to 33.1 ps
+     - +52.3 to +98.2 ps
+     - +15.9 ps
+   * - ``palatka``
+     - 20, 89
+     - 72.8 ps
+     - 41.4 to 68.4 / 20.4 to 34.2 ps
+     - +40.9 to +77.5 ps
+     - +11.1 ps
+
+``make eco-open-gate`` on the partition of ``0b9ca9b`` takes
+``spare28_flop`` behind ``spare_gate07`` with its D on ``_04553_`` and
+opens the gate through ``spare40_inv0``. Timed in func with the gate-arc
+Liberty copies, the flop's clock arrives 66.1 ps after the gate's clock
+pin at SS (+69.9 ps on the mean register arrival of 281.9 ps) and 32.6 ps
+at FF; its setup is +892.6 ps and its hold -47.0 ps at SS and -22.9 ps at
+FF, because its source register sits 0.3 um away on an earlier leaf. A
+real change must pad that hold (a spare buffer on D) or take a source
+farther up the tree. With the kit's own views the flop has no clock edge,
+and ``make test-eco-open-gate`` fails as it should.
+
 A timer quirk found on the way
 ------------------------------
 
