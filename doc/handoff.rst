@@ -14,9 +14,10 @@ ring and the resets are described in the integration notes
 (``doc/integration.rst``).
 
 Every figure on this page is in the table under "Figures", with the run it
-comes from. They are those of release 2.1's changed layouts (the
-metal-only change on the base of commit ``73e905d``), judged in the
-release runs 57 and 58 of commit ``51878d7``.
+comes from. They are those of release 2.2's layouts (commit
+``0b9ca9b``), judged in sign-off runs 60 and 61 and again in the release
+run of a clean clone (``runs/release-2.2.rst``). Release 2.1's figures
+(runs 57 and 58) are kept in its commit ``aae8d34``.
 They are refreshed in that table alone when the layout changes. Release
 2.0's figures (runs 36 and 42) are kept in ``runs/release-2.0.rst``. Release 1.1's
 figures (runs 32 and 33 at ``1479abc``) are kept in
@@ -106,7 +107,8 @@ files below. ``<level>`` is ``dematch`` or ``palatka``.
    * - ``<level>_chains.txt``
      - each chain's ``scan_in`` and ``scan_out`` bit, length and flop
        order
-     - the scan stitching (``flow/scan_stitch.tcl``)
+     - the spares stage, which stitches the chains again with the spare
+       flops (``flow/spares.tcl``)
      - ``make scan``
    * - ``reports/func_*``
      - workload power per instance, static IR per rail and the voltage
@@ -409,11 +411,10 @@ clock gates. The classes are defined at the end of each report, and
 Figures
 -------
 
-Release 2.1's views come from the changed layouts of the metal-only
-change (``make eco``), judged by the release runs 57 (partition) and 58
-(top) of commit ``51878d7``, both SIGNOFF PASS, in ``runs/runs.rst``
-(record in ``runs/eco-2.1.rst``). ``make eco-checks`` builds the hand-off of the
-changed layouts with its manifest. The shift figures come from ``make
+Release 2.2's views come from the layouts of ``0b9ca9b``, judged by runs
+60 (partition) and 61 (top), both SIGNOFF PASS, in ``runs/runs.rst``
+(record in ``runs/release-2.2.rst``). ``make own-checks`` builds the
+hand-off with its manifest. The shift figures come from ``make
 ir-shift-palatka`` on the same layouts. Figures marked "estimate" rest on
 the SRAMs' typical-only views.
 
@@ -429,7 +430,7 @@ the SRAMs' typical-only views.
      - 117.072 x 93.420 (10,937 um2)
      - 294.030 x 196.560 (57,794 um2)
      - 11,250 and 59,500 um2
-     - runs 57, 58
+     - runs 60, 61
    * - placement pitch in the chip (um)
      -
      - 300 x 200, channels 6.0 and 3.4
@@ -441,15 +442,15 @@ the SRAMs' typical-only views.
      -
      - from the pitch
    * - setup WNS at SS, func / shift / capture (ps)
-     - +85.2 / +1,544.5 / +1,238.0
-     - +43.3 / +128.7 / +442.9
+     - +46.0 / +1,446.9 / +671.4
+     - +81.8 / +141.7 / +149.9
      - 0
-     - runs 57, 58 (estimate)
+     - runs 60, 61 (estimate)
    * - hold WNS at FF, every mode (ps)
-     - +6.9
-     - +9.0
+     - +7.1
+     - +9.7
      - 0
-     - runs 57, 58 (estimate)
+     - runs 60, 61 (estimate)
    * - flat timing of the top with its partitions, worst setup / hold (ps)
      -
      - +43.3 / +6.9
@@ -457,24 +458,24 @@ the SRAMs' typical-only views.
      - ``make flat-timing`` on runs 57, 58 (estimate)
    * - mean ``core_clk`` arrival at the port registers, SS / TT / FF (ps)
      -
-     - 485.4 / 348.5 / 270.0
+     - 520.6 / 374.0 / 290.2
      -
-     - run 58
+     - run 61
    * - functional power at TT (mW)
-     - 19.01
-     - 103.34 with the four partitions, 3.31 W for 32 copies
+     - 18.74
+     - 102.89 with the four partitions, 3.29 W for 32 copies
      -
-     - runs 57, 58 (estimate)
+     - runs 60, 61 (estimate)
    * - shift power (mW)
      - 7.32
      - 39.6 with the four partitions, 1.27 W for 32 copies
      -
      - ``make ir-shift-palatka`` (estimate)
    * - functional IR, VDD / VSS
-     - 0.197% / 0.233%
-     - 1.856% / 1.471%
+     - 0.334% / 0.191%
+     - 1.829% / 1.546%
      - 0.4% and 2.0%
-     - runs 57, 58 (estimate)
+     - runs 60, 61 (estimate)
    * - shift IR, VDD / VSS
      - 0.058% / 0.054%
      - 0.538% / 0.246%
@@ -488,7 +489,7 @@ Known limits
   in the hand-off, and every timing, power and IR figure, is therefore an
   estimate for the paths and currents through them. The timing carries a
   10% derate on the macros instead.
-- Both levels of release 2.1's change sign off with no pending row. The
+- Both levels of release 2.2 sign off with no pending row. The
   capture SDC has no cut at
   the scan clock muxes, where OpenSTA infers no gating check, and the
   flow SDC's cut there rests on the tester rule that ``scan_en`` moves
@@ -510,6 +511,8 @@ Known limits
   of the top with its partitions (``make flat-timing``) is the check
   across the partition boundary.
 - Timing is signed off without crosstalk analysis, so no slack on this
-  page includes coupling delay or noise. The top's long nets, which are
+  page includes coupling delay or noise. The project's crosstalk bound
+  (``make crosstalk``) does not close on 2.2 (integration notes,
+  "Crosstalk"). The top's long nets, which are
   the most exposed, are listed in the Crosstalk section of the
   integration notes (``doc/integration.rst``).

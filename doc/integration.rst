@@ -436,7 +436,7 @@ Group 0 is the top on ``scan_clk0`` and group ``k + 1`` is
 slice of ``DEMATCH_CHAINS`` bits belongs to the next partition. With
 19 top chains and 19 per partition, ``scan_in`` and ``scan_out`` are 95
 bits wide. No chain crosses a group. From release 2.1 the partitions'
-chains hold 314 to 315 flops and the top's 313 to 314, the spare flops
+chains hold 314 to 315 flops and the top's 314, the spare flops
 among them (section "Spare cells and metal-only changes"), and a load
 takes as many shift cycles as the longest chain holds flops. The chain
 definitions in the hand-off give each chain's ports, length and flop

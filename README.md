@@ -63,11 +63,125 @@ What 2.2 changed, by cause:
 - The top's symbol and FEC inputs get 20 ps more hold in the flow SDC,
   because shift and capture time them against `scan_clk0`'s mean arrival.
 
-@TABLE@
+## Release 2.2 against 2.1
+
+Every timing, power and IR figure rests on the typical-only SRAM views,
+and at the top on the partition's Liberty view, so it is an estimate.
+The 2.1 column is the change of 2.1 (runs 57 and 58, with the own checks
+of its release `make signoff`); the 2.2 column comes from runs 60 and 61
+on the layouts of `0b9ca9b`, with the own checks on them in the main
+build (`make own-checks`) and the release run @REL_RUNS@.
+
+| target (specification) | limit | 2.1 | 2.2 | run |
+|---|---|---|---|---|
+| bottom lanes and SRAMs in the block | 28 SRAMs | 2 lanes, 28 SRAMs | the same | `make checks-palatka` |
+| cell power of the block, functional workload at TT | at most 29.30 mW | 29.68 mW (4 x 3.73 + 14.77) | **29.23 mW** (4 x 3.461 + 15.382) | `make power-classes` |
+| placed logic cells of the block (taps and fill apart) | about 110,000 | 117,405 with the spares and their ties | @CELLS@ | `make breakdown` |
+| spare cells | every placed logic cell within about 15 um of a cluster | 60 clusters a partition, 91 at the top | 61 clusters, 793 spare cells and 8 gates a partition (largest distance 13.01 um, 95th percentile 9.33 um); 89, 1,157 and 20 at the top (12.33, 9.48 um) | `make spares-dematch spares-palatka` |
+| spare gates' nets (review U1) | edge at most 320 ps at SS, 60 ps at a clock pin at TT | none | worst edge 71.4 / 72.8 ps at SS; lag 41 to 68 ps behind the gate at SS | `make spares-*`, sign-off `clocks` |
+| core clock, setup WNS over every mode and corner | 1.0 GHz; at least +17 ps | `dematch` +85.2 ps, `palatka` +43.3 ps | `dematch` +46.0 ps, `palatka` +81.8 ps | 57, 58 / 60, 61 |
+| hold WNS in every mode, SS and FF | at least +1.8 ps | `dematch` +6.9 ps, `palatka` +9.0 ps | `dematch` +7.1 ps, `palatka` +9.7 ps | the same runs |
+| flat timing across the hierarchy, worst setup / hold | +17 ps / +1.8 ps | +43.3 / +6.9 ps | @FLAT@ | `make flat-timing` |
+| crosstalk bound, setup / hold under the bound (project's target) | at least 0 | `dematch` -25.1 / -51.7 ps, `palatka` -213.1 / -135.6 ps | `dematch` -13.0 / -44.1 ps, `palatka` -200.9 / -117.3 ps, slew misses 0 and 7; flat not run | `make crosstalk` |
+| static IR, functional workload, VDD / VSS | 0.4% partition, 2.0% top | `dematch` 0.197% / 0.233%, `palatka` 1.856% / 1.471% | `dematch` 0.334% / 0.191%, `palatka` 1.829% / 1.546% | 60, 61 |
+| static IR, shift workload, VDD / VSS | same split | `dematch` 0.058% / 0.054%, `palatka` 0.538% / 0.246% | @IRSHIFT@ | `make ir-shift-palatka` |
+| hold cells | under 8% of cell area | 4.11%, 3.65% | 4.33% (2,664 cells), 4.72% (3,439 cells) | `make checks-dematch checks-palatka` |
+| SLVT share | at most 35% per level | 0% | 0% | the same |
+| channels between partitions | at most 10 um | 9.648 to 9.864 um | the same | `make checks-palatka` |
+| outline | die about 1.5:1; at most 59,500 um2 (die) and 11,250 um2 (partition) | 57,794 um2, 10,937 um2 | the same | `goals` |
+| utilization of the partition | 55% to 64% | | 62.1% | `make checks-dematch` |
+| scan chains | at most 320 flops, balanced | 19 x 314 to 315, 19 x 313 to 314 | 19 x 314 to 315 (`dematch`), 19 x 314 (`palatka`) | `make scan` |
+| no scan-out unknown after one load | none | 0 on all 95 chains | 0 unknown bits on all 95 chains | `make scan` |
+| staggered capture | equal to an aligned capture | 0 of 239,176 bits differ | @CAPTURE@ | `make scan`, `make scan-sdf` |
+| stuck-at coverage, SRAMs as unknowns, spares apart | reported | `dematch` 91.90% (88.75%), `palatka` 92.49% (91.30%) | @FAULT@ | `make fault-dematch fault-palatka` |
+| mutants, all modules and control logic | 85% and 70% | `dematch` 27 of 30 and 18 of 20, `palatka` 30 of 30 and 20 of 20 | `dematch` 27 of 30 and 19 of 20, `palatka` 30 of 30 and 20 of 20 | sign-off `mutants` |
+| error counters' saturation | every bad counter caught | the change's benches, 6 flag mutants | 11 bad counters caught by the unit benches and the top bench (2.0's dealer and register block, each dealer counter wrapping alone, 6 bad flags) | `make test-count-mutants` |
+| sustained rate, frame latency | 4 symbols and 16 amplitudes per cycle; at most 400 cycles | 4.0 and 16.0; 183 cycles | the same | `+test=workload` |
+| power, functional workload at TT | | `dematch` 19.01 mW, `palatka` 103.34 mW | `dematch` 18.74 mW, `palatka` 102.89 mW | 60, 61 |
+| cells after synthesis | | 15,815 and 26,504 (patched RTL) | 15,815 and 26,504 | sign-off `size` |
 
 ## What is closed and what is open
 
-@CLOSED@
+Closed:
+
+- The change folded into the RTL (first landing of 2.2, `4e22994`): the
+  dealer's registered full flags without a reset and the partition's
+  compare, the locked bench (2.1's patched bench), the model's event
+  counters, the unit benches in sign-off as extra benches (the dealer's
+  with its flag checks from inside), and `eco/` retired. Sign-off's RTL
+  groups pass at both levels; `make test-count-mutants` catches all 11
+  bad counters; `make count-flag-proof` proves the registered dealer equal
+  to the compare from a core reset.
+- The spare flops behind clock gates, with the spares placed after the
+  clock tree (trial (b), chosen over (a) by cell power), the chains
+  stitched again with them (19 x 314 to 315 and 19 x 314, balanced, no
+  unknown after one load), and the gates' nets measured by the spares
+  check (review U1). A change opens a gate by metal with the spare
+  inverter on `ENA` (`open_gate`), and `make eco-open-gate` shows the
+  taken flop timed behind its opened gate on the partition's routed base
+  (review U2).
+- The block's cell power: 29.23 mW (4 x 3.461 + 15.382) against at most
+  29.30 mW, from 29.68 mW in 2.1 ([runs/release-2.2.rst](runs/release-2.2.rst)).
+- SIGNOFF PASS at both levels with no pending row: `dematch` run 60
+  (+46.0 / +7.1 ps), `palatka` run 61 (+81.8 / +9.7 ps), IR in the
+  functional workload 0.334% / 0.191% and 1.829% / 1.546%.
+- The crosstalk bound as a project analysis (`make crosstalk`, its bad
+  inputs in `make test-crosstalk`), measured on 2.1's and 2.2's layouts
+  with its switch factors and setup spread per clock (reviews U3, U4;
+  [runs/crosstalk-2.1.rst](runs/crosstalk-2.1.rst),
+  [runs/crosstalk-2.2.rst](runs/crosstalk-2.2.rst)). Its first fix, signal
+  slews repaired to 100 ps, is in the flow and cut the top's slew misses
+  under the bound from 152 to 7.
+- The review's release 2.2 rows U1 to U5 with what covers each
+  (`doc/design_review.rst`).
+@OWNCHECKS@
+
+Open:
+
+- The crosstalk bound does not close (project target: setup and hold at
+  least 0 under it in every mode, at both corners, at both levels and
+  flat). Best figures, attempt 3 (the flow of 2.2): `dematch` setup
+  -13.0 ps, hold -44.1 ps at SS and -31.1 ps at FF; `palatka` setup
+  -200.9 ps (shift), -105.2 ps (func), hold -117.3 ps at SS and -60.2 ps
+  at FF, 7 slew misses. The cause at the top is mostly the clock spread
+  (132.6 ps on `core_clk`, 209.5 ps on `scan_clk0`, whose root net has a
+  287 ps edge at SS over one long wire) and data nets of 100 to 150 ps
+  edge that are 60% to 77% coupling. Four attempts were made; three
+  (clock rules and a hold repair under the bound) made the top worse
+  ([runs/crosstalk-2.2.rst](runs/crosstalk-2.2.rst)). Repeaters on the
+  long clock trunks and a slew repair after the bound's hold repair are
+  the next steps. The flat sessions stop, because the timer cannot read
+  the top's and the partitions' late and early SPEFs into one session.
+- The block's placed logic cells: @CELLS@, above "about 110,000"; nothing
+  was padded or cut.
+- The reset-mode proof does not show every flag mutant unequal
+  (`no_bit0` ends undecided); the unit bench catches it.
+
+Noticed and left alone:
+
+- The 100 ps slew limit that the bound asked for raised the top's other
+  logic by 1.15 mW, which leaves the block 0.07 mW under its cell-power
+  target (a reading, not split by net).
+- The partition's setup fell from +85.0 ps (2.2 before the slew limit) to
+  +46.0 ps, and its VDD drop rose to 0.334% (limit 0.4%), worst at an
+  SRAM clock buffer; both pass.
+- A spare flop taken by a change launches and captures 41 to 68 ps after
+  its group's gate clock pin at SS (up to +98 ps on the mean register
+  arrival). The trial flop missed hold by 47.0 ps at SS from a register
+  0.3 um away; the integration notes give the lag to the next change.
+- The spare gates' groups at the top are small (2 to 6 flops), because
+  the band and the channels are narrow strips and a group is split by
+  span as well as by count.
+- The timer reads a clock gate whose `ENA` is a constant 0 as off
+  whatever `SE` holds; the gates are wired so that it never has to.
+- The review's plan put "about ten" spare flops on a gate; the split by
+  half-planes gives 7 or 8 in the partition.
+- The register files have typical views only, so every SRAM path and
+  current is an estimate.
+- Stuck-at coverage comes from random patterns only, and no ATPG was
+  run.
+- Sign-off's own checks hold `scan_en` at 0, so they cannot see the
+  inferred gates' test enables; only the project's scan check can.
 
 ## Building and testing
 
