@@ -771,6 +771,28 @@ given per run.
      - 0
      - 
      - `crosstalk-2.2`_
+   * - 68
+     - dematch
+     - release 2.2, ``make signoff`` from a clean clone of ``c5ce2ce``
+     - GDS, sign-off PASS (layouts byte for byte those of run 60)
+     - +46.0
+     - 0
+     - +7.1
+     - 
+     - 0
+     - 3,875
+     - `release-2.2`_
+   * - 69
+     - palatka
+     - release 2.2, ``make signoff`` from a clean clone of ``c5ce2ce``, levels on run 68
+     - GDS, sign-off PASS (layouts byte for byte those of run 61)
+     - +81.8
+     - 0
+     - +9.7
+     - 
+     - 0
+     - 5,750
+     - `release-2.2`_
 
 For the placed runs, WNS and TNS are those of ``core_clk`` and the hold column is the worst
 ``core_clk`` hold endpoint, a port register with zero input delay and an

@@ -24,7 +24,7 @@ target again. The crosstalk bound is measured and does not close.**
 - Release 2.2 is commit `@REL_COMMIT@`. Its layouts are those of
   `0b9ca9b` (the later commits change the ECO stage's gate step, checks
   and documents only), signed off as runs 60 (`dematch`) and 61
-  (`palatka`) in the main build and again as runs @REL_RUNS@ by one `make
+  (`palatka`) in the main build and again as runs 68 and 69 by one `make
   signoff` from a clean clone ([runs/release-2.2.rst](runs/release-2.2.rst)).
 - Release 2.1 is commit `51878d7` (its base `73e905d`, its release run
   57 and 58); its documents end at `aae8d34`. It builds from its commit
@@ -70,7 +70,7 @@ and at the top on the partition's Liberty view, so it is an estimate.
 The 2.1 column is the change of 2.1 (runs 57 and 58, with the own checks
 of its release `make signoff`); the 2.2 column comes from runs 60 and 61
 on the layouts of `0b9ca9b`, with the own checks on them in the main
-build (`make own-checks`) and the release run @REL_RUNS@.
+build (`make own-checks`) and the release run 68 and 69.
 
 | target (specification) | limit | 2.1 | 2.2 | run |
 |---|---|---|---|---|
@@ -81,10 +81,10 @@ build (`make own-checks`) and the release run @REL_RUNS@.
 | spare gates' nets (review U1) | edge at most 320 ps at SS, 60 ps at a clock pin at TT | none | worst edge 71.4 / 72.8 ps at SS; lag 41 to 68 ps behind the gate at SS | `make spares-*`, sign-off `clocks` |
 | core clock, setup WNS over every mode and corner | 1.0 GHz; at least +17 ps | `dematch` +85.2 ps, `palatka` +43.3 ps | `dematch` +46.0 ps, `palatka` +81.8 ps | 57, 58 / 60, 61 |
 | hold WNS in every mode, SS and FF | at least +1.8 ps | `dematch` +6.9 ps, `palatka` +9.0 ps | `dematch` +7.1 ps, `palatka` +9.7 ps | the same runs |
-| flat timing across the hierarchy, worst setup / hold | +17 ps / +1.8 ps | +43.3 / +6.9 ps | @FLAT@ | `make flat-timing` |
+| flat timing across the hierarchy, worst setup / hold | +17 ps / +1.8 ps | +43.3 / +6.9 ps | +46.0 / +7.9 ps; shift +144.8, capture +163.0 ps (six sessions pass) | `make flat-timing` |
 | crosstalk bound, setup / hold under the bound (project's target) | at least 0 | `dematch` -25.1 / -51.7 ps, `palatka` -213.1 / -135.6 ps | `dematch` -13.0 / -44.1 ps, `palatka` -200.9 / -117.3 ps, slew misses 0 and 7; flat not run | `make crosstalk` |
 | static IR, functional workload, VDD / VSS | 0.4% partition, 2.0% top | `dematch` 0.197% / 0.233%, `palatka` 1.856% / 1.471% | `dematch` 0.334% / 0.191%, `palatka` 1.829% / 1.546% | 60, 61 |
-| static IR, shift workload, VDD / VSS | same split | `dematch` 0.058% / 0.054%, `palatka` 0.538% / 0.246% | @IRSHIFT@ | `make ir-shift-palatka` |
+| static IR, shift workload, VDD / VSS | same split | `dematch` 0.058% / 0.054%, `palatka` 0.538% / 0.246% | `dematch` 0.082% / 0.054%, `palatka` 0.543% / 0.268% | `make ir-shift-palatka` |
 | hold cells | under 8% of cell area | 4.11%, 3.65% | 4.33% (2,664 cells), 4.72% (3,439 cells) | `make checks-dematch checks-palatka` |
 | SLVT share | at most 35% per level | 0% | 0% | the same |
 | channels between partitions | at most 10 um | 9.648 to 9.864 um | the same | `make checks-palatka` |
