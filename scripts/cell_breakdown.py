@@ -14,7 +14,8 @@ holds it and by the name that the stage gave it:
   hold cells            hold buffers, at any stage
   ECO                   added by the ECO stage, holds apart
   spares                the spare-cell clusters and their tie cells, by
-                        name (spareNN_*), whatever stage resized them
+                        name (spareNN_* and spare_gateNN), whatever stage
+                        resized them
   ties and taps         tie cells, tap cells and end caps
   fill                  filler cells (not logic)
   macros                SRAMs and partitions (not logic)
@@ -43,7 +44,7 @@ import re
 import sys
 from collections import OrderedDict
 
-STAGES = ["floorplan", "scan_swap", "tap", "pdn", "place", "spares", "scan_stitch", "repair", "cts",
+STAGES = ["floorplan", "scan_swap", "tap", "pdn", "place", "scan_stitch", "repair", "cts", "spares",
           "global_route", "route", "eco", "fill", "final"]
 
 CLASSES = ["synthesized logic", "clock-tree buffers and gates", "port buffers", "placement repair",
@@ -52,7 +53,7 @@ NOT_LOGIC = {"fill", "macros"}
 # sign-off's power groups of a level's own cells
 POWER_GROUPS = ("clock_power_mw", "sequential_power_mw", "combinational_power_mw")
 TAPS = re.compile(r"^(TAPCELL|TAP_|PHY_EDGE_ROW|ENDCAP)")
-SPARES = re.compile(r"^spare\d+_")
+SPARES = re.compile(r"^spare(\d+|_gate\d+)_?")
 
 
 class BreakdownError(Exception):

@@ -76,7 +76,7 @@ build (`make own-checks`) and the release run 68 and 69.
 |---|---|---|---|---|
 | bottom lanes and SRAMs in the block | 28 SRAMs | 2 lanes, 28 SRAMs | the same | `make checks-palatka` |
 | cell power of the block, functional workload at TT | at most 29.30 mW | 29.68 mW (4 x 3.73 + 14.77) | **29.23 mW** (4 x 3.461 + 15.382) | `make power-classes` |
-| placed logic cells of the block (taps and fill apart) | about 110,000 | 117,405 with the spares and their ties | @CELLS@ | `make breakdown` |
+| placed logic cells of the block (taps and fill apart) | about 110,000 | 117,405 with the spares and their ties | **133,210** with the spares and their ties, 128,163 without: 22,990 (22,067) a partition, 41,250 (39,895) at the top; the repair at global route holds 1,955 and 6,175 of them, most from the 100 ps slew limit | `make breakdown` |
 | spare cells | every placed logic cell within about 15 um of a cluster | 60 clusters a partition, 91 at the top | 61 clusters, 793 spare cells and 8 gates a partition (largest distance 13.01 um, 95th percentile 9.33 um); 89, 1,157 and 20 at the top (12.33, 9.48 um) | `make spares-dematch spares-palatka` |
 | spare gates' nets (review U1) | edge at most 320 ps at SS, 60 ps at a clock pin at TT | none | worst edge 71.4 / 72.8 ps at SS; lag 41 to 68 ps behind the gate at SS | `make spares-*`, sign-off `clocks` |
 | core clock, setup WNS over every mode and corner | 1.0 GHz; at least +17 ps | `dematch` +85.2 ps, `palatka` +43.3 ps | `dematch` +46.0 ps, `palatka` +81.8 ps | 57, 58 / 60, 61 |
@@ -92,8 +92,8 @@ build (`make own-checks`) and the release run 68 and 69.
 | utilization of the partition | 55% to 64% | | 62.1% | `make checks-dematch` |
 | scan chains | at most 320 flops, balanced | 19 x 314 to 315, 19 x 313 to 314 | 19 x 314 to 315 (`dematch`), 19 x 314 (`palatka`) | `make scan` |
 | no scan-out unknown after one load | none | 0 on all 95 chains | 0 unknown bits on all 95 chains | `make scan` |
-| staggered capture | equal to an aligned capture | 0 of 239,176 bits differ | @CAPTURE@ | `make scan`, `make scan-sdf` |
-| stuck-at coverage, SRAMs as unknowns, spares apart | reported | `dematch` 91.90% (88.75%), `palatka` 92.49% (91.30%) | @FAULT@ | `make fault-dematch fault-palatka` |
+| staggered capture | equal to an aligned capture | 0 of 239,176 bits differ | 0 of 239,216 bits over eight loads; 0 of 59,804 with the routed delays at SS and at FF | `make scan`, `make scan-sdf` |
+| stuck-at coverage, SRAMs as unknowns, spares apart | reported | `dematch` 91.90% (88.75%), `palatka` 92.49% (91.30%) | `dematch` 92.00% (88.93%), `palatka` 92.63% (91.52%); spares' own faults 427 of 5,840 and 623 of 8,504 detected (a gated spare flop holds in capture) | `make fault-dematch fault-palatka` |
 | mutants, all modules and control logic | 85% and 70% | `dematch` 27 of 30 and 18 of 20, `palatka` 30 of 30 and 20 of 20 | `dematch` 27 of 30 and 19 of 20, `palatka` 30 of 30 and 20 of 20 | sign-off `mutants` |
 | error counters' saturation | every bad counter caught | the change's benches, 6 flag mutants | 11 bad counters caught by the unit benches and the top bench (2.0's dealer and register block, each dealer counter wrapping alone, 6 bad flags) | `make test-count-mutants` |
 | sustained rate, frame latency | 4 symbols and 16 amplitudes per cycle; at most 400 cycles | 4.0 and 16.0; 183 cycles | the same | `+test=workload` |
@@ -152,8 +152,11 @@ Open:
   long clock trunks and a slew repair after the bound's hold repair are
   the next steps. The flat sessions stop, because the timer cannot read
   the top's and the partitions' late and early SPEFs into one session.
-- The block's placed logic cells: @CELLS@, above "about 110,000"; nothing
-  was padded or cut.
+- The block's placed logic cells: 133,210 with the spares and their ties
+  and 128,163 without, 21% and 17% above "about 110,000" (117,405 in
+  2.1). Most of the rise is the repair's buffers for the 100 ps slew
+  limit (1,955 a partition and 6,175 at the top at global route);
+  nothing was padded or cut.
 - The reset-mode proof does not show every flag mutant unequal
   (`no_bit0` ends undecided); the unit bench catches it.
 
