@@ -180,9 +180,9 @@ the clock nets at factor 1 and adds each clock's late-minus-early
 spread to its uncertainty. The bound is a ramp model: it takes every
 neighbour at its worst time, ignores timing windows and says nothing of
 glitches on quiet nets, so it is an estimate and not a crosstalk
-sign-off. It does not close on 2.2. On the layouts of commit
-``3557c83``, with signal edges repaired to 100 ps, it reads (ps, worst
-over the modes):
+sign-off. It does not close on 2.2. On the signed-off layouts (runs 60
+and 61), with signal edges repaired to 100 ps, it reads (ps, worst over
+the modes):
 
 .. list-table::
    :header-rows: 1
@@ -194,21 +194,21 @@ over the modes):
      - slew misses
      - clock spread on setup
    * - ``dematch``
-     - -13.0 (func)
-     - -44.1 (shift, capture)
-     - -31.1
+     - -25.8 (func)
+     - -49.4 (shift, capture)
+     - -29.4
      - 0
-     - 52.9 (``core_clk``), 92.2 (``scan_clk``)
+     - 51.4 (``core_clk``), 64.8 (``scan_clk``)
    * - ``palatka``
-     - -200.9 (shift), -105.2 (func)
-     - -117.3 (capture)
-     - -60.2
-     - 7
-     - 132.6 (``core_clk``), 209.5 (``scan_clk0``)
+     - -114.7 (shift), -109.8 (func)
+     - -163.4 (capture)
+     - -123.3
+     - 2
+     - 148.2 (``core_clk``), 213.0 (``scan_clk0``)
 
 The top's losses come mostly from the coupling on its long clock trunks
 (the spread) and from data nets of about 100 to 150 ps edge that are 60%
-to 77% coupling. A chip that places the block beside fast aggressors
+to 80% coupling. A chip that places the block beside fast aggressors
 should time the top's register read-back (``u_top_regs`` to
 ``cfg_rdata``), the merger's ``word_ready`` and the scan inputs' first
 links with its own crosstalk-aware timer. The flat sessions of the bound

@@ -1560,7 +1560,7 @@ Risks
        crosstalk repair has been off since release 1.1. From release 2.2
        ``make crosstalk`` bounds what coupling can add with switch
        factors from the nets' edges. The bound does not close: in 2.2 the
-       top's setup reads -200.9 ps and its hold -117.3 ps under it,
+       top's setup reads -114.7 ps and its hold -163.4 ps under it,
        mostly from the clock spread on the top's long trunks
        (``runs/crosstalk-2.2.rst``). The integration notes give the
        paths for a crosstalk-aware timer

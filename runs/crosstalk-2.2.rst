@@ -268,3 +268,37 @@ delay cells (``HB1xp67``) stood on long, slow nets: their input edges
 broke sign-off's slew limit and made the bound worse everywhere. A
 repair of slews after the hold repair is the next step, not run. The
 stage is not part of 2.2's flow.
+
+On the signed-off base
+----------------------
+
+The base of 2.2 as it signed off (runs 60 and 61, attempt 3's flow with
+the spare gates as ``ICGx5``) reads under the bound, from ``make
+crosstalk`` in the own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, worst over the modes
+     - setup at SS
+     - hold at SS / FF
+     - slew misses
+     - clock spread
+   * - ``dematch``
+     - -25.8 (func; +46.0 at factor 1)
+     - -49.4 / -29.4
+     - 0
+     - ``core_clk`` 51.4, ``scan_clk`` 64.8
+   * - ``palatka``
+     - -114.7 (shift), -109.8 (func), -100.7 (capture)
+     - -163.4 / -123.3
+     - 2
+     - ``core_clk`` 148.2, ``scan_clk0`` 213.0
+
+The partition's worst setup path (``u_packer.phase[4]`` to
+``u_packer.length[25]``) gains only about 10 ps of coupling on its data
+nets; the rest of its 71.8 ps loss is the clock spread kept in the setup
+uncertainty. The top's worst hold is a chain's first link,
+``scan_in[9]`` to ``spare71_flop/SI``, where ``net3656`` (120 ps edge,
+80% coupling) loses 40.3 ps and the capture clock's root gains 21.3 ps.
+The flat sessions stop as before.

@@ -21,11 +21,13 @@ clock tree, and a bound on the delay that coupling can add. SIGNOFF PASS
 at both levels with no pending row; the block's cell power meets its
 target again. The crosstalk bound is measured and does not close.**
 
-- Release 2.2 is commit `@REL_COMMIT@`. Its layouts are those of
-  `0b9ca9b` (the later commits change the ECO stage's gate step, checks
-  and documents only), signed off as runs 60 (`dematch`) and 61
-  (`palatka`) in the main build and again as runs 68 and 69 by one `make
-  signoff` from a clean clone ([runs/release-2.2.rst](runs/release-2.2.rst)).
+- Release 2.2 is the head of this repository's history. Its layouts are
+  built by the flow and RTL of commit `0b9ca9b`, which the later commits
+  leave as they are (they change the ECO stage's gate step, checks and
+  documents), signed off as runs 60 (`dematch`) and 61 (`palatka`) in the
+  main build and again as runs 68 and 69 by one `make signoff` from a
+  clean clone of `c5ce2ce`, whose DEFs equal the main build's byte for
+  byte ([runs/release-2.2.rst](runs/release-2.2.rst)).
 - Release 2.1 is commit `51878d7` (its base `73e905d`, its release run
   57 and 58); its documents end at `aae8d34`. It builds from its commit
   (`git worktree add ../palatka-2.1 51878d7`, then `make signoff` there
@@ -82,7 +84,7 @@ build (`make own-checks`) and the release run 68 and 69.
 | core clock, setup WNS over every mode and corner | 1.0 GHz; at least +17 ps | `dematch` +85.2 ps, `palatka` +43.3 ps | `dematch` +46.0 ps, `palatka` +81.8 ps | 57, 58 / 60, 61 |
 | hold WNS in every mode, SS and FF | at least +1.8 ps | `dematch` +6.9 ps, `palatka` +9.0 ps | `dematch` +7.1 ps, `palatka` +9.7 ps | the same runs |
 | flat timing across the hierarchy, worst setup / hold | +17 ps / +1.8 ps | +43.3 / +6.9 ps | +46.0 / +7.9 ps; shift +144.8, capture +163.0 ps (six sessions pass) | `make flat-timing` |
-| crosstalk bound, setup / hold under the bound (project's target) | at least 0 | `dematch` -25.1 / -51.7 ps, `palatka` -213.1 / -135.6 ps | `dematch` -13.0 / -44.1 ps, `palatka` -200.9 / -117.3 ps, slew misses 0 and 7; flat not run | `make crosstalk` |
+| crosstalk bound, setup / hold under the bound (project's target) | at least 0 | `dematch` -25.1 / -51.7 ps, `palatka` -213.1 / -135.6 ps | `dematch` -25.8 / -49.4 ps, `palatka` -114.7 / -163.4 ps, slew misses 0 and 2; the flat sessions stop | `make crosstalk` (own checks of runs 60, 61) |
 | static IR, functional workload, VDD / VSS | 0.4% partition, 2.0% top | `dematch` 0.197% / 0.233%, `palatka` 1.856% / 1.471% | `dematch` 0.334% / 0.191%, `palatka` 1.829% / 1.546% | 60, 61 |
 | static IR, shift workload, VDD / VSS | same split | `dematch` 0.058% / 0.054%, `palatka` 0.538% / 0.246% | `dematch` 0.082% / 0.054%, `palatka` 0.543% / 0.268% | `make ir-shift-palatka` |
 | hold cells | under 8% of cell area | 4.11%, 3.65% | 4.33% (2,664 cells), 4.72% (3,439 cells) | `make checks-dematch checks-palatka` |
@@ -131,23 +133,35 @@ Closed:
   [runs/crosstalk-2.1.rst](runs/crosstalk-2.1.rst),
   [runs/crosstalk-2.2.rst](runs/crosstalk-2.2.rst)). Its first fix, signal
   slews repaired to 100 ps, is in the flow and cut the top's slew misses
-  under the bound from 152 to 7.
+  under the bound from 152 to 2.
 - The review's release 2.2 rows U1 to U5 with what covers each
   (`doc/design_review.rst`).
-@OWNCHECKS@
+- The project's own checks on the 2.2 layouts (`make own-checks` in the
+  main build, 82 minutes), each seen to fail on its bad input: the
+  counters' unit benches and bad counters, scan shift, unknowns after one
+  load and staggered capture (also with the routed delays at SS and FF),
+  cells, floorplan and spares with the spare gates' nets, shift IR, flat
+  timing (six sessions pass), registers behind clock gates, reset release,
+  random starts, stuck-at coverage with the spares apart, the clock gates'
+  test enables, the opened-gate trial, the hand-off with its manifest and
+  the power classes. Two failed: the crosstalk bound (open, below) and the
+  cell breakdown, which still read 2.1's stage order; the breakdown was
+  fixed (`ab35d66`) and passes on the same layouts.
 
 Open:
 
 - The crosstalk bound does not close (project target: setup and hold at
   least 0 under it in every mode, at both corners, at both levels and
-  flat). Best figures, attempt 3 (the flow of 2.2): `dematch` setup
-  -13.0 ps, hold -44.1 ps at SS and -31.1 ps at FF; `palatka` setup
-  -200.9 ps (shift), -105.2 ps (func), hold -117.3 ps at SS and -60.2 ps
-  at FF, 7 slew misses. The cause at the top is mostly the clock spread
-  (132.6 ps on `core_clk`, 209.5 ps on `scan_clk0`, whose root net has a
-  287 ps edge at SS over one long wire) and data nets of 100 to 150 ps
-  edge that are 60% to 77% coupling. Four attempts were made; three
-  (clock rules and a hold repair under the bound) made the top worse
+  flat). On the signed-off layouts (runs 60 and 61): `dematch` setup
+  -25.8 ps, hold -49.4 ps at SS and -29.4 ps at FF; `palatka` setup
+  -114.7 ps (shift), -109.8 ps (func), hold -163.4 ps at SS and -123.3 ps
+  at FF, 2 slew misses. The largest share is the clock spread that the
+  setup check keeps (51.4 ps on the partition's `core_clk`, 148.2 ps on
+  the top's and 213.0 ps on `scan_clk0`), and at the top data nets of
+  about 100 to 150 ps edge that are 60% to 80% coupling (a scan input's
+  first link loses 40 ps of hold on one such net). Four attempts were
+  made; the slew limit is in the flow, and the other three (clock rules
+  and a hold repair under the bound) made the top worse
   ([runs/crosstalk-2.2.rst](runs/crosstalk-2.2.rst)). Repeaters on the
   long clock trunks and a slew repair after the bound's hold repair are
   the next steps. The flat sessions stop, because the timer cannot read
