@@ -214,6 +214,14 @@ should time the top's register read-back (``u_top_regs`` to
 links with its own crosstalk-aware timer. The flat sessions of the bound
 do not run yet.
 
+The slew repair of 2.2 split most of the top's long nets: its layout
+(run 61) has 14 signal nets longer than 100 um with 1,812 um of wire and
+12 clock nets with 1,704 um, against 95 and 7 in 2.1. Their coupling is a
+median 77% of the signal nets' wire capacitance and 21% of the clock
+nets'. The slowest edge at SS is 154.0 ps on a signal net (``net5569``)
+and 91.5 ps on a clock net (``clknet_0_scan_clk0``), against the 320 ps
+limit (``make long-nets LONG_NET_SLEWS=1``).
+
 The changed top of release 2.1 (the layout of sign-off runs 51 and 53)
 has 95 signal nets longer than 100 um of wire, with 11,052 um between
 them (M2 15%, M3 6%, M4 26%, M5 12%, M6 29%, M7 12%), and 7 clock nets
