@@ -188,3 +188,48 @@ fix, which makes the repair upsize and buffer the top's drivers; the
 rise was not split by net, so that stays a reading, not a finding. The
 margin left to the target is 0.07 mW. A slew limit on the long nets only
 would give some of it back, but that trial was not run.
+
+Sign-off and the release run
+----------------------------
+
+The first whole sign-off of the partition with the gates (run 59, layouts
+of ``d04250a``) failed ``equiv``, with 55 spare flops' next states
+undecided behind gates held off, and ``constrained``, with the 55 scan
+inputs that follow a spare flop unconstrained: the timer read every gate
+as off, because its ``ENA`` was a constant 0. With ``scan_en`` on ``ENA``
+and the gates held open in the equivalence (``[[inserted]]``), both
+passed. A partial run then failed ``clocks`` on the gated nets at TT
+(68.9 ps against 60 ps at a clock pin), so the gates became ``ICGx5``.
+On the layouts of ``0b9ca9b`` both levels gave SIGNOFF PASS (runs 60 and
+61) with no pending row.
+
+The release run is one ``make signoff`` from a clean clone of
+``c5ce2ce`` with the lock beside it and an empty ``build/``::
+
+    git clone <repository> release
+    cd release && ln -s <empty folder> build
+    make signoff
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - synthesis and layout of both levels to GDS
+     - DEFs of both levels byte for byte those of runs 60 and 61
+   * - sign-off of ``dematch`` (run 68)
+     - SIGNOFF PASS, 28 checks, the lock check among them
+   * - sign-off of ``palatka`` (run 69)
+     - SIGNOFF PASS, 29 checks, ``levels`` on run 68 among them
+   * - ``make own-checks``
+     - every own check and bad input passed but two: the cell breakdown, which at ``c5ce2ce`` still read 2.1's stage order (fixed in ``ab35d66``), and the crosstalk bound, whose figures equal the main build's to the tenth of a picosecond; the command ended with status 2 after 122 minutes
+
+::
+
+    SIGNOFF PASS dematch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS palatka: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The same own checks ran in the main build on the same layouts (82
+minutes): every check and bad input passed but the cell breakdown, which
+still read 2.1's stage order (fixed in ``ab35d66``, then passing), and
+the crosstalk bound, which is open (``runs/crosstalk-2.2.rst``).

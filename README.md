@@ -146,7 +146,9 @@ Closed:
   test enables, the opened-gate trial, the hand-off with its manifest and
   the power classes. Two failed: the crosstalk bound (open, below) and the
   cell breakdown, which still read 2.1's stage order; the breakdown was
-  fixed (`ab35d66`) and passes on the same layouts.
+  fixed (`ab35d66`) and passes on the same layouts. The release run's own
+  checks gave the same results, and its `make signoff` therefore ended
+  with status 2 after 122 minutes.
 
 Open:
 
