@@ -112,7 +112,10 @@ Clocks
      - 100 MHz
      - ring controller
      - func
-     - asynchronous to ``clk``, may come from any source
+     - asynchronous to ``clk``, may come from any source. ``clk`` must
+       run at least 1.25 times as fast as ``ring_clk`` (10 times at the
+       nominal clocks). With a slower ``clk`` an answer can carry the
+       data of an earlier access.
    * - ``scan_clk0`` .. ``scan_clk4``
      - 200 MHz
      - tester
@@ -337,11 +340,14 @@ synchronizer.
        runs on.
      - Repeat any access that got no answer
 
-While ``rst_n`` is low the block ignores ``sym_valid`` and
-``fec_valid``, drives no valid output, and refuses any ring access to
-the core domain. The first beat it takes after a core reset is the one
-sampled at the fourth rising edge of ``clk`` after ``rst_n`` rises. While ``ring_rst_n`` is low it
-ignores ``ring_in_valid`` and holds ``ring_out_valid`` at 0. In test
+From the first rising edge of ``clk`` at which ``rst_n`` is low, no
+data input is taken and no output is valid, and a frame then leaving
+``out_*`` ends without ``out_last``. The first beat taken after a core
+reset is the one sampled at the fourth rising edge of ``clk`` after
+``rst_n`` rises. The ring accesses that a core reset refuses are given
+in the interface reference under "Register ring". From the first
+rising edge of ``ring_clk`` at which ``ring_rst_n`` is low,
+``ring_in_valid`` is ignored and ``ring_out_valid`` is 0. In test
 mode the synchronizers pass both resets straight through. The tester
 holds them high during shift and may drive them in capture.
 
@@ -352,13 +358,13 @@ The ring runs from ``ring_in_*`` through the top's node (hop 0) and the
 partitions ``u_dematch0`` to ``u_dematch3`` (hops 1 to 4) to
 ``ring_out_*``. A packet is 7 beats of 16 bits, followed by at least
 one idle cycle. Its first beat carries ``write``, ``bcast`` and a
-``hop`` count, which each node that passes the packet on decrements.
-The node that sees hop 0 performs the access and sets ``resp`` and
-``done``, and ``err`` if it refused. Each node delays each beat by 16
-``ring_clk`` cycles, so a packet leaves ``ring_out_*`` 5 x 16 = 80
-cycles (800 ns) after it entered. A packet that comes back with
-``done`` 0 reached no node that would perform it. The field layout is
-in the interface reference under "Register ring".
+``hop`` count, which each node that passes a request other than a
+broadcast on decrements. The node that sees hop 0 performs the access
+and sets ``resp`` and ``done``, and ``err`` if it refused. Each node
+delays each beat by 16 ``ring_clk`` cycles, so a packet leaves
+``ring_out_*`` 5 x 16 = 80 cycles (800 ns) after it entered. A packet
+that comes back with ``done`` 0 reached no node that would perform it.
+The field layout is in the interface reference under "Register ring".
 
 As an example, writing 1,452 to ``PAYLOAD_BITS`` of ``u_dematch2``
 (hop 3, address 0x001) is the packet below. The top's node,
@@ -395,15 +401,15 @@ and passed on by the top. If any partition refuses it, the packet
 comes back with ``err``. A broadcast read is refused.
 
 A refused access changes nothing and must be repeated. The one
-exception is a write that a core reset overlapped, which may or may
-not have taken place. Writes are idempotent, so repeating is always
+exception is a refused write that a core reset overlapped, which may or
+may not have taken place. Writes are idempotent, so repeating is always
 safe. A node refuses an access to a table while its partition is not
-idle, an access while its core domain is in reset, and an access to
-an unmapped address, a write to a read-only register or a write of
-``DELAY`` with a zero field. We send one packet at a time and wait for
-its answer, which also tells us at once whether to repeat it. Loading
-all tables that way takes 640 packets of about 88 ring cycles, about
-0.56 ms.
+idle, an access that a core reset overlaps at the edges given in the
+interface reference, and an access to an unmapped address, a write to a
+read-only register or a write of ``DELAY`` with a zero field. We send
+one packet at a time and wait for its answer, which also tells us at
+once whether to repeat it. Loading all tables that way takes 640
+packets of about 88 ring cycles, about 0.56 ms.
 
 Bring-up
 ~~~~~~~~

@@ -182,19 +182,23 @@ Amplitude frames
 amplitude ``16*b + i`` of the frame, label bit 1 in ``fec_data[2*i]``
 and label bit 2 in ``fec_data[2*i + 1]``, for beat ``b`` (0 to 63) and ``i``
 (0 to 15). A frame is 64 beats, 1,024 amplitudes. ``fec_first`` marks
-beat 0. Gaps between beats are allowed. Block ``k`` (0 to 255) is
-amplitudes ``4k`` to ``4k+3``, and its 8-bit address is their labels
-with amplitude ``4k`` in bits 1:0, so beat ``b`` carries blocks ``4b``
-to ``4b+3`` as ``fec_data[8*j +: 8]``.
+beat 0. ``fec_first`` counts only in a beat with ``fec_valid``. Gaps
+between beats are allowed. Block ``k`` (0 to 255) is amplitudes ``4k``
+to ``4k+3``, and its 8-bit address is their labels with amplitude
+``4k`` in bits 1:0, so beat ``b`` carries blocks ``4b`` to ``4b+3`` as
+``fec_data[8*j +: 8]``.
 
 Dealing rule
 ~~~~~~~~~~~~
 
 The dealer keeps a frame counter ``f`` that advances by one at every
-``fec_first``. Frame ``f`` belongs to partition ``f mod 4``, always. It
+``fec_first``. ``f`` is 0 after a core reset, so the first frame goes to
+``u_dematch0``. Frame ``f`` belongs to partition ``f mod 4``, always. It
 is dealt to that partition only if its effective enable is 1 and the
 partition holds fewer than two frames that have not left ``out_*``
-(one credit per frame store, returned at the frame's ``out_last``).
+(one credit per frame store, returned one cycle before the frame's
+``out_last``, so a ``fec_first`` in the cycle before ``out_last`` is 1
+already finds it).
 Otherwise the whole frame is dropped and counted in ``frames_dropped``.
 A dealt frame is pushed into the order queue at its ``fec_first``.
 
@@ -345,34 +349,39 @@ performed.
 Other bits are 0 in a request and passed on unchanged. A node with
 ``resp`` 0, ``bcast`` 0 and ``hop`` 0 performs the packet, sets
 ``resp`` and ``done``, replaces the data beats with the read data of a
-read, and sets ``err`` if it refused. A node with ``hop`` above 0 and
-``resp`` 0 passes the packet on with ``hop`` one less. Each partition
-node performs a ``bcast`` write, whatever its ``hop`` and ``resp``, and
-sets ``resp``, ``done`` and, when it refuses, ``err``. The top's node
-passes it on unchanged. A ``bcast`` read is
-refused.
+read, and sets ``err`` if it refused. A node with ``hop`` above 0,
+``resp`` 0 and ``bcast`` 0 passes the packet on with ``hop`` one less.
+Each partition node performs a ``bcast`` write, whatever its ``hop``
+and ``resp``, and sets ``resp``, ``done`` and, when it refuses,
+``err``. The top's node passes it on unchanged. A ``bcast`` packet
+keeps its ``hop``. A ``bcast`` read is refused.
 
 A node refuses, with ``err``, an access
 
-- while its core domain is in reset, or across a core reset that
-  starts before the answer leaves,
+- while its core domain is in reset at any of the ``ring_clk`` edges 8
+  to 19 after the node took the packet's beat 0, counting a core reset
+  until the second ``ring_clk`` edge after ``rst_n`` rises. Edge 8
+  follows the idle beat, and at edge 19 the answer passes the node's
+  answer stage, three cycles before it leaves the node. A core reset
+  outside these edges is not reported,
 - to a table while its partition is not idle,
 - to an unmapped address, a write to a read-only register, a write of
   ``DELAY`` with a field of 0, or a write of ``PAYLOAD_BITS`` above
   1,984,
 - while the node's previous access has not finished its handshake,
   which cannot happen with packets at least 8 cycles apart and both
-  clocks at their nominal periods.
+  clocks at their nominal periods. ``clk`` must run at least 1.25
+  times as fast as ``ring_clk`` (10 times at the nominal clocks). With
+  a slower ``clk`` an answer can carry the data of an earlier access.
 
 A refused access changes nothing, except that a write across a core
 reset may have taken place. A refused access must be repeated.
 
 A write of ``DEMAP_CFG``, ``PRIOR_X`` or ``PRIOR_Y`` applies to every
 beat that enters the demapper from the fourth ``clk`` cycle after the
-register takes the write. A beat that enters earlier may be computed
-with a mix of old and new values. The write's answer leaves the ring
-node many cycles later, so a beat sent after the answer always gets
-the new values.
+register takes the write. A beat that enters earlier may carry any
+LLR values. The write's answer leaves the ring node many cycles later,
+so a beat sent after the answer always gets the new values.
 
 Core-side access
 ~~~~~~~~~~~~~~~~
@@ -382,6 +391,11 @@ four-phase request and acknowledge, with the address and data held
 stable across it. After a core reset the core side takes no request
 until it has seen the request low, so an access is never performed
 twice.
+
+A write ignores bits outside a register's fields and a read returns 0
+there, so ``PAYLOAD_BITS`` compares only bits 11:0 with 1,984. A table
+entry keeps every bit of its width (32 in the bottom table, 64 in the
+others), and the dematcher reads only its fields.
 
 Top registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -494,6 +508,10 @@ Partition registers (hops 1 to 4)
      - RW
      - kept
      - one copy
+
+Each frame uses one value of ``PAYLOAD_BITS`` throughout: the old or
+the new one for a frame under way at the write, and the new one for
+every frame whose ``fec_first`` comes after the write's answer.
 
 The configuration of record has two bottom lanes, so ``LANES`` reads 2
 and the windows of lanes 2 and 3 (0xA00 to 0xBFF) are unmapped. An
@@ -644,14 +662,17 @@ Resets
 Each level synchronizes both resets itself, through two registers, so a
 reset is asserted at once and released at the second rising clock edge
 after its pin rises. At the top each unit takes the core reset through
-one more register. While ``rst_n`` is low no data input is taken and
-no output is valid. The first beat taken after a core reset is the one
-sampled at the fourth rising edge of ``clk`` after ``rst_n`` rises, and
-``sym_valid`` and ``fec_valid`` at the first three edges are ignored. A
-ring access to the core domain meanwhile is refused. While
-``ring_rst_n`` is low ``ring_in_valid`` is ignored and
-``ring_out_valid`` is 0, and the first ring beat taken is the one at
-the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+one more register. From the first rising edge of ``clk`` at which
+``rst_n`` is low, no data input is taken and no output is valid, and a
+frame then leaving ``out_*`` ends without ``out_last``. The first beat
+taken after a core reset is the one sampled at the fourth rising edge
+of ``clk`` after ``rst_n`` rises, and ``sym_valid`` and ``fec_valid``
+at the first three edges are ignored. The ring accesses that a core
+reset refuses are given under `Register ring`_. From the first rising
+edge of ``ring_clk`` at which ``ring_rst_n`` is low, ``ring_in_valid``
+is ignored and ``ring_out_valid`` is 0. The first ring beat taken is
+the one at the third rising edge of ``ring_clk`` after ``ring_rst_n``
+rises.
 
 Scan
 ----

@@ -75,9 +75,10 @@ keeps each partition at one frame per 256 cycles whatever the other
 partitions do (finding F2). A frame is dealt only if its partition's
 effective enable is 1 and the partition has a free frame store. Otherwise the
 whole frame is dropped and counted. Each partition has two credits,
-one per frame store, taken when a frame is dealt and returned at that
-frame's ``out_last``. Each dealt frame is pushed into the order
-queue, which needs 4 x 2 = 8 entries.
+one per frame store, taken when a frame is dealt and returned one cycle
+before the frame's ``out_last``, so a ``fec_first`` in the cycle before
+``out_last`` is 1 already finds it. Each dealt frame is pushed into the
+order queue, which needs 4 x 2 = 8 entries.
 
 The effective enable follows ``ENABLE[k]`` only while no frame is being
 dealt to partition ``k``, so an enable change always lands on a frame
@@ -265,11 +266,12 @@ leaves 217 cycles to the limit. The same figure comes from the
 testbench run in the partition's sign-off (run 36). At four lanes
 release 1.1 measured 167 (164 + 3).
 
-A frame holds its credit until its ``out_last``. At two lanes that is
-183 cycles (167 at four), so at full rate a frame has left before
-the next one for its partition arrives at 256, and one credit is in
-use. At one lane two credits are in use for about 60 cycles of each
-slot, so two credits per partition suffice at every setting.
+A frame holds its credit until the cycle before its ``out_last``, so
+for less than the 183 cycles above at two lanes (167 at four). At full
+rate a frame has therefore left before the next one for its partition
+arrives at 256, and one credit is in use. At one lane two credits are
+in use for about 60 cycles of each slot, so two credits per partition
+suffice at every setting.
 
 Sizing parameter
 ~~~~~~~~~~~~~~~~
@@ -462,11 +464,12 @@ the design are these:
   frames. The tables survive.
 - A ring reset clears only the ring nodes and any packet in them.
 - The ring node's request and acknowledge are reset separately. The
-  core reset state is synchronized into the ring domain, an access
-  that a core reset overlaps is answered with ``err``, and after its
-  reset the core side serves no request until it has seen the request
-  low. An access is therefore not performed twice, and a write
-  answered without ``err`` was performed exactly once (finding E4).
+  core reset state is synchronized into the ring domain, an access that
+  a core reset overlaps before its answer passes the node's answer
+  stage is answered with ``err``, and after its reset the core side
+  serves no request until it has seen the request low. An access is
+  therefore not performed twice, and a write answered without ``err``
+  was performed exactly once (finding E4).
 
 At the top each unit (ring node, register block, demapper,
 deinterleaver, dealer and merger) takes the core reset through one more
