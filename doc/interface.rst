@@ -363,11 +363,11 @@ A node refuses, with ``err``, an access
   until the second ``ring_clk`` edge after ``rst_n`` rises. Edge 8
   follows the idle beat, and at edge 19 the answer passes the node's
   answer stage, three cycles before it leaves the node. A core reset
-  outside these edges is not reported,
-- to a table while its partition is not idle,
+  outside these edges is not reported.
+- to a table while its partition is not idle.
 - to an unmapped address, a write to a read-only register, a write of
   ``DELAY`` with a field of 0, or a write of ``PAYLOAD_BITS`` above
-  1,984,
+  1,984.
 - while the node's previous access has not finished its handshake,
   which cannot happen with packets at least 8 cycles apart and both
   clocks at their nominal periods. ``clk`` must run at least 1.25
