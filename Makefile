@@ -294,7 +294,7 @@ test-power-classes:
 # The project's own checks, each with its bad input, and the hand-off. They
 # run on past a failure, so that one miss hides no other, and the target
 # still fails.
-OWN_CHECKS = units count-units test-count-mutants bench-random-start checks-dematch checks-palatka spares-dematch spares-palatka \
+OWN_CHECKS = units count-units test-count-mutants test-count-flag-proof bench-random-start checks-dematch checks-palatka spares-dematch spares-palatka \
     scan scan-sdf ir-shift-palatka flat-timing clocked-registers fault-dematch fault-palatka reset-release \
     test-checks test-scan-bad test-ir-shift test-flat-timing test-clocked-registers test-fault \
     test-bench-random-start test-reset-bad test-breakdown test-clock-gate-test-enable test-check-block-srams test-long-nets test-crosstalk \

@@ -50,9 +50,11 @@ step signoff-palatka-rtl signoff_step signoff/palatka.toml build/signoff/ci-pala
     --only lock,design,bench,coverage,mutants
 
 # the error counters' unit benches, which must fail on bad counters, and
-# the proof of the dealer's registered full flags
+# the proof of the dealer's registered full flags. The proof's mutant test
+# runs with the own checks, because one mutant's verdict changes from run
+# to run.
 step count-benches make count-units test-count-mutants
-step count-flag-proof make count-flag-proof test-count-flag-proof
+step count-flag-proof make count-flag-proof
 
 # own unit and four-state checks, and the testbench in the four-state simulator
 step units make units

@@ -175,6 +175,14 @@ Open:
   nothing was padded or cut.
 - The reset-mode proof does not show every flag mutant unequal
   (`no_bit0` ends undecided); the unit bench catches it.
+- `make test-count-flag-proof` fails in most runs on the 15-core
+  machine that replaced the one of 2.2's runs: `short_high`, shown
+  unequal in about 45 s there, was shown unequal in 1 of 15 runs with the
+  same checker and ended undecided in the rest, at 1 to 8 threads and
+  with a longer search (`tools/logs/dealer-flag-proof.txt`). The test is
+  kept as it is and runs with the own checks. CI runs the proof itself,
+  which passed on both machines. Both mutants still fail the proof, and the
+  unit bench catches both.
 
 Noticed and left alone:
 
@@ -215,7 +223,7 @@ Verilator and KLayout.
 | `make ci` | the test command: model tests, RTL sign-off groups with coverage and mutants (the error counters' unit benches among the benches), the counters' unit benches in both simulators with their bad RTL, the flag proof, unit and four-state checks, the partition through global placement with its scan checks, equivalence proof and floorplan check, the checks' bad inputs, and the early sign-off of both levels |
 | `make signoff` | both levels to GDS, the sign-off command on the partition and then on the top (`-j 8`), and every own check (`make own-checks`) |
 | `make count-units`, `make test-count-mutants` | the unit benches of the dealer's and the register block's error counters in Verilator and the four-state simulator; and each bad counter (2.0's wrapping counters, each dealer counter wrapping alone, six bad full flags) on a copy of the RTL, where its unit bench must fail |
-| `make count-flag-proof`, `make test-count-flag-proof` | the dealer with the registered full flags proved equal to the dealer with a 16-bit compare from a core reset; and two flag mutants, which must not pass |
+| `make count-flag-proof`, `make test-count-flag-proof` | the dealer with the registered full flags proved equal to the dealer with a 16-bit compare from a core reset; and two flag mutants, which must not pass, `short_high` shown unequal (with the own checks, not in CI) |
 | `make crosstalk`, `make test-crosstalk` | the crosstalk bound: switch factors from each net's edge at SS grounded into late and early SPEFs, every mode at SS and FF per level (the flat sessions stop), with each clock's spread added to its setup uncertainty ([runs/crosstalk-2.2.rst](runs/crosstalk-2.2.rst)); and its bad inputs |
 | `make eco-open-gate`, `make test-eco-open-gate` | the metal-only change stage on the routed partition, in a session only: a spare flop taken and its gate opened, the flop timed behind the gate with the gate-arc Liberty copies; and the same session with the kit's own views, which must fail |
 | `make spares-dematch`, `make spares-palatka` | spare clusters on the routed layout: count, mix, ties, the largest and 95th-percentile distance from a placed logic cell to its nearest cluster; and every spare gate's net: its edge at SS in shift, its launch lag at SS and FF, and the scan links through it |
