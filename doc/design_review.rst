@@ -118,9 +118,9 @@ Findings
      - serious
      - The core reset state is synchronized into the ring domain, the
        core side serves nothing after its reset until it has seen the
-       request low, and an access that a core reset overlaps before its
-       answer passes the node's answer stage is answered with ``err``
-       and must be repeated.
+       request low, and an access that a core reset overlaps at the
+       ``ring_clk`` edges given in the interface reference under
+       "Register ring" is answered with ``err`` and must be repeated.
      - ``+test=reset_access`` (core resets of 3, 15 and 100 ns across
        ring writes at the top and in a partition)
    * - E5

@@ -360,7 +360,9 @@ A node refuses, with ``err``, an access
 
 - while its core domain is in reset at any of the ``ring_clk`` edges 8
   to 19 after the node took the packet's beat 0, counting a core reset
-  until the second ``ring_clk`` edge after ``rst_n`` rises. Edge 8
+  until the second ``ring_clk`` edge after the node's own core reset is
+  released, which is at the second rising edge of ``clk`` after
+  ``rst_n`` rises in a partition and at the third at the top. Edge 8
   follows the idle beat, and at edge 19 the answer passes the node's
   answer stage, three cycles before it leaves the node. A core reset
   outside these edges is not reported.

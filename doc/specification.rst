@@ -465,11 +465,12 @@ the design are these:
 - A ring reset clears only the ring nodes and any packet in them.
 - The ring node's request and acknowledge are reset separately. The
   core reset state is synchronized into the ring domain, an access that
-  a core reset overlaps before its answer passes the node's answer
-  stage is answered with ``err``, and after its reset the core side
-  serves no request until it has seen the request low. An access is
-  therefore not performed twice, and a write answered without ``err``
-  was performed exactly once (finding E4).
+  a core reset overlaps at the ``ring_clk`` edges given in the
+  interface reference under "Register ring" is answered with ``err``,
+  and after its reset the core side serves no request until it has
+  seen the request low. An access is therefore not performed twice, and
+  a write answered without ``err`` was performed exactly once (finding
+  E4).
 
 At the top each unit (ring node, register block, demapper,
 deinterleaver, dealer and merger) takes the core reset through one more
